@@ -1,0 +1,88 @@
+# vsb_top: the binner, with eight vsb_tile blocks and sixteen SRAM macros
+kind = "block"
+kit = "asap7"
+
+# planned top logic is 17,000 cells; this is a ceiling at twice that
+cells = 34000
+
+[timing]
+max_delay_ns = 0.952
+
+# clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func", "mbist"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# primitive stream: the setup unit abuts
+[[timing.port]]
+name = "prim_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# AXI write master: the NoC is distant
+[[timing.port]]
+name = "axi_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+# scan and test ports at the tester's shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# other ports on the core clock
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[limits]
+# 3% per rail at 1.25 x peak power, of which 2.25% in the top grid;
+# static drop scales with current, so 1.8% at the workload's own power
+ir_drop_pct = 1.8
+
+[power]
+# the specification's corner for every target
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# throughput
+[[goal]]
+figure = "bench_bin_tests_per_kcycle"
+min = 950
+
+[[goal]]
+figure = "bench_prims_per_kcycle"
+min = 950
