@@ -2,7 +2,11 @@ package vsb_pkg;
 
   // sizes
   localparam int NUM_TILES = 8;
+`ifdef VSB_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `VSB_QUEUE_DEPTH;
+`else
   localparam int QUEUE_DEPTH = 6;
+`endif
   localparam int BATCH_SIZE = 64;
   localparam int WORDS_PER_TILE = 64;
 
