@@ -14,7 +14,8 @@ Top ports
 
 Every input is sampled at the rising edge of its clock. Every output except
 the gated ready and valid signals (see `Resets`_) comes straight from a
-register.
+register. The scan outputs are tied low in the RTL and are driven by the last
+flop of each chain once the chains are stitched in layout.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +367,12 @@ eight depth banks together over 64 words, then the eight stream banks
 together over 128 words. Each element is
 ``up(w0); up(r0,w1,r1); up(r1,w0,r0); down(r0,w1,r1); down(r1,w0,r0); up(r0)``,
 with whole words of zeros or ones, one operation per cycle.
-``mbist_done`` rises when the last read has been compared and stays high until
-the core reset. ``mbist_fail`` rises with the first mismatch and stays high.
+The run is 14 x 64 + 14 x 128 = 2,688 operations. ``mbist_done`` rises 2,695
+core cycles after the first rising edge of ``core_clk`` that follows the
+release of ``core_rst_n`` (one cycle later if the release falls close to an
+edge), once the last read has been compared, and stays high until the core
+reset. ``mbist_fail`` rises two cycles after the edge that reads the first
+wrong word, no later than ``mbist_done``, and stays high.
 Functional use of the banks resumes only after a reset with ``mbist_mode``
 low, and their contents are then undefined except that depth reads as the
 reset value.
