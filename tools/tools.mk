@@ -1,0 +1,46 @@
+THREADS ?= 4
+
+SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -exit
+SIMULATE = poppy sim
+PROVE = eqcheck --config
+
+# synthesis of either level; QUEUE_DEPTH empty keeps the package's value
+build/%/synth.v: tools/synth.tcl constraints/%.sdc $(wildcard rtl/*.sv)
+	mkdir -p $(@D)
+	$(SYNTHESIZE) $* $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
+
+# tile layout through placement, one session a stage
+TILE := build/vsb_tile
+TILE_LAYOUT = BUILD=$(TILE) THREADS=$(THREADS) $(LAYOUT)
+TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
+
+$(TILE)/floorplan.odb: $(TILE)/synth.v flow/tile/floorplan.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+	$(TILE_LAYOUT) flow/tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1
+$(TILE)/scan_swap.odb: $(TILE)/floorplan.odb flow/tile/scan_swap.tcl $(TILE_COMMON)
+	$(TILE_LAYOUT) flow/tile/scan_swap.tcl > $(TILE)/scan_swap.log 2>&1
+$(TILE)/pins.odb: $(TILE)/scan_swap.odb flow/tile/pins.tcl $(TILE_COMMON)
+	$(TILE_LAYOUT) flow/tile/pins.tcl > $(TILE)/pins.log 2>&1
+$(TILE)/taps.odb: $(TILE)/pins.odb flow/tile/taps.tcl $(TILE_COMMON)
+	$(TILE_LAYOUT) flow/tile/taps.tcl > $(TILE)/taps.log 2>&1
+$(TILE)/grid.odb: $(TILE)/taps.odb flow/tile/grid.tcl $(TILE_COMMON)
+	$(TILE_LAYOUT) flow/tile/grid.tcl > $(TILE)/grid.log 2>&1
+$(TILE)/global_place.odb: $(TILE)/grid.odb flow/tile/global_place.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+	$(TILE_LAYOUT) flow/tile/global_place.tcl > $(TILE)/global_place.log 2>&1
+$(TILE)/scan_stitch.odb: $(TILE)/global_place.odb flow/tile/scan_stitch.tcl $(TILE_COMMON)
+	$(TILE_LAYOUT) flow/tile/scan_stitch.tcl > $(TILE)/scan_stitch.log 2>&1
+$(TILE)/placed.odb: $(TILE)/scan_stitch.odb flow/tile/place_repair.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+	$(TILE_LAYOUT) flow/tile/place_repair.tcl > $(TILE)/place_repair.log 2>&1
+
+# reports of a stage in one mode, e.g. build/vsb_tile/placed_func.rpt
+$(TILE)/%_func.rpt $(TILE)/%_shift.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=func $(TILE_LAYOUT) flow/tile/report.tcl > $(TILE)/$*_func.rpt 2>&1
+	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $(TILE)/$*_shift.rpt 2>&1
+
+# timing views for the top, one corner a session
+$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+	STAGE=placed CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
+$(TILE)/vsb_tile_FF.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+	STAGE=placed CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
+$(TILE)/vsb_tile_TT.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+	STAGE=placed CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
