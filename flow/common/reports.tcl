@@ -1,0 +1,91 @@
+proc report_placed_design {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+    set cell_area 0.0
+    set cells 0
+    set vts {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        incr cells
+        regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+        dict incr vts $vt
+    }
+    puts [format "design: %d cells, cell area %.1f um2, core %.1f um2, utilization %.1f%%" \
+        $cells $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
+    dict for {vt count} $vts {
+        puts [format "design: Vt %s %d cells, %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+    }
+}
+
+proc report_timing_summary {} {
+    puts [format "timing: setup worst slack %.1f ps, total negative slack %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts [format "timing: hold worst slack %.1f ps, total negative slack %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# chains are counted from their input ports, so a broken link shows as a short chain
+proc report_scan_chains {inputs} {
+    set lengths {}
+    foreach input $inputs {
+        lassign [trace_scan_chain $input] flops output
+        puts "scan: $input [llength $flops] flops to [expr {$output eq "" ? "no output" : $output}]"
+        lappend lengths [llength $flops]
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    puts [format "scan: %d chains, %d to %d flops, spread %.1f%%" [llength $lengths] $shortest $longest \
+        [expr {100.0 * ($longest - $shortest) / $longest}]]
+}
+
+# the port that drives a pin through buffers and pairs of inverters, or nothing
+proc driving_port {iterm} {
+    set net [$iterm getNet]
+    set inverted 0
+    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+        foreach bterm [$net getBTerms] {
+            return [expr {$inverted ? "" : [$bterm getName]}]
+        }
+        set input "NULL"
+        foreach driver [$net getITerms] {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[$driver isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set input [[$driver getInst] findITerm A]
+                set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# every clock gate's test enable and every scan flop's SE on the port scan_en
+proc report_scan_enables {} {
+    set gates 0
+    set flops 0
+    set wrong {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr gates
+        } elseif {[string match SDFH* $master]} {
+            incr flops
+        } else {
+            continue
+        }
+        if {[driving_port [$inst findITerm SE]] ne "scan_en"} {
+            lappend wrong [$inst getName]
+        }
+    }
+    puts "scan: $gates clock gates and $flops scan flops, [llength $wrong] of them with SE not on scan_en [lrange $wrong 0 4]"
+}

@@ -1,0 +1,14 @@
+source flow/tile/setup.tcl
+source flow/common/reports.tcl
+open_stage $::env(STAGE)
+source flow/tile/settings.tcl
+read_constraints constraints/vsb_tile.sdc $::env(VSB_MODE)
+
+estimate_parasitics -placement
+report_placed_design
+report_timing_summary
+report_scan_chains [lmap port [get_ports scan_in*] { get_name $port }]
+report_scan_enables
+
+# congestion
+global_route -allow_congestion -verbose -congestion_report_file $build/$::env(STAGE)_congestion.rpt

@@ -1,0 +1,5 @@
+source flow/tile/setup.tcl
+open_stage floorplan
+
+puts "scan swap: [swap_scan_flops] flops"
+save_stage scan_swap

@@ -1,0 +1,66 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+
+set bank_masters {fakeregfile_64x64 fakeregfile_128x64}
+set bank_lefs [lmap bank $bank_masters { file join $platform lef $bank.lef }]
+set tile_lef build/vsb_tile/vsb_tile.lef
+
+read_kit_liberty SS [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] build/vsb_tile/vsb_tile_SS.lib]
+
+proc microns {dbu} {
+    expr {$dbu / 1000.0}
+}
+
+# The spine runs between the south row's tiles and the north row's, found from the placed tiles.
+proc spine_extent {} {
+    set bottom ""
+    set top ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "vsb_tile"} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set bottom [expr {$bottom eq "" ? [$box yMax] : max($bottom, [$box yMax])}]
+        } else {
+            set top [expr {$top eq "" ? [$box yMin] : min($top, [$box yMin])}]
+        }
+    }
+    list [microns $bottom] [microns $top]
+}
+
+# Tile t drives tile_scan_out[8t] from its scan_out[0], past port buffers at most.
+proc tile_number {inst} {
+    set net [[$inst findITerm {scan_out[0]}] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+        foreach port [$net getBTerms] {
+            regexp {\[(\d+)\]} [$port getName] -> bit
+            return [expr {$bit / 8}]
+        }
+        set next ""
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && [[[$sink getInst] getMaster] getName] ne "vsb_tile"} {
+                foreach output [[$sink getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    error "[$inst getName] scan_out\[0\] reaches no port"
+}
+
+proc tiles {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "vsb_tile"} {
+            dict set found [tile_number $inst] $inst
+        }
+    }
+    if {[dict size $found] != 8} {
+        error "found [dict size $found] tiles"
+    }
+    return $found
+}
