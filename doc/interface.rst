@@ -474,7 +474,8 @@ Broadcast
    * - 256:9
      - bits 247:0 of the input packet
 
-A batch close (operation 3) ends the open batch and carries nothing else. The
+A batch close (operation 3) ends the open batch and carries nothing else; the
+top sends it with bit 2 set. The slot field is read only for a primitive. The
 top sends it for a ring packet that ends a batch. A ring packet that ends no
 batch, and any packet that the top drops, is not broadcast.
 
@@ -490,6 +491,11 @@ half and holds until the ``drain_free`` pulse that frees it. The first
 visible test of a bin in a batch writes the whole word with its own bit
 alone set, and later tests of that bin write their bit through the mask, so a
 half is never cleared.
+
+The compressor relies on three timing rules of these ports. ``occ_mask``
+shows a done batch from the first edge after its ``batch_done`` pulse. After
+a ``drain_free`` pulse it shows the next done batch from the second edge, and
+the tile writes nothing into the freed half before that second edge.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
