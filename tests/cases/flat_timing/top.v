@@ -1,0 +1,34 @@
+module vsb_top (core_clk, data_in, data_out);
+  input core_clk;
+  input data_in;
+  output data_out;
+  wire trunk;
+  wire [7:0] tile_clock;
+  wire top_clock_a;
+  wire top_clock;
+  wire top_q;
+  wire [8:0] data;
+
+  BUFx4_ASAP7_75t_R clock_root (.A(core_clk), .Y(trunk));
+  BUFx4_ASAP7_75t_R clock_branch0 (.A(trunk), .Y(tile_clock[0]));
+  BUFx4_ASAP7_75t_R clock_branch1 (.A(trunk), .Y(tile_clock[1]));
+  BUFx4_ASAP7_75t_R clock_branch2 (.A(trunk), .Y(tile_clock[2]));
+  BUFx4_ASAP7_75t_R clock_branch3 (.A(trunk), .Y(tile_clock[3]));
+  BUFx4_ASAP7_75t_R clock_branch4 (.A(trunk), .Y(tile_clock[4]));
+  BUFx4_ASAP7_75t_R clock_branch5 (.A(trunk), .Y(tile_clock[5]));
+  BUFx4_ASAP7_75t_R clock_branch6 (.A(trunk), .Y(tile_clock[6]));
+  BUFx4_ASAP7_75t_R clock_branch7 (.A(trunk), .Y(tile_clock[7]));
+  BUFx4_ASAP7_75t_R clock_top_a (.A(trunk), .Y(top_clock_a));
+  BUFx4_ASAP7_75t_R clock_top_b (.A(top_clock_a), .Y(top_clock));
+  DFFHQNx1_ASAP7_75t_R top_reg (.CLK(top_clock), .D(data_in), .QN(top_q));
+  BUFx2_ASAP7_75t_R data_buf (.A(top_q), .Y(data[0]));
+  vsb_tile \g_tile[0].u_tile  (.core_clk(tile_clock[0]), .data_in(data[0]), .data_out(data[1]));
+  vsb_tile \g_tile[1].u_tile  (.core_clk(tile_clock[1]), .data_in(data[1]), .data_out(data[2]));
+  vsb_tile \g_tile[2].u_tile  (.core_clk(tile_clock[2]), .data_in(data[2]), .data_out(data[3]));
+  vsb_tile \g_tile[3].u_tile  (.core_clk(tile_clock[3]), .data_in(data[3]), .data_out(data[4]));
+  vsb_tile \g_tile[4].u_tile  (.core_clk(tile_clock[4]), .data_in(data[4]), .data_out(data[5]));
+  vsb_tile \g_tile[5].u_tile  (.core_clk(tile_clock[5]), .data_in(data[5]), .data_out(data[6]));
+  vsb_tile \g_tile[6].u_tile  (.core_clk(tile_clock[6]), .data_in(data[6]), .data_out(data[7]));
+  vsb_tile \g_tile[7].u_tile  (.core_clk(tile_clock[7]), .data_in(data[7]), .data_out(data[8]));
+  BUFx2_ASAP7_75t_R out_buf (.A(data[8]), .Y(data_out));
+endmodule
