@@ -5,7 +5,7 @@ package vsb_pkg;
 `ifdef VSB_QUEUE_DEPTH
   localparam int QUEUE_DEPTH = `VSB_QUEUE_DEPTH;
 `else
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
 `endif
   localparam int BATCH_SIZE = 64;
   localparam int WORDS_PER_TILE = 64;
