@@ -382,7 +382,10 @@ Tile ports
 
 The tile (``vsb_tile``) is placed eight times. ``tile_id`` is tied at the top
 to the tile's number t. Every output comes from a register, and every input
-except ``depth_rd_data`` and ``scan_in`` goes first into a register.
+except ``scan_en``, ``test_mode`` and ``scan_in`` goes first into a register.
+``scan_en`` drives the clock gates' test enables directly. Because
+``core_rst_n`` and ``tile_id`` are registered too, the tile enters and leaves
+reset one cycle after the top.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +495,9 @@ visible test of a bin in a batch writes the whole word with its own bit
 alone set, and later tests of that bin write their bit through the mask, so a
 half is never cleared.
 
-The compressor relies on three timing rules of these ports. ``occ_mask``
+``batch_done`` is high in the cycle after the batch's last stream write is on
+the port, and that write reaches the bank at the edge that raises
+``batch_done``. The compressor relies on three timing rules of these ports. ``occ_mask``
 shows a done batch from the first edge after its ``batch_done`` pulse. After
 a ``drain_free`` pulse it shows the next done batch from the second edge, and
 the tile writes nothing into the freed half before that second edge.

@@ -61,7 +61,7 @@ module tile_coverage (
   end
 
   // corner signs
-  // Sub-block corners fall on a 5 x 5 grid of points 32 pixels apart. W adds
+  // sub-block corners fall on a 5 x 5 grid of points 32 pixels apart. W adds
   // the column steps, so each grid point here is the sign of a sum of two.
   logic [74:0] e1_inside;
   logic [2:0]  e1_a_rising;

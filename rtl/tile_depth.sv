@@ -90,8 +90,8 @@ module tile_depth
     .gated_clk   (c_clk)
   );
 
-  // The valid flag is read a stage early and set a cycle after the write
-  // leaves C. A write that this read misses is still in the history below
+  // the valid flag is read a stage early and set a cycle after the write
+  // leaves C. a write that this read misses is still in the history below
   // when the test reaches C.
   always_ff @(posedge c_clk) begin
     c_word <= in_word;
@@ -107,7 +107,7 @@ module tile_depth
   assign busy = c_test;
 
   // write history
-  // The bank word misses the writes of the last three cycles, so the newest
+  // the bank word misses the writes of the last three cycles, so the newest
   // of them to the same bin stands in for it.
   logic        older_valid;
   logic [5:0]  older_word;

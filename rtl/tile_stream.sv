@@ -78,7 +78,7 @@ module tile_stream (
     end
   end
 
-  // The first write of a word in a batch writes the whole word, so that a
+  // the first write of a word in a batch writes the whole word, so that a
   // half is never cleared in the bank.
   always_ff @(posedge write_clk) begin
     stream_wr_data <= slot_bit;

@@ -38,7 +38,7 @@ module tile_walker
     logic [5:0] y;
   } row_t;
 
-  // Rows within reach: bit j is set when distance is at least j.
+  // bit j set when distance is at least j
   function automatic logic [8:0] reach(input logic [6:0] distance);
     logic [8:0] result;
     for (int j = 0; j <= 8; j++)
@@ -46,7 +46,7 @@ module tile_walker
     return result;
   endfunction
 
-  // First row at or below row y that holds a bin of this tile. start is the
+  // first row at or below row y that holds a bin of this tile. start is the
   // x offset from x min of the tile's first bin in row y, and a row further
   // down by offset begins offset * width bins later in n. columns[k] is set
   // when x min + k lies in the box, and rows[j] when y + j does.
@@ -66,7 +66,7 @@ module tile_walker
     logic       seen;
     logic [2:0] column;
 
-    // turned[v]: a row whose first bin lies v columns before start has one
+    // columns seen from start
     for (int v = 0; v < 8; v++)
       turned[v] = columns[start - 3'(v)];
     for (int offset = 0; offset <= 8; offset++)
@@ -125,7 +125,7 @@ module tile_walker
   end
 
   // clamp and first bin of the head
-  // Columns and rows are compared as distances from the box corner, so the
+  // columns and rows are compared as distances from the box corner, so the
   // clamp does not stand in front of the row lookup.
   logic [8:0] head_columns;
   logic [8:0] head_rows;
@@ -271,8 +271,8 @@ module tile_walker
 
   assign clear_value = p_depth[15:0];
 
-  // A close is merged into the primitive in W when it can be, so that a
-  // closing primitive with no bin here costs no cycle. Each close takes one
+  // a close is merged into the primitive in W when it can be, so that a
+  // closing primitive with no bin here costs no cycle. each close takes one
   // of the two stream bank halves until the drain frees it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,7 +332,7 @@ module tile_walker
 
   assign w_row = find_row(w_next_start, w_width[2:0], w_columns, reach({1'b0, w_y_last - w_next_y}), w_x_min, w_next_y, 1'b1);
 
-  // The step and row registers tick only on a load or a step, so the choice
+  // the step and row registers tick only on a load or a step, so the choice
   // between the two is made from W's own state and not from the late load.
   always_ff @(posedge step_clk) begin
     if (w_reload) begin
@@ -400,8 +400,8 @@ module tile_walker
       w_b3 <= p_b * 18'sd3;
     end
 
-    // A row step moves offset rows down and shift bins across, both held as
-    // high and low parts so that the step is a sum of a few terms. A step to
+    // a row step moves offset rows down and shift bins across, both held as
+    // high and low parts so that the step is a sum of a few terms. a step to
     // the left takes the complement of A and adds the missing one back.
     always_comb begin
       case ({w_next_offset[3], w_next_offset[2]})

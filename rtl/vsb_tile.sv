@@ -26,7 +26,7 @@ module vsb_tile
   output logic [7:0]             scan_out
 );
 
-  // Reset and tile number are registered at the edge like every other input,
+  // reset and tile number are registered at the edge like every other input,
   // so the reset tree inside the tile starts from a local flop.
   logic       rst_n;
   logic [2:0] tile_number;
