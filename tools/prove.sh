@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/prove.sh TOP NETLIST WORK_DIR
+# usage: tools/prove.sh TOP NETLIST WORK_DIR ?SYNTHESIS_STAGES?
 # Proves a synthesized or placed netlist equal to the RTL with scan_en held low. The scan
 # outputs come off the reference and off a copy of the netlist, because only the netlist
 # has chains. The checker refuses paths through links, so it runs in the real folder.
@@ -55,6 +55,11 @@ report_json: 'report.json'
 END
 if [ "$top" = vsb_top ]; then
     echo "control_rule: off" >> "$work/job.yaml"
+    echo "reset: {core_rst_n: 0, fabric_rst_n: 0}" >> "$work/job.yaml"
+    echo "reset_cycles: 4" >> "$work/job.yaml"
+fi
+if [ $# -gt 3 ]; then
+    echo "hints: ['$(realpath "$4")']" >> "$work/job.yaml"
 fi
 
 cd "$work"

@@ -33,14 +33,50 @@ $(TILE)/placed.odb: $(TILE)/scan_stitch.odb flow/tile/place_repair.tcl flow/tile
 	$(TILE_LAYOUT) flow/tile/place_repair.tcl > $(TILE)/place_repair.log 2>&1
 
 # reports of a stage in one mode, e.g. build/vsb_tile/placed_func.rpt
-$(TILE)/%_func.rpt $(TILE)/%_shift.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/common/reports.tcl
-	STAGE=$* VSB_MODE=func $(TILE_LAYOUT) flow/tile/report.tcl > $(TILE)/$*_func.rpt 2>&1
-	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $(TILE)/$*_shift.rpt 2>&1
+$(TILE)/%_func.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=func $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
+$(TILE)/%_shift.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
 
 # timing views for the top, one corner a session
-$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
 	STAGE=placed CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
 $(TILE)/vsb_tile_FF.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
 	STAGE=placed CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
 $(TILE)/vsb_tile_TT.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
 	STAGE=placed CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
+
+# equivalence of the placed tile with the RTL, scan held off
+$(TILE)/placed_proof.log: $(TILE)/placed.odb tools/prove.sh $(wildcard rtl/*.sv)
+	THREADS=$(THREADS) tools/prove.sh vsb_tile $(TILE)/placed.v $(TILE)/proof > $@ 2>&1
+
+# top layout through placement, on the tile's views
+TOP := build/vsb_top
+TOP_LAYOUT = BUILD=$(TOP) THREADS=$(THREADS) $(LAYOUT)
+TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
+TILE_VIEWS := $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib
+
+$(TOP)/synth.v: $(TILE_VIEWS)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE_VIEWS) rtl/vsb_top.sv flow/top/floorplan.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1
+$(TOP)/scan_swap.odb: $(TOP)/floorplan.odb flow/top/scan_swap.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/scan_swap.tcl > $(TOP)/scan_swap.log 2>&1
+$(TOP)/pins.odb: $(TOP)/scan_swap.odb flow/top/pins.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/pins.tcl > $(TOP)/pins.log 2>&1
+$(TOP)/taps.odb: $(TOP)/pins.odb flow/top/taps.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/taps.tcl > $(TOP)/taps.log 2>&1
+$(TOP)/grid.odb: $(TOP)/taps.odb flow/top/grid.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/grid.tcl > $(TOP)/grid.log 2>&1
+$(TOP)/global_place.odb: $(TOP)/grid.odb flow/top/global_place.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc rtl/vsb_top.sv
+	$(TOP_LAYOUT) flow/top/global_place.tcl > $(TOP)/global_place.log 2>&1
+$(TOP)/scan_stitch.odb: $(TOP)/global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
+	$(TOP_LAYOUT) flow/top/scan_stitch.tcl > $(TOP)/scan_stitch.log 2>&1
+$(TOP)/placed.odb: $(TOP)/scan_stitch.odb flow/top/place_repair.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc
+	$(TOP_LAYOUT) flow/top/place_repair.tcl > $(TOP)/place_repair.log 2>&1
+
+$(TOP)/%_func.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=func $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
+$(TOP)/%_shift.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=shift $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
+$(TOP)/%_mbist.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+	STAGE=$* VSB_MODE=mbist $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
