@@ -81,6 +81,31 @@ set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -async_pins
 set_max_delay 952 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
 
+# reset bypass
+# The reset ports reach the reset synchronisers' clear pins and, through each synchroniser's
+# bypass mux, the synchronous resets. Synthesis may build that mux as a hazard-free gate with
+# a consensus term, or copy it, and the timer then sees the port through it with test_mode low.
+if {$mode ne "shift"} {
+    set clears [lmap pin [all_registers -async_pins] { get_full_name $pin }]
+    set nets [get_nets {core_rst_n fabric_rst_n}]
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set kind [get_lib_cells -of_objects $cell]
+            if {[get_full_name $pin] in $clears} {
+                continue
+            } elseif {[get_property $kind is_buffer] || [get_property $kind is_inverter]} {
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                # test_mode is low outside shift, so no bypass mux passes the reset port
+                set_disable_timing $pin
+            }
+        }
+        set nets $next
+    }
+}
+
 # output fifo, core to fabric
 # The beat write pointer crosses in Gray code through a two-flop synchroniser, so only its skew
 # between bits matters. One core period bounds it, and hold is left to the synchroniser.
@@ -116,6 +141,16 @@ if {$mode eq "layout"} {
     # scan_en stays free during layout, so that shift paths are repaired too. It is static against
     # the fabric clock, and the shift mode times its paths into fabric flops at one 10 ns clock.
     set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+}
+
+# scan lockup latches
+# A lockup latch hands a chain from one clock's flops to the other's. Outside shift the two
+# clocks are asynchronous, so its path into the next flop's SI is a crossing and one core
+# period bounds it. In shift the clocks run in phase and the path stays timed.
+set lockups [get_cells -quiet *_lockup]
+if {$mode ne "shift" && [llength $lockups]} {
+    set_max_delay 952 -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
 }
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,5 @@
 set platform /opt/orfs/flow/platforms/asap7
 set kit_vts {L R}
-set kit_corners {SS slow FF fast TT typical}
 
 # The kit's fractional-drive cells crowd the pin tracks. Flops keep to DFFHQN and its
 # SDFH twin. Latches and clock gates come only from the wrappers and the scan script.

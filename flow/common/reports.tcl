@@ -49,7 +49,7 @@ proc report_scan_chains {inputs} {
 proc driving_port {iterm} {
     set net [$iterm getNet]
     set inverted 0
-    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
         foreach bterm [$net getBTerms] {
             return [expr {$inverted ? "" : [$bterm getName]}]
         }

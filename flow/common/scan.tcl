@@ -1,5 +1,6 @@
-# Flops are swapped and stitched by odb calls, because the router's own scan commands
-# fail on this kit. SDFH has two pins more than DFFHQN, so each flop is made anew.
+# Flops are swapped and stitched by odb calls, because the router has no scan commands of
+# its own and OpenROAD's fail on this kit. SDFH has two pins more than DFFHQN, so each flop
+# is made anew under its old name.
 
 proc scan_twin {master} {
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
@@ -94,8 +95,8 @@ proc order_scan_chains {flops count ports_edge} {
     return $chains
 }
 
-# A chain must not end on the first stage of a synchroniser, whose output the next
-# capture would take as a crossing. Such an end trades places with the flop before it.
+# A chain that ended on a synchroniser's first stage would lead that stage to a port, which
+# the crossing check refuses, so such an end trades places with the flop before it.
 proc scan_chain_end {chain avoid} {
     set last [lindex $chain end]
     if {$avoid eq "" || ![string match $avoid [$last getName]]} {
@@ -199,7 +200,7 @@ proc scan_flops {} {
 proc scan_next_link {net} {
     set nets [list $net]
     set port ""
-    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    for {set level 0} {$level < 64 && [llength $nets]} {incr level} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

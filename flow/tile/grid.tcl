@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M6 stripes are the tile's supply pins and run across the whole tile. Their pitch
 # and offset put every stripe centre on an M6 track (0.016 um + 0.064 um steps) counted
 # from the die's corner, and the die's height keeps them there when the tile is mirrored.
-# The offset counts from the core's edge to the first stripe's centre.
+# The offset counts from the core's edge to the first stripe's centre, at least eight
+# tracks in.
 set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0}]
 set m6_width 0.288
 set m6_offset [expr {fmod(0.016 - $core_bottom, 0.064) + 0.512}]
