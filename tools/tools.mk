@@ -6,7 +6,7 @@ SIMULATE = poppy sim
 PROVE = eqcheck --config
 
 # synthesis of either level; QUEUE_DEPTH empty keeps the package's value
-build/%/synth.v: tools/synth.tcl constraints/%.sdc $(wildcard rtl/*.sv)
+build/%/synth.v: $(call stamp,tools/synth.tcl constraints/%.sdc $(wildcard rtl/*.sv))
 	mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
 
@@ -15,39 +15,39 @@ TILE := build/vsb_tile
 TILE_LAYOUT = BUILD=$(TILE) THREADS=$(THREADS) $(LAYOUT)
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
 
-$(TILE)/floorplan.odb: $(TILE)/synth.v flow/tile/floorplan.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(call stamp,flow/tile/floorplan.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1
-$(TILE)/scan_swap.odb: $(TILE)/floorplan.odb flow/tile/scan_swap.tcl $(TILE_COMMON)
+$(TILE)/scan_swap.odb: $(TILE)/floorplan.odb $(call stamp,flow/tile/scan_swap.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/scan_swap.tcl > $(TILE)/scan_swap.log 2>&1
-$(TILE)/pins.odb: $(TILE)/scan_swap.odb flow/tile/pins.tcl $(TILE_COMMON)
+$(TILE)/pins.odb: $(TILE)/scan_swap.odb $(call stamp,flow/tile/pins.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/pins.tcl > $(TILE)/pins.log 2>&1
-$(TILE)/taps.odb: $(TILE)/pins.odb flow/tile/taps.tcl $(TILE_COMMON)
+$(TILE)/taps.odb: $(TILE)/pins.odb $(call stamp,flow/tile/taps.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/taps.tcl > $(TILE)/taps.log 2>&1
-$(TILE)/grid.odb: $(TILE)/taps.odb flow/tile/grid.tcl $(TILE_COMMON)
+$(TILE)/grid.odb: $(TILE)/taps.odb $(call stamp,flow/tile/grid.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/grid.tcl > $(TILE)/grid.log 2>&1
-$(TILE)/global_place.odb: $(TILE)/grid.odb flow/tile/global_place.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+$(TILE)/global_place.odb: $(TILE)/grid.odb $(call stamp,flow/tile/global_place.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/global_place.tcl > $(TILE)/global_place.log 2>&1
-$(TILE)/scan_stitch.odb: $(TILE)/global_place.odb flow/tile/scan_stitch.tcl $(TILE_COMMON)
+$(TILE)/scan_stitch.odb: $(TILE)/global_place.odb $(call stamp,flow/tile/scan_stitch.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/scan_stitch.tcl > $(TILE)/scan_stitch.log 2>&1
-$(TILE)/placed.odb: $(TILE)/scan_stitch.odb flow/tile/place_repair.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc
+$(TILE)/placed.odb: $(TILE)/scan_stitch.odb $(call stamp,flow/tile/place_repair.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/place_repair.tcl > $(TILE)/place_repair.log 2>&1
 
 # reports of a stage in one mode, e.g. build/vsb_tile/placed_func.rpt
-$(TILE)/%_func.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl
+$(TILE)/%_func.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=func $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
-$(TILE)/%_shift.rpt: $(TILE)/%.odb flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl
+$(TILE)/%_shift.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
 
 # timing views for the top, one corner a session
-$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
 	STAGE=placed CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
-$(TILE)/vsb_tile_FF.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+$(TILE)/vsb_tile_FF.lib: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
 	STAGE=placed CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
-$(TILE)/vsb_tile_TT.lib: $(TILE)/placed.odb flow/tile/abstract.tcl constraints/vsb_tile_views.sdc
+$(TILE)/vsb_tile_TT.lib: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
 	STAGE=placed CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
 
 # equivalence of the placed tile with the RTL, scan held off
-$(TILE)/placed_proof.log: $(TILE)/placed.odb tools/prove.sh $(wildcard rtl/*.sv)
+$(TILE)/placed_proof.log: $(TILE)/placed.odb $(call stamp,tools/prove.sh $(wildcard rtl/*.sv))
 	THREADS=$(THREADS) tools/prove.sh vsb_tile $(TILE)/placed.v $(TILE)/proof > $@ 2>&1
 
 # top layout through placement, on the tile's views
@@ -57,26 +57,36 @@ TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flo
 TILE_VIEWS := $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib
 
 $(TOP)/synth.v: $(TILE_VIEWS)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE_VIEWS) rtl/vsb_top.sv flow/top/floorplan.tcl $(TOP_COMMON)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE_VIEWS) $(call stamp,rtl/vsb_top.sv flow/top/floorplan.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1
-$(TOP)/scan_swap.odb: $(TOP)/floorplan.odb flow/top/scan_swap.tcl $(TOP_COMMON)
+$(TOP)/scan_swap.odb: $(TOP)/floorplan.odb $(call stamp,flow/top/scan_swap.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/scan_swap.tcl > $(TOP)/scan_swap.log 2>&1
-$(TOP)/pins.odb: $(TOP)/scan_swap.odb flow/top/pins.tcl $(TOP_COMMON)
+$(TOP)/pins.odb: $(TOP)/scan_swap.odb $(call stamp,flow/top/pins.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/pins.tcl > $(TOP)/pins.log 2>&1
-$(TOP)/taps.odb: $(TOP)/pins.odb flow/top/taps.tcl $(TOP_COMMON)
+$(TOP)/taps.odb: $(TOP)/pins.odb $(call stamp,flow/top/taps.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/taps.tcl > $(TOP)/taps.log 2>&1
-$(TOP)/grid.odb: $(TOP)/taps.odb flow/top/grid.tcl $(TOP_COMMON)
+$(TOP)/grid.odb: $(TOP)/taps.odb $(call stamp,flow/top/grid.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/grid.tcl > $(TOP)/grid.log 2>&1
-$(TOP)/global_place.odb: $(TOP)/grid.odb flow/top/global_place.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc rtl/vsb_top.sv
+$(TOP)/global_place.odb: $(TOP)/grid.odb $(call stamp,flow/top/global_place.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc rtl/vsb_top.sv)
 	$(TOP_LAYOUT) flow/top/global_place.tcl > $(TOP)/global_place.log 2>&1
-$(TOP)/scan_stitch.odb: $(TOP)/global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
+$(TOP)/scan_stitch.odb: $(TOP)/global_place.odb $(call stamp,flow/top/scan_stitch.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/scan_stitch.tcl > $(TOP)/scan_stitch.log 2>&1
-$(TOP)/placed.odb: $(TOP)/scan_stitch.odb flow/top/place_repair.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc
+$(TOP)/placed.odb: $(TOP)/scan_stitch.odb $(call stamp,flow/top/place_repair.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc)
 	$(TOP_LAYOUT) flow/top/place_repair.tcl > $(TOP)/place_repair.log 2>&1
 
-$(TOP)/%_func.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+$(TOP)/%_func.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=func $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
-$(TOP)/%_shift.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+$(TOP)/%_shift.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=shift $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
-$(TOP)/%_mbist.rpt: $(TOP)/%.odb flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl
+$(TOP)/%_mbist.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=mbist $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
+
+# own checks: simulator command for the harnesses, timer for the timing scripts, and
+# delay-free cell models written from the kit's typical Liberty
+CHECK_SIMULATE = SIMULATE_COMMAND='$(SIMULATE) -f {files} --top {top}'
+CHECK_TIMER = $(LAYOUT)
+CELL_MODELS ?= build/checks/cell_models.v
+KIT_NLDM := /opt/orfs/flow/platforms/asap7/lib/NLDM
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	gatesyn models $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib $(firstword $(sort $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(family)_$(vt)VT_TT_*.lib*))))) -o $@ > $(@D)/cell_models.log 2>&1
