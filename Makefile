@@ -3,18 +3,31 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all sim bench bench-depth4 tile-place top-place views equiv-tile early ci checks signoff clean
+.PHONY: all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-selftest ci clean FORCE
 all: tile-place
+
+# content stamps
+# A stamp is rewritten only when its file's content changes, so a stage is
+# redone when its inputs change and not when their dates do.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
 
 include tools/tools.mk
 
-TILE_STAGES := floorplan scan_swap pins taps grid global_place scan_stitch placed
+TILE := build/vsb_tile
 TOP := build/vsb_top
+KIT := /opt/orfs/flow/platforms/asap7
 
-# simulation of one bench run in the project's simulator
+# one bench run in the project's simulator
 sim:
 	mkdir -p build/sim
 	$(SIMULATE) -f tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/$(TEST).log
+	grep -q '^BENCH PASS' build/sim/$(TEST).log
 
 # the small-primitive run with the tile's queue at its smallest depth
 bench-depth4:
@@ -22,31 +35,45 @@ bench-depth4:
 	$(SIMULATE) -f tb/files.f --top vsb_top_tb --seed $(SEED) +define+VSB_QUEUE_DEPTH=4 +test=small +period_ns=0.952 | tee build/sim/small_depth4.log
 	grep -q '^BENCH PASS' build/sim/small_depth4.log
 
-# sign-off bench and mutants of both levels
+# sign-off bench of both levels
 bench:
 	signoff run signoff/vsb_top.toml --only lock,design,bench --out build/signoff/top_bench
 	signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/tile_bench
 
 # layout through placement
-tile-place: build/vsb_tile/placed.odb build/vsb_tile/placed_func.rpt build/vsb_tile/placed_shift.rpt
-views: build/vsb_tile/vsb_tile.lef build/vsb_tile/vsb_tile_SS.lib build/vsb_tile/vsb_tile_TT.lib build/vsb_tile/vsb_tile_FF.lib
-top-place: $(TOP)/placed.odb
+tile-place: $(TILE)/placed.odb $(TILE)/placed_func.rpt $(TILE)/placed_shift.rpt
+views: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib $(TILE)/vsb_tile_TT.lib $(TILE)/vsb_tile_FF.lib
+top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TOP)/placed_mbist.rpt
 
 # equivalence of the placed tile with the RTL
-equiv-tile: build/vsb_tile/placed.odb
-	tools/prove.sh vsb_tile build/vsb_tile/placed.v build/equiv/vsb_tile
+equiv-tile: $(TILE)/placed_proof.log
 
-# constraints and taps of both levels before routing
-early: build/vsb_tile/placed.odb $(TOP)/placed.def
-	signoff run signoff/vsb_tile.toml --early build/vsb_tile/placed.def --out build/signoff/tile_early
-	signoff run signoff/vsb_top.toml --early $(TOP)/placed.def --out build/signoff/top_early
+# constraints and taps before routing
+early: $(TILE)/placed.odb $(TOP)/synth.v
+	signoff run signoff/vsb_tile.toml --early $(TILE)/placed.def --out build/signoff/tile_early
+	signoff run signoff/vsb_top.toml --early $(TOP)/synth.v --out build/signoff/top_early
 
-# the project's own checks
-checks: build/vsb_tile/placed.def
-	python3 scripts/check_floorplan.py --level tile build/vsb_tile/placed.def
+# the project's own checks on what is built
+checks: $(TILE)/placed.odb $(CELL_MODELS)
+	python3 scripts/check_floorplan.py vsb_tile $(TILE)/placed.def
+	python3 scripts/vt_share.py vsb_tile=$(TILE)/placed.def
+	$(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --def $(TILE)/placed.def --cell-models $(CELL_MODELS)
+	$(CHECK_SIMULATE) python3 scripts/xprop_check.py
+
+# each own check fails on its bad input with the failure it names
+check-selftest: $(CELL_MODELS)
+	mkdir -p build/checks
+	! python3 scripts/check_floorplan.py vsb_top tests/cases/floorplan_bad/vsb_top.def --lef tests/cases/floorplan_bad/vsb_tile.lef > build/checks/floorplan_bad.log 2>&1
+	grep -q '^FAIL' build/checks/floorplan_bad.log
+	! python3 scripts/vt_share.py slvt_heavy=tests/cases/vt_share/slvt_heavy.v > build/checks/vt_bad.log 2>&1
+	grep -q 'FAIL vt_share slvt_heavy: SLVT 57.1%' build/checks/vt_bad.log
+	! $(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --netlist tests/cases/scan_shift/broken_link.v --cell-models $(CELL_MODELS) --label broken_link > build/checks/scan_bad.log 2>&1
+	grep -q 'FAIL scan_shift broken_link link scan_in\[5\]' build/checks/scan_bad.log
+	! $(CHECK_SIMULATE) python3 scripts/xprop_check.py --netlist tests/cases/xprop_check/unreset_ready.v --cell-models $(CELL_MODELS) --label unreset_ready > build/checks/xprop_bad.log 2>&1
+	grep -q 'FAIL xprop unreset_ready func prim_ready' build/checks/xprop_bad.log
 
 ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/vsb_tile build/vsb_top build/sim build/equiv build/signoff
+	rm -rf $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)

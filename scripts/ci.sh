@@ -44,7 +44,8 @@ step tile-early verdict build/ci/tile_early.log \
     signoff run signoff/vsb_tile.toml --early build/vsb_tile/placed.def --out build/signoff/ci_tile_early
 step top-early verdict build/ci/top_early.log \
     signoff run signoff/vsb_top.toml --early build/vsb_top/synth.v --out build/signoff/ci_top_early
-step floorplan make checks
+step own-checks make checks
+step own-checks-fail make check-selftest
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+# targets
+TILE_UTILIZATION = 58.0
+TILE_UTILIZATION_TOLERANCE = 3.0
+TILE_SQUARE = 0.10
+TOP_ASPECT = 1.6
+TOP_ASPECT_TOLERANCE = 0.05
+MAX_CHANNEL = 12.0
+CHAIN_SPREAD = 0.10
+HOLD_ROWS = 3.0
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+LEVELS = {
+    "vsb_tile": {"chains": 8, "top_layer": "M6", "settings": "flow/tile/settings.tcl"},
+    "vsb_top": {"chains": 12, "top_layer": "M7", "settings": "flow/top/settings.tcl"},
+}
+
+
+class Design:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [value / self.units for value in die]
+        self.rows = [(float(x) / self.units, float(y) / self.units, int(count) * int(step) / self.units)
+                     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)]
+        self.components = {}
+        for name, master, status, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", self.section(text, "COMPONENTS"), re.M):
+            self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
+        self.unplaced = len(re.findall(r"^\s*- \S+ \S+(?: \+ SOURCE \w+)? ;", self.section(text, "COMPONENTS"), re.M))
+        self.pins = {}
+        for block in re.split(r"\n\s*- ", self.section(text, "PINS"))[1:]:
+            name = block.split()[0]
+            layer = re.search(r"LAYER (\S+)", block)
+            place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            special = "+ SPECIAL" in block
+            if layer and place and not special:
+                self.pins[name] = (layer.group(1), int(place.group(1)) / self.units, int(place.group(2)) / self.units)
+        self.blockages = []
+        for block in re.split(r"\n\s*- ", self.section(text, "BLOCKAGES"))[1:]:
+            if block.startswith("PLACEMENT"):
+                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+                    self.blockages.append(("+ SOFT" in block, [int(value) / self.units for value in box]))
+        self.regions = {}
+        for name, body, _ in re.findall(r"^\s*- (\S+) ((?:\( -?\d+ -?\d+ \) ?)+)(.*?);", self.section(text, "REGIONS"), re.M):
+            boxes = [[int(value) / self.units for value in box]
+                     for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
+            self.regions[name] = boxes
+        self.members = {}
+        for members, region in re.findall(r"^\s*- \S+((?:\s+[^+\s;]+)*)\s+\+ REGION (\S+)", self.section(text, "GROUPS"), re.M):
+            self.members.setdefault(region, []).extend(members.split())
+        self.nets = {}
+        self.ports_of = {}
+        for block in re.split(r"\n\s*- ", self.section(text, "NETS"))[1:]:
+            name = block.split()[0]
+            connections = re.findall(r"\( (\S+) (\S+) \)", block.split("+ ROUTED")[0].split(";")[0])
+            self.nets[name] = connections
+        self.net_of = {}
+        for net, connections in self.nets.items():
+            for component, pin in connections:
+                self.net_of[(component, pin)] = net
+        self.special_layers = {}
+        for block in re.split(r"\n\s*- ", self.section(text, "SPECIALNETS"))[1:]:
+            name = block.split()[0]
+            self.special_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", block))
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return match.group(1) if match else ""
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def box_of(design, sizes, name):
+    master, x, y, orient = design.components[name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def edge_of(design, pin):
+    _, x, y = design.pins[pin]
+    x0, y0, x1, y1 = design.die
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def next_link(design, net):
+    """The SI pin or lockup latch that a net reaches through buffers and inverters, else the output ports it reaches."""
+    nets = [net]
+    ports = []
+    for _ in range(64):
+        following = []
+        for current in nets:
+            for component, pin in design.nets.get(current, []):
+                if component == "PIN":
+                    ports.append(pin)
+                    continue
+                master = design.components.get(component, ("",))[0]
+                if pin == "SI":
+                    return "flop", component
+                if pin == "D" and master.startswith("DLL"):
+                    return "latch", component
+                if pin == "A" and re.match(r"(BUF|INV|HB)", master) and (component, "Y") in design.net_of:
+                    following.append(design.net_of[(component, "Y")])
+        nets = following
+    return "ports", ports
+
+
+def trace_chain(design, port):
+    """Flops of the chain from a scan input port, and the output ports that its last flop reaches."""
+    net = design.net_of.get(("PIN", port))
+    flops = []
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        kind, item = next_link(design, net)
+        if kind == "flop":
+            flops.append(item)
+            net = design.net_of.get((item, "QN"))
+        elif kind == "latch":
+            net = design.net_of.get((item, "Q"))
+        else:
+            return flops, [pin for pin in item if pin != port]
+    return flops, []
+
+
+def check_settings(report, level):
+    settings = LEVELS[level]["settings"]
+    top = LEVELS[level]["top_layer"]
+    if not os.path.exists(settings):
+        report.check("routing layers", False, f"{settings} is missing")
+        return
+    with open(settings) as handle:
+        match = re.search(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", handle.read())
+    if not match:
+        report.check("routing layers", False, f"{settings} sets no signal layers")
+        return
+    report.check("routing layers", LAYERS.index(match.group(2)) <= LAYERS.index(top),
+                 f"signals on {match.group(1)} to {match.group(2)} in {settings}, limit {top}")
+
+
+def check_common(report, design, level):
+    top = LEVELS[level]["top_layer"]
+    report.check("placement", design.unplaced == 0 and len(design.components) > 0,
+                 f"{len(design.components)} placed, {design.unplaced} unplaced")
+    high = sorted(name for name, (layer, _, _) in design.pins.items()
+                  if layer not in LAYERS or LAYERS.index(layer) > LAYERS.index(top))
+    report.check("pin layers", not high, f"{len(design.pins)} signal pins, {len(high)} above {top} {high[:4]}")
+    signal_special = sorted(net for net, layers in design.special_layers.items()
+                            if net not in ("VDD", "VSS") and layers)
+    report.check("supply-only special nets", not signal_special, f"special wiring on {signal_special[:4] or 'supplies only'}")
+
+
+def check_chains(report, design, level, prefix, avoid):
+    expected = LEVELS[level]["chains"]
+    lengths = []
+    broken = []
+    bad_ends = []
+    for index in range(expected):
+        flops, endings = trace_chain(design, f"{prefix}scan_in[{index}]")
+        lengths.append(len(flops))
+        if f"{prefix}scan_out[{index}]" not in endings:
+            broken.append(index)
+        if flops and re.search(avoid, flops[-1]):
+            bad_ends.append(index)
+    report.check("scan chain count", not broken and all(lengths),
+                 f"{expected} expected, {sum(1 for length in lengths if length)} traced, broken {broken}")
+    spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
+    report.check("scan chain balance", spread <= CHAIN_SPREAD,
+                 f"lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}% (limit {100 * CHAIN_SPREAD:.0f}%)")
+    report.check("scan chain ends", not bad_ends, f"chains ending on a synchroniser's first stage: {bad_ends}")
+
+
+def check_tile(report, design, sizes):
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    report.check("tile shape", abs(width - height) / max(width, height) <= TILE_SQUARE,
+                 f"{width:.3f} x {height:.3f} um, square within {100 * TILE_SQUARE:.0f}%")
+    core = sum(length * 0.27 for _, _, length in design.rows)
+    cells = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design.components.values())
+    utilization = 100 * cells / core if core else 0.0
+    report.check("utilization", abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of the rows, target {TILE_UTILIZATION:.0f} +/- {TILE_UTILIZATION_TOLERANCE:.0f}")
+    wrong = sorted(pin for pin in design.pins
+                   if edge_of(design, pin) != ("south" if pin.startswith(("scan_in", "scan_out")) else "north"))
+    report.check("pin sides", not wrong, f"scan ports south, all others on the spine edge (north); misplaced {wrong[:4]}")
+    check_chains(report, design, "vsb_tile", "", r"sync\.sample")
+
+
+def check_top(report, design, sizes):
+    x0, y0, x1, y1 = design.die
+    aspect = (x1 - x0) / (y1 - y0)
+    report.check("outline", abs(aspect - TOP_ASPECT) <= TOP_ASPECT * TOP_ASPECT_TOLERANCE,
+                 f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.3f}:1, target {TOP_ASPECT}:1 within {100 * TOP_ASPECT_TOLERANCE:.0f}%")
+
+    # tiles
+    tiles = {}
+    for name, (master, _, _, orient) in design.components.items():
+        if master == "vsb_tile":
+            _, ports = next_link(design, design.net_of.get((name, "scan_out[0]")))
+            match = re.match(r"tile_scan_out\[(\d+)\]", ports[0]) if ports else None
+            tiles[int(match.group(1)) // 8 if match else name] = name
+    report.check("tile count", sorted(tiles) == list(range(8)), f"{len(tiles)} tiles, numbered {sorted(map(str, tiles))}")
+    if sorted(tiles) != list(range(8)):
+        return
+    boxes = {tile: box_of(design, sizes, name) for tile, name in tiles.items()}
+    wrong = [tile for tile, name in tiles.items() if design.components[name][3] != ("N" if tile < 4 else "FS")]
+    report.check("tile orientation", not wrong, f"south row R0, north row MX; wrong {wrong}")
+    order = all(boxes[tile][2] <= boxes[tile + 1][0] + 1e-6 for tile in (0, 1, 2, 4, 5, 6))
+    rows = all(boxes[tile][3] <= boxes[tile + 4][1] for tile in range(4))
+    report.check("tile rows", order and rows, "tiles 0 to 3 south and 4 to 7 north, west to east")
+    channels = [boxes[tile + 1][0] - boxes[tile][2] for tile in (0, 1, 2, 4, 5, 6)]
+    report.check("channels", max(channels) <= MAX_CHANNEL + 1e-6,
+                 f"{min(channels):.3f} to {max(channels):.3f} um, limit {MAX_CHANNEL:.0f}")
+    spine_bottom = max(boxes[tile][3] for tile in range(4))
+    spine_top = min(boxes[tile][1] for tile in range(4, 8))
+
+    # banks
+    banks = {name: box_of(design, sizes, name) for name, (master, _, _, _) in design.components.items()
+             if master.startswith("fakeregfile_")}
+    report.check("bank count", len(banks) == 16, f"{len(banks)} banks")
+    outside = [name for name, box in banks.items() if box[1] < spine_bottom - 1e-6 or box[3] > spine_top + 1e-6]
+    report.check("banks in the spine", not outside, f"spine y {spine_bottom:.3f} to {spine_top:.3f}; outside {outside[:3]}")
+    facing = []
+    for name, box in banks.items():
+        middle = (box[0] + box[2]) / 2
+        column = min(range(4), key=lambda tile: abs((boxes[tile][0] + boxes[tile][2]) / 2 - middle))
+        column_middle = (boxes[column][0] + boxes[column][2]) / 2
+        expected = "FN" if middle < column_middle else "N"
+        if design.components[name][3] != expected:
+            facing.append(name)
+    report.check("bank orientation", not facing, f"R0 or MY with the pins toward the middle of the column; wrong {facing[:3]}")
+    overlaps = [(a, b) for a in banks for b in banks if a < b and overlap(banks[a], banks[b])]
+    report.check("bank overlap", not overlaps, f"{len(overlaps)} overlapping pairs")
+
+    # keep-outs
+    missing = []
+    intruders = set()
+    for name, box in banks.items():
+        pin_edge = box[2] if design.components[name][3] == "FN" else box[0]
+        empty = [rect for name, rects in design.regions.items()
+                 if all(design.components.get(member, ("",))[0].startswith("TAPCELL") for member in design.members.get(name, []))
+                 for rect in rects]
+        strips = [rect for rect in empty
+                  if abs((rect[0] if pin_edge == box[2] else rect[2]) - pin_edge) < 0.06
+                  and rect[2] - rect[0] >= HOLD_ROWS and rect[1] <= box[1] + 0.27 and rect[3] >= box[3] - 0.27]
+        if not strips:
+            missing.append(name)
+            continue
+        for component, (master, _, _, _) in design.components.items():
+            if master in sizes and not re.match(r"(TAPCELL|BUF|INV|HB|fakeregfile|vsb_tile)", master):
+                if overlap(box_of(design, sizes, component), strips[0]):
+                    intruders.add(component)
+    report.check("bank keep-outs", not missing,
+                 f"a fence of taps alone, {HOLD_ROWS:.0f} um or more wide, at each bank's pin edge; missing at {missing[:3]}")
+    report.check("keep-outs free", not intruders,
+                 f"only taps and buffers in the keep-outs; other cells {sorted(intruders)[:3]}")
+
+    # pins
+    expected = {}
+    for pin in design.pins:
+        if pin.startswith(("prim_", "test_mode", "scan_en", "mbist_", "scan_in", "scan_out", "core_")):
+            expected[pin] = "west"
+        elif pin.startswith(("axi_", "status_", "fabric_")):
+            expected[pin] = "east"
+        elif pin.startswith("tile_scan_"):
+            expected[pin] = "south" if int(re.search(r"\[(\d+)\]", pin).group(1)) // 8 < 4 else "north"
+    wrong = sorted(pin for pin, edge in expected.items() if edge_of(design, pin) != edge)
+    unknown = sorted(set(design.pins) - set(expected))
+    report.check("pin sides", not wrong and not unknown, f"{len(expected)} pins; wrong side {wrong[:4]}, unexpected {unknown[:4]}")
+    spine = [pin for pin in design.pins if pin.startswith(("prim_", "axi_", "status_"))
+             and not spine_bottom <= design.pins[pin][2] <= spine_top]
+    report.check("pins at the spine", not spine, f"stream, AXI and status ports within y {spine_bottom:.1f} to {spine_top:.1f}; off {spine[:4]}")
+    clock = [pin for pin in ("core_clk", "core_rst_n") if pin in design.pins and design.pins[pin][2] > boxes[0][1]]
+    report.check("clock entry", not clock and "core_clk" in design.pins, "core_clk and core_rst_n at the west edge's south end")
+    front = []
+    for pin in expected:
+        if pin.startswith("tile_scan_"):
+            tile = int(re.search(r"\[(\d+)\]", pin).group(1)) // 8
+            if not boxes[tile][0] <= design.pins[pin][1] <= boxes[tile][2]:
+                front.append(pin)
+    report.check("tile scan ports", not front, f"in front of their tile; elsewhere {front[:4]}")
+    report.check("supply layers", design.special_layers.get("VDD", set()) >= {"M8", "M9"},
+                 f"VDD on {sorted(design.special_layers.get('VDD', set()))}")
+    check_chains(report, design, "vsb_top", "", r"sync\.sample")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF for block sizes")
+    args = parser.parse_args()
+
+    lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + args.lef
+    if args.level == "vsb_top" and not args.lef:
+        lefs.append("build/vsb_tile/vsb_tile.lef")
+    missing = [path for path in [args.def_file] + lefs if not os.path.exists(path)]
+    if missing:
+        sys.exit(f"FAIL  inputs: missing {missing}")
+    design = Design(args.def_file)
+    sizes = read_sizes(lefs)
+    unknown = sorted({master for master, _, _, _ in design.components.values() if master not in sizes})
+    if unknown:
+        sys.exit(f"FAIL  masters: no LEF for {unknown[:4]}")
+
+    report = Report()
+    check_common(report, design, args.level)
+    check_settings(report, args.level)
+    if args.level == "vsb_tile":
+        check_tile(report, design, sizes)
+    else:
+        check_top(report, design, sizes)
+    print(f"{report.failures} failed" if report.failures else "all passed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
