@@ -1,0 +1,970 @@
+Specification of the visibility-stream binner
+=============================================
+
+The visibility-stream binner (``vsb_top``) is the binning stage of a
+binning-pass mobile GPU. It takes set-up primitives from the setup unit, tests
+each one against a coarse depth buffer in every 128 x 128-pixel bin that its
+bounding box touches, and writes one visibility bit per primitive and bin to
+memory through an AXI4 write master. It is built on ASAP7 for a core clock of
+1.05 GHz, as a top level that holds eight copies of one hardened tile
+(``vsb_tile``) and sixteen SRAM macros.
+
+Ports, packet and record formats, the binning rules and the outcome of
+requests that meet are given in *Interface of the visibility-stream binner*
+and are not repeated here.
+
+Data flow
+---------
+
+Packets enter at the west end of a horizontal spine and are carried to its
+middle, where they are decoded. Primitives, screen changes, depth clears and
+batch closes are broadcast as one operation to all eight tiles at once. Each
+tile queues the operation, finds its own bins in the primitive's box, tests
+them at one bin a cycle against its depth bank and writes the visible bits
+into its stream bank. Once every tile has finished a batch, the compressor
+reads the occupancy masks and the occupied words out of the eight stream banks
+and passes them to the writer as one record. The writer splits the record into
+bursts in the output ring. The bursts cross into the fabric clock domain
+through a FIFO, and the AXI master writes them to memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - logic cells (first estimate)
+     - macros
+   * - tile
+     - ``vsb_tile``
+     - 8, hardened
+     - 24,000
+     - none
+   * - top
+     - ``vsb_top``
+     - 1
+     - 17,000
+     - 8 ``fakeregfile_64x64`` (depth), 8 ``fakeregfile_128x64`` (stream)
+
+The design therefore places about 8 x 24,000 + 17,000 = 209,000 cells, of
+which 24,000 + 17,000 = 41,000 are unique. The top's figure leaves out the
+hold buffers at the bank inputs (see `Bank budgets`_).
+
+The sizing parameter is ``QUEUE_DEPTH``, the number of primitive queue entries
+in a tile. Its range is 4 to 7, and every value in it sustains one primitive
+per cycle (see `Credit loop`_). A queue entry is about 260 flops, so one step
+moves the tile by about 600 cells. The depth is set once, after the first
+synthesis, to the value that brings the tile nearest 24,000 cells, and
+``vsb_pkg`` holds it. If the tile is still far from that figure at either end
+of the range, the planned size is corrected here and the datapath is left as
+designed.
+
+Binning model
+-------------
+
+The screen is W x H bins. Bin (bx, by) has the index n = by W + bx, belongs to
+tile n mod 8 and sits at word n / 8 of that tile's banks. A screen holds at
+most 512 bins, so every screen fits exactly in the 64 words of a tile's bank,
+and the depth of a bin stays at its word when the screen size changes.
+
+A bin is split in two ways. For coverage it has 4 x 4 sub-blocks of 32 x 32
+pixels. For depth it has 2 x 2 blocks of 64 x 64 pixels, each holding its
+maximum stored depth.
+
+Each edge function E(x, y) = A x + B y + C is evaluated in 34-bit signed
+arithmetic. With A and B of 16 bits, corner coordinates up to 8,192 and C of
+32 bits, the largest magnitude is 2 x 2^15 x 2^13 + 2^31 = 2^29 + 2^31, which
+is below 2^32, so 33 bits with the sign hold every value and the 34th is
+spare. A sub-block corner of bin (bx, by) lies at (128 bx + 32 k, 128 by + 32
+m) with k and m from 0 to 4, so its edge value is the value at the bin's
+origin plus 32 k A plus 32 m B. The corner at which an edge function is
+largest is chosen by the signs of A and B, and the smallest is the opposite
+corner.
+
+A depth bank word holds the four 16-bit block maxima of one bin. Block (p, q)
+is at bits 16 (p + 2q) + 15 to 16 (p + 2q). A stream bank word holds the 64
+visibility bits of one bin for one batch, bit s for slot s. The stream bank
+address is the bank half at bit 6 and the word at bits 5 to 0.
+
+Tile
+----
+
+The tile is a six-stage pipeline behind its queue. Every tile output comes
+from a register, and every input but the static test controls goes first into
+a register. The broadcast input register is itself the queue's write, and
+``core_rst_n`` and ``tile_id`` are registered at the tile edge, so the tile
+enters and leaves reset one cycle after the top's core logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - module
+     - work
+   * - Q
+     - ``tile_prim_queue``
+     - ``QUEUE_DEPTH`` entries, one credit returned per entry freed, and at
+       the head the clamp of the box and the lookup of the tile's first bin
+   * - P
+     - ``tile_walker``
+     - forms the edge values at the first bin's origin and finds the next
+       row that holds a bin of the tile
+   * - W
+     - ``tile_walker``
+     - steps to the next bin of the tile and updates the edge values by
+       addition, issues the depth read
+   * - E1
+     - ``tile_coverage``
+     - 3 edges x 25 corner points, the sign of a three-input sum each
+   * - E2
+     - ``tile_coverage``
+     - picks each sub-block's corners and reduces them to covered and fully
+       covered per block
+   * - C
+     - ``tile_depth``, ``tile_stream``
+     - compares, updates and forwards the depth, issues the depth write and
+       the stream write
+
+Walker
+~~~~~~
+
+At the queue head the box is clamped to x at most W - 1 and y at most H - 1,
+and the tile's first bin is found by a residue lookup. Because the tiles
+interleave by n mod 8, the columns of the tile in a row are fixed by the row's
+first index modulo 8, and that residue repeats within eight rows. The lookup
+therefore tests the first eight rows of the box for a column of the tile
+inside the box. A primitive that has no bin in the tile and does not end a
+batch is dropped in its first cycle at the head, so it costs the tile no
+cycle.
+
+P forms the three edge values at the first bin's origin, which takes the
+tile's only products of edge coefficients, and finds the next row of the box
+that holds a bin of the tile by the same lookup.
+
+W steps through the tile's bins of the box in increasing n, one bin a cycle.
+Within a row the next bin of the tile is eight bins on, and each edge value
+grows by 1,024 A. At the end of a row W moves to the next row that holds a bin
+of the tile, which may lie up to eight rows down, in the same cycle, and
+updates the edge values by a sum of shifted coefficients. P prepares the next
+primitive while W steps the current one, so a primitive's first bin follows
+the previous primitive's last bin with no gap.
+
+A batch close is merged into the primitive in W where it can be, so a closing
+primitive with no bin in the tile costs no cycle. Otherwise the close passes
+the pipeline as a marker of its own.
+
+Coverage
+~~~~~~~~
+
+The corners of a bin's sixteen sub-blocks fall on a 5 x 5 grid of points
+32 pixels apart. E1 evaluates each edge once per grid point, as the sign of
+the sum of the value at the bin's origin, a multiple of 32 A and a multiple of
+32 B, which gives 75 signs. E2 registers them and picks, for each sub-block and
+edge, the corner where the edge is largest and the corner where it is
+smallest, by the signs of A and B. A sub-block is touched if all three edges
+are zero or positive at their largest corners, and fully covered if they are
+at their smallest. A block is covered if any of its four sub-blocks is
+touched, and fully covered if all four are fully covered. The reduction runs
+in the cycle after the E2 register and ends in C's register.
+
+Depth loop
+~~~~~~~~~~
+
+The depth loop leaves the tile for its bank in the spine and comes back. The
+table follows one test whose bin W issues in cycle 0. Edge k ends cycle k - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - tile
+     - bank
+   * - 1
+     - ``depth_rd_en`` and ``depth_rd_addr`` are registered at the tile edge,
+       and the test enters E1
+     -
+   * - 2
+     - the test enters E2
+     - the bank samples the read address, and the word appears on its output
+       218 ps later
+   * - 3
+     - the word enters C's register straight from the pin, with the test and
+       the bin's valid flag
+     -
+   * - 4
+     - C's result is registered into ``depth_wr_en``, ``depth_wr_addr`` and
+       ``depth_wr_data`` if a block's maximum dropped
+     -
+   * - 5
+     -
+     - the bank writes the word
+
+A read therefore returns as a write four cycles after it was issued, within
+the six cycles that the requirements allow. The bank is read at edge 2 and
+written at edge 5, and a read and a write of one address at one edge return
+the old word, so the word that a test reads misses the writes of the three
+tests before it. C keeps those writes as a history of three registers (the
+write register itself and two older copies, each with its word address) and
+takes the newest one for the same bin in place of the bank's word. The
+compare, the update and the forward to the next test of the same bin complete
+in the one cycle of C. Only a test that lowers a block's maximum writes, so
+the history holds writes, not tests.
+
+Each bin has a valid flag, set by its first write. A depth clear waits in P
+until W, E1, E2 and C are empty. It then marks every bin invalid in one cycle
+and stores the clear value, which reset sets to 65535. A bin whose flag is
+invalid reads as the clear value, so the clear writes no bank word. A write
+that sets a flag after the flag has entered C's register is still in the
+history when the test reaches C.
+
+Stream writes and bank halves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile fills one half of its stream bank while the compressor drains the
+other, and starts filling half 0. ``tile_stream`` keeps an occupancy flag per
+bin for each half. A visible test is registered into the stream write at edge
+4, to the address {fill half, word}. The first visible test of a bin in a
+batch writes the whole word with its own bit alone set, and later tests of the
+bin write their bit through the mask, so a half never needs clearing. The
+occupancy flags also decide which words the compressor reads, so the words of
+a half that no test wrote are never read.
+
+A close toggles the fill half in C. ``batch_done`` pulses two cycles later,
+after the batch's last stream write has left the tile, once for every batch,
+also one in which the tile had no bin. ``occ_mask`` shows the flags of the
+oldest done half from the edge at which its ``batch_done`` pulse rises, and
+holds them until the ``drain_free`` pulse. The tile registers ``drain_free``,
+clears that half's flags, moves to the next half and shows its flags from the
+second edge after the pulse. It writes the freed half no earlier than that
+edge.
+
+The walker counts the halves that are free to fill, two after reset. Each
+close takes one, and each ``drain_free`` returns one. While none is free, W
+issues no test, so a third batch waits without losing or repeating a test.
+
+Credit loop
+~~~~~~~~~~~
+
+The queue returns one credit for each entry that it frees, and the top
+broadcasts only while every tile holds a credit. The loop from a pop to the
+refill of the freed entry is four registers long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - event
+   * - 1
+     - queue head, ``bcast_credit``
+     - the entry popped in cycle 0 leaves the head, and the tile's credit
+       output is set
+   * - 2
+     - the tile's credit counter in ``top_input``
+     - the counter counts the credit
+   * - 3
+     - the broadcast register (``bcast_valid``, ``bcast_data``)
+     - the next operation is loaded, and every counter gives up one credit
+   * - 4
+     - the queue entry, which is the tile's broadcast input register
+     - the freed entry is written
+
+An entry freed in cycle 0 can be popped again in cycle 4, so four entries
+cover the loop, and a queue of 4 to 7 entries sustains one primitive per
+cycle. The counters reset to ``QUEUE_DEPTH``. Entries beyond four let the
+tiles drift apart by more primitives, which smooths uneven work between tiles.
+No register may be added to this loop without a matching rise of the smallest
+depth.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - place
+     - work
+   * - ``top_stream_in``
+     - core
+     - west end of the spine
+     - registers the stream with a skid buffer and carries it to the middle
+       of the spine
+   * - ``top_input``
+     - core
+     - middle of the spine
+     - decodes packets, counts slots and batches, keeps a credit counter per
+       tile and broadcasts
+   * - ``top_compressor``
+     - core
+     - spine
+     - waits for all tiles to finish a batch, gathers the mask, reads the
+       occupied words, frees the drained half
+   * - ``top_writer``
+     - core
+     - spine
+     - holds the ring and splits each record into bursts
+   * - ``top_cdc_fifo``
+     - core and fabric
+     - east end of the spine
+     - beat and header FIFOs from the core to the fabric domain
+   * - ``top_axi_master``
+     - fabric
+     - east end of the spine
+     - AXI4 write address, data and response channels, status
+   * - ``top_mbist``, ``top_mbist_collar``
+     - core
+     - spine, a collar beside each macro
+     - March C+ sequencer and per-macro compare
+   * - ``vsb_depth_bank``, ``vsb_stream_bank``
+     - core
+     - spine, against the tile's spine edge
+     - macro wrapper with the BIST input mux at the macro pins
+   * - ``vsb_clock_gate``, ``vsb_sync``, ``vsb_reset_sync``
+     -
+     -
+     - clock gate, two-flop synchroniser and reset synchroniser
+
+Stream input
+~~~~~~~~~~~~
+
+``top_stream_in`` takes a packet into a register at the west edge.
+``prim_ready`` is high while the skid buffer is empty, the core reset is
+deasserted and ``mbist_mode`` is low, and it falls as soon as the core reset
+is asserted. A packet taken while the next stage stalls goes into the skid
+buffer, and ``prim_ready`` stays low until the packet has moved on. Packets of
+the reserved kinds are taken and dropped here. A second register carries the
+stream over the 180 um to the middle of the spine, so a packet accepted at
+edge k is in the spine register from edge k + 1 and in the broadcast register
+from edge k + 2 if every tile has a credit.
+
+Input and broadcast
+~~~~~~~~~~~~~~~~~~~
+
+``top_input`` decodes each packet and keeps the slot count of the open batch.
+It validates screen packets (W and H from 1 to 64, W x H at most 512) and ring
+packets (a size of at least one page), and drops unknown configuration
+subtypes. A rejected screen or ring packet still ends a batch that holds a
+primitive, by a batch close (operation 3).
+
+The broadcast register feeds all eight tiles. It is loaded only when every
+tile's credit counter is above zero, and each load takes one credit from every
+counter. A screen packet or a depth clear that ends a batch carries the close
+bit. A ring packet that ends a batch is broadcast as a batch close.
+
+A new ring applies to the records of the batches after its packet and to no
+earlier record. ``top_input`` therefore counts the batches that it has closed
+less the records that the writer reports as formed. A ring packet waits, with
+the input stalled, until that count is zero, and then passes the new base and
+size to the writer in a one-cycle pulse. A ring packet that ends a batch first
+sends the batch close and then waits.
+
+Compressor
+~~~~~~~~~~
+
+The compressor counts ``batch_done`` pulses per tile, up to two. When every
+tile has at least one, it gathers the 512-bit mask from the eight ``occ_mask``
+outputs (bin n is bit n / 8 of tile n mod 8), sends the four mask beats and
+then the occupied words in increasing n.
+
+It sustains two 64-bit words a cycle. Each bank reads ahead its own occupied
+words in word order, one a cycle, into a prefetch queue of two entries. A word
+can be taken straight from the bank in the cycle that it returns, so a read
+issued on a pop is taken two cycles later, and two entries keep one word a
+cycle flowing from each bank. A sequencer finds the next two occupied bins in
+bin order, and the merge takes their words from the heads of the queues. When
+both bins of a pair belong to one tile, their words are that queue's two
+entries, and the pair waits until both have arrived. A batch whose occupied
+bins all lie in one tile therefore drains at one word a cycle, the rate of
+that tile's bank. The reads start with the mask beats, so they overlap them.
+
+Words are packed two to a 128-bit beat with the earlier bin in bits 63 to 0,
+and the last beat of the record is marked. The output is a register with a
+skid buffer. The compressor pulses ``drain_free`` to every tile once the last
+bank read has been issued, while the tail of the record still drains from the
+queues, and takes one from every tile's count. A tile writes a freed half no
+earlier than the second edge after the pulse, so the last read is safe. The
+compressor keeps the drain half itself, starting at half 0 and toggling after
+each drained batch, and reads at address {drain half, word}. The next record
+starts once every tile shows its next half, from the second edge after the
+pulse, and may start in the cycle of the previous record's last beat.
+
+Writer
+~~~~~~
+
+The writer holds the ring: a valid flag, the base in 4 KB pages, the size in
+pages and the write pointer in pages and beats. A ring pulse from
+``top_input`` sets the ring and moves the write pointer to its base. The
+writer passes each beat of a record to the CDC FIFO and closes a burst at its
+sixteenth beat, at a 4 KB boundary or at the record's last beat. Bursts
+therefore follow one another in address order without alignment to 256 bytes.
+The ring's end is a 4 KB boundary, so no burst crosses it, and a record that
+reaches the end continues at the base. The burst's header (address and length)
+is pushed one cycle after its last beat.
+
+With no ring set, a record's beats are taken and dropped. The writer reports a
+record as formed once the header of its last burst has been pushed, or once
+its last beat has been dropped.
+
+Clock-domain crossing FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_cdc_fifo`` holds a beat FIFO of 32 entries of 128 bits and a header FIFO
+of 8 entries of 40 bits. Both are written in the core domain, a clock-gated
+register per entry, and read in the fabric domain.
+
+The core side keeps a working beat pointer, which counts pushed beats, and
+commits it when the burst's header is pushed. The header pointer needs no
+commit, because a header is pushed only after all its beats. A committed beat
+pointer jumps by a whole burst, so a published copy steps towards it by one a
+cycle and crosses in Gray code, one bit at a time. The fabric side offers a
+header only when every beat of its burst is visible. It keeps working read
+pointers for headers and beats, and commits them when the burst's last beat
+has been accepted on AXI. A published copy of the committed beat pointer steps
+towards it in the same way and crosses back to free the space. The core side
+accepts a beat only while the FIFO has room for it and for two more headers,
+its own and one that the writer may push in the same cycle.
+
+The rules for a reset of one side are given in `Resets`_.
+
+AXI master
+~~~~~~~~~~
+
+``top_axi_master`` issues the write address of a burst from its header and
+fetches the burst's beats only after the address has been accepted, so the
+data never comes ahead of its address. The last beat is marked. At most 8
+bursts wait for their responses at once, and ``axi_bready`` is high from the
+first cycle after reset. A response other than OKAY sets the sticky status if
+it is the first. ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are ANDed
+with the fabric reset, so they fall as soon as it is asserted.
+
+Memory BIST and banks
+~~~~~~~~~~~~~~~~~~~~~
+
+``top_mbist`` starts when ``mbist_mode`` is high and the core reset is
+released. It issues one March C+ operation a cycle from its command register
+to a collar beside each macro. The collar registers the command, drives the
+bank's test port and compares the read word with a word of all zeros or all
+ones in the cycle after the read. ``mbist_fail`` collects every mismatch, and
+``mbist_done`` rises four edges after the last command, once its compare has
+reached ``mbist_fail``.
+
+Each bank wrapper holds the macro and the BIST input mux at its pins, which
+``mbist_mode`` switches to the collar. The BIST uses one address for read and
+write, and writes whole words. The depth bank's write mask is tied to all
+ones, and the stream bank's is all ones in BIST.
+
+Output rate
+~~~~~~~~~~~
+
+At one primitive per cycle a batch of 64 primitives lasts 64 x 0.952 = 60.9
+ns, which is 60.9 / 1.25 = 48.7 fabric cycles. A batch's record has 4 + ceil(k
+/ 2) beats for k occupied bins. The writer, the CDC FIFO and the AXI master
+must therefore pass one beat per fabric cycle while AXI is ready, and then a
+record keeps the full rate while k is at most 2 x (48 - 4) = 88. The
+compressor's two words a cycle form such a record in about 4 + 44 = 48 core
+cycles, inside the batch's 64, and the 32-beat FIFO absorbs the difference of
+clock rates. A tile can finish one more batch while the previous one drains,
+so a longer drain stalls the tiles only when it outlasts a whole batch.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func and mbist
+     - shift
+     - uncertainty, setup and hold
+   * - ``core_clk``
+     - 0.952 ns (1.05 GHz)
+     - 10 ns
+     - 30 ps and 8 ps
+   * - ``fabric_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns, in phase with ``core_clk``
+     - 25 ps and 8 ps (30 ps and 8 ps in shift)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - mbist
+     - 0
+     - 0
+     - 1
+
+The tile has the modes func and shift. In mbist its logic runs as in func, and
+the bank muxes are at the top. ``mbist_mode`` changes only while both resets
+are asserted.
+
+The two clocks are asynchronous in func and mbist. Every crossing is
+constrained by ``set_max_delay -ignore_clock_latency`` of one core period
+(0.952 ns) with ``set_false_path -hold``, written for that crossing alone and
+applied in every mode. For a Gray pointer the bound keeps the skew between its
+bits below one period of either clock, so the receiving side sees at most one
+bit in change. A storage word is read only after the pointer that shows it has
+passed a two-flop synchroniser, at least two fabric cycles (2.5 ns) after the
+word was written, so one core period bounds its path with room to spare. The
+exceptions apply in shift too, because the two trees then differ by several
+hundred picoseconds and the scan flops check hold on D whatever ``scan_en``
+is. No clock groups are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - published beat pointer, header write pointer
+     - core
+     - fabric
+     - Gray code through ``vsb_sync``, one bit changing at a time
+   * - published beat release pointer, header completion pointer
+     - fabric
+     - core
+     - Gray code through ``vsb_sync``, one bit changing at a time
+   * - beat and header storage words
+     - core
+     - fabric
+     - read only once the synchronised pointer shows them
+   * - core reset state
+     - core
+     - fabric
+     - ``vsb_sync`` without a reset of its own
+   * - fabric reset state
+     - fabric
+     - core
+     - ``vsb_sync`` without a reset of its own
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - port
+     - core, fabric
+     - ``vsb_reset_sync``, asynchronous assertion and synchronised release
+
+Resets
+------
+
+Each clock domain has its own reset input, asserted asynchronously and
+released on its own clock through ``vsb_reset_sync``. The synchroniser's two
+flops are the only flops with an asynchronous reset. Every other flop resets
+synchronously from the synchroniser's output, because no ASAP7 scan flop has
+an asynchronous reset, and registers that hold only data take no reset. The
+synchroniser's output falls as soon as the reset input is asserted, so the
+gated outputs (``prim_ready`` and the AXI valid and ready outputs) fall within
+the same cycle. In ``test_mode`` the synchroniser is bypassed and the reset
+comes straight from the port.
+
+After both resets every queue, bank half, counter and FIFO is empty, every
+block reads the reset depth of 65535, the screen is 0 x 0 and no ring is set.
+Every control register and every output has a known value after reset. The
+outcome of each reset alone at the ports is given in the interface
+specification's section Resets. Inside the binner it rests on the FIFO's
+pointers, which follow these rules:
+
+* Each side learns whether the other is in reset through a ``vsb_sync`` that
+  has no reset of its own. The pointers, their published copies and the
+  synchronisers that carry them are cleared only while a side is in reset
+  and sees the other side in reset too.
+* A core reset alone returns the working beat pointer to the committed one,
+  so the beats of a burst whose header has not been pushed are discarded.
+  The header pointer and the published beat pointer are kept, and the
+  published pointer goes on stepping to the committed one, so every burst
+  whose header was pushed still reaches the fabric side and is written.
+  Everything else in the core domain returns to its reset value, the ring
+  among it.
+* A fabric reset alone returns the header and beat read pointers to the
+  committed ones, so the burst being issued on AXI is issued again in full
+  after the reset, with every burst behind it. The AXI master's outstanding
+  count and status are cleared.
+* Published pointers move only by single steps, except when both sides
+  are in reset, so a running side never sees a pointer jump.
+
+Design for test
+---------------
+
+Scan
+~~~~
+
+Both levels are fully scanned. Scan is inserted in layout. The RTL flops are
+plain, the scan ports exist in the RTL with their outputs tied low, and the
+flops are swapped for ASAP7's scan flops after the floorplan and stitched by
+location after a first global placement. Each tile has 8 chains and the top
+12, balanced within 10%. The top passes the tiles' 64 chains straight to its
+own ports.
+
+The scan flops have an inverting output, so the data inverts at every stage of
+a chain. A chain never ends on the first stage of a synchroniser. The two
+flops of each reset synchroniser have an asynchronous reset and stay out of
+the chains, and ``test_mode`` takes their output out of the reset path.
+
+Where a top chain passes from one clock domain to the other it goes through a
+``DLLx1`` lockup latch. The two trees differ by several hundred picoseconds in
+shift, and the latch holds the launching flop's data for half a cycle, so the
+path stays timed and meets hold.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of 16 bits or more that shares a load enable is clocked
+through ``vsb_clock_gate``, an ``ICGx1`` cell with its test enable on
+``scan_en``. This covers the queue entries, the pipeline's data registers, the
+configuration registers and the FIFO storage words. In shift every gated clock
+runs.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST runs March C+ as described in *FSM-based memory BIST
+controller for March C+*, section II, on all sixteen macros at core speed. The
+sequence is the one that the interface specification gives in its section
+Memory BIST, 14 operations per word, and the units that run it are described
+in `Memory BIST and banks`_. The eight depth banks are tested together over 64
+words and then the eight stream banks together over 128 words, so a run takes
+14 x 64 + 14 x 128 = 2,688 operations, one a cycle, and a few cycles to start
+and to compare the last read, about 2.6 us in all. The BIST tests the macros
+through their own pins, and the functional paths to the macros are left to
+scan.
+
+Memories in scan
+~~~~~~~~~~~~~~~~
+
+The macros are not bypassed in scan. *Thorough test means testing through the
+RAM* shows that a bypass leaves the logic between the scan flops and the
+memory without an at-speed test, since the bypass path is not a functional
+path. Here the bank inputs are driven from scan flops (the tiles' bank ports
+and the compressor's read address) and the read words are captured by scan
+flops (the tile's depth register, the compressor's prefetch queues and the
+BIST collars). The macros' enables follow the scan flops during shift, so the
+memories do not hold their contents through a shift, and a test of that logic
+writes and then reads the memory within one capture sequence. The macros
+themselves are tested by the memory BIST.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1. The south row holds tiles 0 to 3 in
+orientation R0 and the north row tiles 4 to 7 in MX, west to east, so every
+tile's spine edge faces the horizontal spine between the rows. The channels
+between neighbouring tiles hold no cells.
+
+The spine holds the top logic and all sixteen macros. Each tile's two banks
+stand against that tile's spine edge, near the middle of its column. The depth
+bank stands west of the middle in MY and the stream bank east of it in R0, so
+that the pins of both face the middle. The south tile's banks stand nearer the
+middle than the north tile's, so the four banks of a column never overlap. A
+strip 4 um wide at each bank's pin edge is kept free of other logic for the
+hold buffers on the bank inputs. ``top_stream_in`` is fenced at the west end
+of the spine, ``top_input`` in its middle so that the broadcast and the
+credits cross at most half the spine in one cycle, and the CDC FIFO and AXI
+master at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - die edge
+   * - ``core_clk``, ``core_rst_n``
+     - west, at the south end
+   * - ``prim_*``, test ports, ``scan_in``, ``scan_out``
+     - west, at the spine
+   * - ``axi_*``, ``status_*``, ``fabric_clk``, ``fabric_rst_n``
+     - east, at the spine
+   * - ``tile_scan_in``, ``tile_scan_out``
+     - north and south, in front of each tile
+
+The tile's signal pins are on M5 along its spine edge, facing the banks, and
+its scan pins on its outer edge. Tile signals use M1 to M6, and the top's
+signals reach M7.
+
+Sizes
+~~~~~
+
+The sizes below rest on the first estimate of the tile's cell area, 3,400 um2
+with scan flops in place. They are first estimates, and are redone from the
+area that synthesis measures.
+
+At 58% utilization the tile's core is 3,400 / 0.58 = 5,862 um2, and a square
+of that area has a side of 76.6 um, so the core is 77 um square. A margin of
+1.08 um at each edge makes the tile's outline about 79 um square. Its height
+is rounded to put its M6 stripes on the top's M6 tracks in both orientations,
+which keeps it square within 10%.
+
+The die's height is two tile rows, the spine and a margin of 10.5 um at the
+north and south edges for the tile scan pins: 2 x 79 + 50 + 2 x 10.5 = 229 um.
+At 1.6:1 the die is 1.6 x 229 = 366 um wide. Four tiles take 316 um and three
+channels of 8 um take 24 um, within the limit of 12 um a channel, which leaves
+13 um at the west and east edges for the clock trunk and the port pins.
+
+The spine is 50 um high. A north and a south stream bank are 33.6 um high
+each, 67.2 um together, so they cannot stand one above the other and are
+offset along x. With a gap of 12 um at the column's middle and 8 um between
+the south and the north tile's banks, the four banks of a column span
+2 x (6 + 8.36 + 8 + 8.36) = 61.4 um of the column's 79 um.
+
+The spine's area is 366 x 50 = 18,300 um2, of which the macros take 8 x 8.36 x
+(28 + 33.6) = 4,120 um2, which leaves 14,180 um2. At the tile's density of
+3,400 / 24,000 = 0.142 um2 a cell, the top's 17,000 cells take about 2,400
+um2, a sixth of the free area. The macros and the wires along the spine set
+its height while the top's cells, hold buffers included, stay below the tile's
+utilization of 58%, that is below 0.58 x 14,180 = 8,220 um2. A larger top
+makes the spine taller.
+
+A tile has 610 signal pins on its spine edge: 259 for the broadcast and its
+credit, 142 for the depth bank, 136 for the stream bank, 66 for the batch
+handshake and 7 for clock, reset, tile number and test controls. The edge
+crosses 79 / 0.048 = 1,645 tracks of M5, so the pins take under two fifths of
+them.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner from the GPU's clock spine, runs
+north along the west margin to the spine and is spread along the spine by a
+balanced trunk to the eight tile clock pins, the sixteen macros and the
+spine's flops. The top balances each tile pin against the tile's own insertion
+as its timing views give it. Each column's two banks are clocked from the
+branch that feeds that column's tile pin and are balanced to within 20 ps of
+the tile's port registers, to keep the hold repair on the bank inputs small.
+The macros hang on this register tree rather than on a separate macro tree, so
+that their arrival follows the tile they serve. The fabric clock enters on the
+east edge and feeds only the east end of the spine.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The requirements allow 600 ps of core insertion delay. The top takes 330 ps
+to the tile clock pins and the tile 230 ps to its registers, which adds up to
+560 ps and leaves 40 ps of margin.
+
+The tile's share covers a gated tree of about 3,000 flops over 77 um, whose
+ideal delay at the slow corner is about 160 ps, plus the gate level and the
+tree's imbalance. The top's share covers the trunk to the farthest tile clock
+pin, that of the northeast tile 7. From the southwest corner the trunk runs
+about 90 um north to the spine, about 310 um east to the middle of the last
+column and up to 50 um across the spine, about 450 um in all, which is about
+290 ps at the slow corner. The remaining 40 ps cover the branch from the trunk
+to the pin and the tree's imbalance.
+
+Skew
+~~~~
+
+The requirements allow 100 ps of core skew through the hierarchy. The top
+holds its tile pins, macros and flops within 45 ps of the balanced target, and
+the tile holds its registers within 35 ps. The sum is 80 ps, with 20 ps of
+margin.
+
+Power grid
+----------
+
+Bumps lie on a 50 um grid anchored at the die's southwest corner, with centres
+at (25 + 50 i, 25 + 50 j) um. The columns alternate, VDD where i is even and
+VSS where it is odd, so that each M9 strap, which is vertical, runs under one
+column of bumps of its own net. Each bump is a 16 um square pad on M9. M9
+straps are at most 2 um wide, so each bump column has five straps of 1.6 um on
+a 3.6 um pitch, which span the pad's 16 um. The sign-off feed points of a rail
+are the points of its M9 straps under its pads. On the first-estimate die of
+366 x 229 um there are seven columns (i from 0 to 6) of four bumps (j from 0
+to 3), 16 for VDD and 12 for VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - level
+     - use
+   * - M9
+     - vertical
+     - top
+     - power straps under the bump columns
+   * - M8
+     - horizontal
+     - top
+     - power only
+   * - M7
+     - vertical
+     - top
+     - power straps shared with top signals, crossing every tile stripe
+   * - M6
+     - horizontal
+     - tile
+     - the tile's supply pins, stripes across the whole tile
+   * - M5
+     - vertical
+     - top
+     - straps in the spine, and over each macro the straps that join its M4
+       supply pins
+   * - M1, M2
+     - horizontal
+     - tile and top
+     - rails along the cell rows
+
+The top's M7 straps cross every tile stripe, so one tile grid connects in all
+eight placements. The tile's height and the tiles' origins keep its M6 stripes
+on the top's M6 tracks in both R0 and MX.
+
+IR drop
+~~~~~~~
+
+The requirements allow 3% static drop per rail at 1.25 times the peak
+workload's power. The drops of the two levels add, so the limit is shared
+between them. The top grid, which carries the whole die's current from the
+bumps, takes 2.25%, and the tile grid, which carries one tile's current over
+77 um, takes 0.75%. At 0.63 V these are 14.2 mV and 4.7 mV.
+
+Static drop scales with current, and at a fixed supply the current scales with
+power. Sign-off analyses the workload at its own power, so the limits there
+are 2.25 / 1.25 = 1.8% for the top and 0.75 / 1.25 = 0.6% for the tile, 2.4%
+in all. The workload's activity comes from the testbench's workload run, with
+2 mW for each macro.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers. The
+outside delays, drivers and loads of every port are given in
+*Integration notes for the visibility-stream binner*, section Port timing.
+
+The setup unit abuts the west edge, so 380 ps, two fifths of the core period,
+covers its register and logic. That leaves 952 - 380 - 30 = 542 ps inside for
+the path from ``prim_valid`` and ``prim_data`` to the west-edge register, and
+for ``prim_ready`` from the skid register through the reset gate to the port.
+The NoC is distant, so the AXI port gives half the fabric period to the wire
+outside and leaves 1,250 - 625 - 25 = 600 ps inside. Every port path is a port
+buffer and one register, or a register and the reset gate of the valid and
+ready outputs, so the inside budgets are ample. The minimum input delay is
+zero, so the input paths get hold buffers for the port registers' clock
+latency.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's ports fall into two groups, and each takes a share of the core
+period outside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the tile
+     - inside the tile, after uncertainty
+   * - broadcast, credit, batch handshake, reset, tile number, test controls
+     - 400 ps
+     - 952 - 30 - 400 = 522 ps
+   * - depth and stream bank ports
+     - 300 ps
+     - 952 - 30 - 300 = 622 ps
+
+The broadcast register and the credit counters stand in the middle of the
+spine, up to 180 um from a tile pin. At the slow corner the register's
+clock-to-output of 110 ps and 180 um of repeated M5 at 0.8 ps/um (145 ps) come
+to 255 ps, so 400 ps leaves the spine 145 ps for the fan-out to eight tiles.
+
+The banks stand about 30 um from the tile's pins. A read word leaves the macro
+218 ps after its clock and reaches the tile pin by 300 ps. A write or a read
+request passes the bank wrapper's BIST mux (40 ps), 30 um of wire (25 ps) and
+up to five hold buffers (125 ps) before the macro's setup of 50 ps, 240 ps in
+all, which 300 ps covers.
+
+Bank budgets
+~~~~~~~~~~~~
+
+A depth bank has 78 inputs that need timing (read enable, 6 read address bits,
+write enable, 6 write address bits and 64 data bits) and a stream bank 144
+(the same with 7-bit addresses, plus the 64-bit write mask). Eight columns
+give 8 x (78 + 144) = 1,776 bank inputs. The depth bank's mask is tied to all
+ones.
+
+The macro views ask for 50 ps of hold at every corner. With 8 ps of hold
+uncertainty a bank input needs 58 ps of hold, against a clock-to-output of 45
+to 54 ps for the launching flop at the fast corner. With 20 ps of skew between
+the tile's port registers and the bank, each input must be delayed by up to
+50 + 8 + 20 - 45 = 33 ps, about two buffers, or about 3,600 cells for the 1,776
+inputs. With the 80 ps of skew that the hierarchy's budget would allow it
+would be 93 ps, about five buffers an input and about 9,000 cells. The rows
+kept free at the bank pin edges hold these buffers, and the top's estimate of
+17,000 cells leaves them out. The macros have one typical timing view for
+every corner, so their timing takes twice the derate of the cells, 10% early
+and late, and every figure that rests on it is an estimate.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 28% of the cells at each level, for the standby budget.
+At the first estimate that is 6,720 of the tile's 24,000 cells and 4,760 of
+the top's 17,000. The levels are counted apart, so neither can borrow the
+other's share. Synthesis maps to LVT and RVT cells, and SLVT enters only where
+the layout's repair chooses it.
+
+Scan chains
+~~~~~~~~~~~
+
+The tile's 8 chains share its flops. At the first estimate of about 3,000
+flops a chain holds about 375, and the longest may be at most 10% longer than
+the shortest. The top's 12 chains hold its own flops, among them the CDC
+FIFO's 32 x 128 + 8 x 40 = 4,416 storage bits. At the shift period of 10 ns a
+chain of 375 flops shifts in 3.75 us.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model (package ``vsb_model``)
+come before the RTL. The top-level testbench compares every AXI write with the
+model and ends each run with BENCH PASS. Two runs report throughput figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - workload
+     - Overlapping full-screen primitives keep every tile testing a bin each
+       cycle and every depth update writing, and the writer drains each batch.
+       The run reports ``bin_tests_per_kcycle``, which must be at least 950 per
+       tile per 1000 core cycles over the steady window, and gives the
+       activity for power analysis.
+   * - small
+     - Primitives touch at most one bin in each tile, in boxes of 8 x 1, of
+       4 x 2 on a screen 12 bins wide and of 1 x 8 on a screen 15 bins wide,
+       and in batches of 80 occupied bins. The run reports
+       ``prims_per_kcycle``, which must be at least 950.
+   * - startup
+     - No write comes before the first record, which lands at the ring base.
+       Empty batches write nothing.
+   * - config
+     - Configuration and depth clears come between primitives, and the ring
+       changes while AXI is stalled.
+   * - edges
+     - Boxes lie at and beyond the screen edge, and wholly off the screen.
+   * - wrap
+     - The ring wraps inside a record.
+   * - axi
+     - AXI applies back-pressure and returns error responses.
+   * - core_reset
+     - The core reset alone is asserted in mid-traffic, and a packet is
+       offered in the first cycle after it ends.
+   * - fabric_reset
+     - The fabric reset alone is asserted in mid-traffic, and an AXI transfer
+       comes in the first cycle after it ends.
+   * - mbist
+     - March C+ passes, and a fault injected in a macro model is found.
+   * - random
+     - Random traffic mixes every packet kind, and one tile finishes two
+       batches before another finishes one.
