@@ -311,12 +311,16 @@ starts at the beat after the last one.
 Bursts
 ~~~~~~
 
-A record is written in INCR bursts of 1 to 16 beats. A burst never crosses a
-4 KB boundary (and so never the ring's end). Bursts are issued in address
-order, and the write data of a burst follows its address in order. Every
-burst's data is complete inside the binner before its address is issued, so
-``axi_wvalid`` never falls inside a burst unless ``axi_wready`` keeps it
-waiting. At most 8 bursts wait for their responses at once.
+A record is written in INCR bursts of 1 to 16 beats. A burst ends at its
+16th beat, at a 4 KB boundary (and so at the ring's end) or at the record's
+last beat, whichever comes first. Bursts are issued in address order, and the
+write data of a burst follows its address in order. Every burst's data is
+complete inside the binner before its address is issued, so the beats of a
+burst are offered in consecutive cycles and ``axi_wvalid`` stays high from the
+first beat to the last, except when the fabric reset cuts the burst. At most 8
+bursts wait for their responses at once. The interconnect is reset with
+``fabric_rst_n``, so no response to a burst issued before a fabric reset
+arrives after it.
 
 A response other than OKAY sets ``status_axi_error`` and, if it is the first,
 ``status_axi_bresp``. The burst is not repeated and the records go on.
@@ -328,8 +332,10 @@ Each reset is asserted asynchronously and released on its own clock through
 a two-flop synchroniser. ``prim_ready`` is low while the core reset is
 asserted, and ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low while
 the fabric reset is asserted, from the moment of assertion, not from the next
-edge. At power-up both resets must be asserted together for at least four
-cycles of each clock.
+edge. At power-up, and whenever both are asserted to clear the binner, the two
+resets must overlap for at least four cycles of each clock. A shorter overlap
+is not supported, because each side clears its FIFO pointers only while it
+sees its own reset and the other side's together.
 
 .. list-table::
    :header-rows: 1

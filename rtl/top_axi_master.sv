@@ -70,8 +70,8 @@ module top_axi_master
   assign axi_awburst = 2'b01;
   assign axi_wstrb = '1;
 
-  // The valid and ready outputs fall with the reset synchroniser, ahead of
-  // the next edge, so no transfer is taken while this side is in reset.
+  // the valid and ready outputs fall with the reset synchroniser, ahead of
+  // the next edge, so no transfer is taken while this side is in reset
   assign axi_awvalid = address_valid && rst_n;
   assign axi_wvalid = data_valid && rst_n;
   assign axi_bready = response_ready && rst_n;
@@ -140,8 +140,8 @@ module top_axi_master
   end
 
   // beat fetch
-  // A beat is fetched only while the skid register is empty, so the fetch
-  // never waits on axi_wready, which arrives late in the cycle.
+  // a beat is fetched only while the skid register is empty, which keeps the
+  // late axi_wready out of the fetch and the read pointer
   assign fetch_last = fetch_beat == burst_len[queue_read[QUEUE_BITS-2:0]];
   assign beat_take = beat_valid && !queue_empty && !skid_valid;
 

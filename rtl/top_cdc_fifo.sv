@@ -103,7 +103,7 @@ module top_cdc_fifo
     assign header_words[i] = word;
   end
 
-  // reset state of the other side
+  // reset state of the other side, kept through this side's own reset
   vsb_sync u_fabric_state_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
@@ -143,10 +143,10 @@ module top_cdc_fifo
     end
   end
 
-  // The committed beat pointer jumps by a whole burst, so the published
-  // copy steps towards it by one a cycle to keep its Gray code to one bit.
-  // It goes on stepping through a core reset, so bursts already committed
-  // still reach the fabric side.
+  // the committed beat pointer jumps by a whole burst, so its published copy
+  // steps by one a cycle to keep the Gray code to one bit
+  // it keeps stepping through a core reset to let committed bursts reach the
+  // fabric side
   assign beat_publish_step = beat_publish + 1'b1;
 
   always_ff @(posedge core_clk) begin
@@ -184,8 +184,8 @@ module top_cdc_fifo
   end
 
   // space for one beat
-  // A beat needs room for two headers, its own and the one that the writer
-  // may push in the same cycle for the burst before it.
+  // a beat needs room for two headers, its own and the one that the writer
+  // may push in the same cycle for the burst before it
   assign beats_used_next = beat_write_next - beat_release_core;
   assign headers_used_next = header_write_next - header_done_core;
 
@@ -221,7 +221,7 @@ module top_cdc_fifo
   end
 
   // fabric read side
-  // A header is offered only once every beat of its burst is visible.
+  // a header is offered only once every beat of its burst is visible
   assign hdr_addr_out = header_words[header_read[HEADER_BITS-2:0]][39:4];
   assign hdr_len_out = header_words[header_read[HEADER_BITS-2:0]][3:0];
   assign beats_ready = beat_publish_fabric - beat_reserve;

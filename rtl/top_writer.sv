@@ -24,12 +24,12 @@ module top_writer (
   logic        ring_valid;
   logic        ring_clk;
   logic [27:0] ring_first;
-  logic [20:0] ring_last;
+  logic [20:0] ring_size;
   logic        page_clk;
   logic        page_step;
   logic        page_is_last;
   logic [27:0] page;
-  logic [20:0] page_index;
+  logic [20:0] pages_left;
   logic [7:0]  page_beat;
   logic        start_clk;
   logic        burst_end;
@@ -46,7 +46,7 @@ module top_writer (
 
   always_ff @(posedge ring_clk) begin
     ring_first <= ring_base;
-    ring_last <= ring_pages - 1'b1;
+    ring_size <= ring_pages;
   end
 
   always_ff @(posedge clk) begin
@@ -57,14 +57,14 @@ module top_writer (
   end
 
   // beat hand-off
-  // Without a ring every beat is taken and dropped.
+  // without a ring every beat is taken and dropped
   assign rec_ready = !ring_valid || beat_space;
   assign beat_push = rec_valid && ring_valid && beat_space;
   assign beat_data = rec_data;
 
   // write pointer
   assign page_step = beat_push && page_beat == 8'hff;
-  assign page_is_last = page_index == ring_last;
+  assign page_is_last = pages_left == 21'd1;
 
   vsb_clock_gate u_page_gate (
     .clk         (clk),
@@ -74,12 +74,15 @@ module top_writer (
   );
 
   always_ff @(posedge page_clk) begin
-    if (ring_set || page_is_last) begin
-      page <= ring_set ? ring_base : ring_first;
-      page_index <= '0;
+    if (ring_set) begin
+      page <= ring_base;
+      pages_left <= ring_pages;
+    end else if (page_is_last) begin
+      page <= ring_first;
+      pages_left <= ring_size;
     end else begin
       page <= page + 1'b1;
-      page_index <= page_index + 1'b1;
+      pages_left <= pages_left - 1'b1;
     end
   end
 
@@ -91,8 +94,8 @@ module top_writer (
   end
 
   // bursts
-  // A burst ends at its sixteenth beat, at a 4 KB boundary or at the end of
-  // the record. The ring's end is a 4 KB boundary.
+  // a burst ends at its sixteenth beat, at a 4 KB boundary (the ring's end is
+  // one) or with the record
   assign burst_end = rec_last || burst_count == 4'd15 || page_beat == 8'hff;
 
   vsb_clock_gate u_start_gate (
