@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-selftest ci clean FORCE
+.PHONY: all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
 all: tile-place
 
 # content stamps
@@ -34,6 +34,7 @@ bench-depth4:
 	mkdir -p build/sim
 	$(SIMULATE) -f tb/files.f --top vsb_top_tb --seed $(SEED) +define+VSB_QUEUE_DEPTH=4 +test=small +period_ns=0.952 | tee build/sim/small_depth4.log
 	grep -q '^BENCH PASS' build/sim/small_depth4.log
+	awk '$$1 == "FIGURE" && $$2 == "prims_per_kcycle" { found = 1; print "prims_per_kcycle at depth 4:", $$3, "(goal 950)"; if ($$3 < 950) bad = 1 } END { exit (!found || bad) }' build/sim/small_depth4.log
 
 # sign-off bench of both levels
 bench:
@@ -54,10 +55,14 @@ early: $(TILE)/placed.odb $(TOP)/synth.v
 	signoff run signoff/vsb_top.toml --early $(TOP)/synth.v --out build/signoff/top_early
 
 # the project's own checks on what is built
-checks: $(TILE)/placed.odb $(CELL_MODELS)
+checks: check-floorplan check-vt check-scan check-xprop
+check-floorplan: $(TILE)/placed.odb
 	python3 scripts/check_floorplan.py vsb_tile $(TILE)/placed.def
+check-vt: $(TILE)/placed.odb
 	python3 scripts/vt_share.py vsb_tile=$(TILE)/placed.def
+check-scan: $(TILE)/placed.odb $(CELL_MODELS)
 	$(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --def $(TILE)/placed.def --cell-models $(CELL_MODELS)
+check-xprop:
 	$(CHECK_SIMULATE) python3 scripts/xprop_check.py
 
 # each own check fails on its bad input with the failure it names

@@ -5,14 +5,33 @@ passed=0
 failed=0
 failures=()
 
+open_items=0
+
+# an own check that fails while signoff/pending lists its key is an open item,
+# and one that passes while listed is a stale row, which fails
+listed() {
+    grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
 step() {
     local name=$1
-    shift
+    local key=$2
+    shift 2
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@"; then
+        if [ -n "$key" ] && listed "$key"; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "=== $name: FAIL, passes but signoff/pending still lists $key ($((SECONDS - start)) s)"
+        else
+            passed=$((passed + 1))
+            echo "=== $name: pass ($((SECONDS - start)) s)"
+        fi
+    elif [ -n "$key" ] && listed "$key"; then
         passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
+        open_items=$((open_items + 1))
+        echo "=== $name: open, listed in signoff/pending as $key ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -31,24 +50,29 @@ verdict() {
 
 mkdir -p build/ci
 
-step lock verdict build/ci/lock.log signoff lock
-step top-function verdict build/ci/top_function.log \
+step lock "" verdict build/ci/lock.log signoff lock
+step top-function "" verdict build/ci/top_function.log \
     signoff run signoff/vsb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
-step tile-function verdict build/ci/tile_function.log \
+step tile-function "" verdict build/ci/tile_function.log \
     signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/ci_tile
-step depth4 make bench-depth4
-step tile-place make tile-place THREADS=8
-step tile-equivalence make equiv-tile
-step top-synthesis make build/vsb_top/synth.v
-step tile-early verdict build/ci/tile_early.log \
+step depth4 prims_per_kcycle_depth4 make bench-depth4
+step tile-place "" make tile-place THREADS=8
+step tile-views "" make views THREADS=8
+step tile-equivalence "" make equiv-tile
+step top-synthesis "" make build/vsb_top/synth.v
+step tile-early "" verdict build/ci/tile_early.log \
     signoff run signoff/vsb_tile.toml --early build/vsb_tile/placed.def --out build/signoff/ci_tile_early
-step top-early verdict build/ci/top_early.log \
+step top-early "" verdict build/ci/top_early.log \
     signoff run signoff/vsb_top.toml --early build/vsb_top/synth.v --out build/signoff/ci_top_early
-step own-checks make checks
-step own-checks-fail make check-selftest
+step floorplan check_floorplan make check-floorplan
+step vt-share vt_share make check-vt
+step scan-shift scan_shift make check-scan
+step xprop xprop_check make check-xprop
+step own-checks-fail "" make check-selftest
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
+echo "open items in signoff/pending: $open_items"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -51,3 +51,31 @@ reason = "scan flops, chains and lockup latches are added in layout; functional 
 what = "constant_output"
 names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_wstrb"]
 reason = "every burst has ID 0, full 16-byte beats and INCR addressing, as the interface states"
+
+# clock-domain crossings, all inside the CDC FIFO
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset reaches only its own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "both resets are held released by case analysis while the chains shift, and test_mode bypasses the synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.beat_publish_gray*", "u_cdc_fifo.header_write_gray*", "u_cdc_fifo.beat_release_gray*", "u_cdc_fifo.header_done_gray*"]
+reason = "Gray pointers of the CDC FIFO; a published pointer steps by one, so one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.released", "u_fabric_reset_sync.released"]
+reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.g_beat*", "u_cdc_fifo.g_header*"]
+reason = "FIFO words written in the core domain and read in the fabric domain only behind the synchronised write pointers"
