@@ -72,9 +72,11 @@ package vsb_model;
   endfunction
 
   function automatic string describe(logic [255:0] packet);
+    string ending;
+    ending = packet[253] ? " batch_end" : "";
     if (packet[255:254] == 2'd0)
       return $sformatf("primitive box x %0d..%0d y %0d..%0d depth %0d..%0d%s", packet[55:50], packet[49:44],
-                       packet[43:38], packet[37:32], packet[15:0], packet[31:16], packet[253] ? " batch_end" : "");
+                       packet[43:38], packet[37:32], packet[15:0], packet[31:16], ending);
     if (packet[255:254] != 2'd1)
       return $sformatf("reserved kind %0d", packet[255:254]);
     case (packet[247:240])
@@ -134,7 +136,6 @@ package vsb_model;
     int batches;
     int primitives;
     int tests [8];
-    longint total_tests [8];
 
     function new();
       reset();
@@ -220,7 +221,6 @@ package vsb_model;
         for (int bx = x_min; bx <= x_max; bx++) begin
           n = by * width + bx;
           tests[n % 8]++;
-          total_tests[n % 8]++;
           test_bin(packet, bx, by, n);
         end
       end

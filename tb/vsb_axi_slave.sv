@@ -23,13 +23,12 @@ module vsb_axi_slave (
   input  logic [1:0]   response_code,
   input  longint unsigned seed,
   output int           violations,
-  output int           outstanding,
-  output int           bursts_taken,
-  output int           responses
+  output int           outstanding
 );
   import vsb_model::*;
 
   localparam int MAXIMUM_OUTSTANDING = 8;
+  localparam real DRIVE_DELAY = 0.1;
 
   random_source random;
   bit started;
@@ -59,8 +58,6 @@ module vsb_axi_slave (
     axi_bvalid = 1'b0;
     violations = 0;
     outstanding = 0;
-    bursts_taken = 0;
-    responses = 0;
     cycle = 0;
     in_burst = 0;
     previous_awvalid = 1'b0;
@@ -73,17 +70,14 @@ module vsb_axi_slave (
 
   function automatic void violation(string message);
     violations++;
-    $display("BENCH FAIL: axi at %0t: %s", $realtime, message);
+    if (violations <= 20)
+      $display("BENCH FAIL: axi at %0t: %s", $realtime, message);
   endfunction
 
   function automatic logic [127:0] read_word(logic [39:0] address);
     if (!memory.exists(address))
       return 'x;
     return memory[address];
-  endfunction
-
-  function automatic bit written(logic [39:0] address);
-    return memory.exists(address);
   endfunction
 
   always @(posedge clk) begin
@@ -109,9 +103,9 @@ module vsb_axi_slave (
       response_due.delete();
       outstanding = 0;
       in_burst = 0;
-      axi_bvalid <= 1'b0;
-      axi_awready <= 1'b1;
-      axi_wready <= 1'b1;
+      axi_bvalid <= #(DRIVE_DELAY) 1'b0;
+      axi_awready <= #(DRIVE_DELAY) 1'b1;
+      axi_wready <= #(DRIVE_DELAY) 1'b1;
       previous_awvalid = 1'b0;
       previous_wvalid = 1'b0;
     end else begin
@@ -147,7 +141,6 @@ module vsb_axi_slave (
         burst_address.push_back(axi_awaddr);
         burst_length.push_back(int'(axi_awlen) + 1);
         outstanding++;
-        bursts_taken++;
         if (outstanding > MAXIMUM_OUTSTANDING)
           violation($sformatf("%0d bursts wait for their responses", outstanding));
       end
@@ -175,22 +168,20 @@ module vsb_axi_slave (
       end
 
       // response channel
-      if (response_fire) begin
+      if (response_fire)
         outstanding--;
-        responses++;
-      end
       if (response_fire || axi_bvalid !== 1'b1) begin
         if (response_due.size() > 0 && response_due[0] <= cycle) begin
           void'(response_due.pop_front());
-          axi_bvalid <= 1'b1;
-          axi_bresp <= response_code;
+          axi_bvalid <= #(DRIVE_DELAY) 1'b1;
+          axi_bresp <= #(DRIVE_DELAY) response_code;
         end else begin
-          axi_bvalid <= 1'b0;
+          axi_bvalid <= #(DRIVE_DELAY) 1'b0;
         end
       end
 
-      axi_awready <= random.below(100) < address_ready_percent;
-      axi_wready <= random.below(100) < data_ready_percent;
+      axi_awready <= #(DRIVE_DELAY) random.below(100) < address_ready_percent;
+      axi_wready <= #(DRIVE_DELAY) random.below(100) < data_ready_percent;
       previous_awvalid = axi_awvalid === 1'b1;
       previous_awready = axi_awready === 1'b1;
       previous_address_fields = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};

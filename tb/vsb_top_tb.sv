@@ -5,7 +5,10 @@ module vsb_top_tb;
 
   localparam real FABRIC_PERIOD = 1.25;
   localparam real FABRIC_PHASE = 0.311;
+  // inputs change 100 ps and the runs' own steps 200 ps after the clock edge, so that no register on a gated
+  // clock sees an input change at the edge itself
   localparam real DRIVE_DELAY = 0.1;
+  localparam real STEP_DELAY = 0.2;
   localparam int MARCH_OPERATIONS = 14 * 64 + 14 * 128;
 
   // clocks and ports
@@ -93,8 +96,6 @@ module vsb_top_tb;
   longint unsigned seed = 1;
   int violations;
   int outstanding;
-  int bursts_taken;
-  int responses;
 
   vsb_axi_slave axi_memory (
     .clk(fabric_clk),
@@ -121,9 +122,7 @@ module vsb_top_tb;
     .response_code(response_code),
     .seed(seed),
     .violations(violations),
-    .outstanding(outstanding),
-    .bursts_taken(bursts_taken),
-    .responses(responses)
+    .outstanding(outstanding)
   );
 
   // bench state
@@ -211,14 +210,14 @@ module vsb_top_tb;
     if (prim_valid === 1'b1 && !taken) begin
       if (withdraw_percent > 0 && driver_random.chance(withdraw_percent)) begin
         stream.push_front(prim_data);
-        prim_valid <= 1'b0;
+        prim_valid <= #(DRIVE_DELAY) 1'b0;
       end
     end else if (stream.size() > 0 && driver_random.chance(offer_percent)) begin
-      prim_valid <= 1'b1;
-      prim_data <= stream.pop_front();
+      prim_valid <= #(DRIVE_DELAY) 1'b1;
+      prim_data <= #(DRIVE_DELAY) stream.pop_front();
     end else begin
-      prim_valid <= 1'b0;
-      prim_data <= {driver_random.next(), driver_random.next(), driver_random.next(), driver_random.next()};
+      prim_valid <= #(DRIVE_DELAY) 1'b0;
+      prim_data <= #(DRIVE_DELAY) {driver_random.next(), driver_random.next(), driver_random.next(), driver_random.next()};
     end
   end
 
@@ -281,10 +280,12 @@ module vsb_top_tb;
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
+    #(STEP_DELAY);
   endtask
 
   task automatic fabric_cycles(int count);
     repeat (count) @(posedge fabric_clk);
+    #(STEP_DELAY);
   endtask
 
   // both resets fall before the first clock edge, so the asynchronous assertion acts at once
@@ -296,7 +297,7 @@ module vsb_top_tb;
     checks_armed = 1;
     core_cycles(6);
     fabric_cycles(2);
-    #(DRIVE_DELAY);
+    #(STEP_DELAY);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
   endtask
@@ -335,6 +336,7 @@ module vsb_top_tb;
       @(posedge core_clk);
     if (stream.size() > 0 || prim_valid === 1'b1)
       fail("packets not taken in time");
+    #(STEP_DELAY);
   endtask
 
   // primitives
@@ -480,6 +482,7 @@ module vsb_top_tb;
     int first;
     int x;
     int y;
+    string note;
     send(screen_packet(width, height));
     first = primitives_sent;
     for (int k = 0; k < 256; k++) begin
@@ -497,8 +500,8 @@ module vsb_top_tb;
       return;
     end
     rate = primitive_rate(first + 16, first + 255);
-    $display("small: boxes %0d x %0d on a screen %0d wide%s: %0d primitives per 1000 cycles", box_width, box_height, width,
-             culled ? ", every bin hidden" : "", rate);
+    note = culled ? ", every bin hidden" : "";
+    $display("small: boxes %0d x %0d on a screen %0d wide%s: %0d primitives per 1000 cycles", box_width, box_height, width, note, rate);
   endtask
 
   task automatic test_small();
@@ -570,6 +573,37 @@ module vsb_top_tb;
     $display("startup: %0d batches, %0d records", model.batches, model.records);
   endtask
 
+  // a test of a bin one to three cycles after a test in the same tile must see that test's depth if it is the
+  // same bin, and the bank's if it is another (words that differ in any one address bit)
+  task automatic forward_checks();
+    int word;
+    int other;
+    int filler;
+    send(screen_packet(32, 16));
+    for (int t = 0; t < 8; t++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int b = -1; b < 6; b++) begin
+          word = random.range(0, 63);
+          other = b < 0 ? word : word ^ (1 << b);
+          send(clear_packet(60000));
+          send_fields(single_bin(8 * word + t, 1000, 0, 0));
+          for (int f = 1; f < gap; f++) begin
+            do
+              filler = random.range(0, 63);
+            while (filler == word || filler == other);
+            send_fields(single_bin(8 * filler + t, 65535, 0, 0));
+          end
+          send_fields(single_bin(8 * other + t, 65535, 2000, 1));
+        end
+      end
+    end
+  endtask
+
+  // bin n of a screen 32 bins wide
+  function automatic primitive_fields single_bin(int n, int depth_max, int depth_min, bit batch_end);
+    return covering(n % 32, n % 32, n / 32, n / 32, depth_max, depth_min, batch_end);
+  endfunction
+
   task automatic test_config();
     int depth;
     send(screen_packet(16, 8));
@@ -596,6 +630,8 @@ module vsb_top_tb;
     send(clear_packet(20000));
     send_fields(covering(3, 3, 2, 2, 25000, 19000, 0));
     send_fields(covering(3, 3, 2, 2, 25000, 21000, 1));
+    wait_stream(20000);
+    forward_checks();
     wait_stream(20000);
 
     // ring changes with the writes held
@@ -651,7 +687,31 @@ module vsb_top_tb;
     send(screen_packet(32, 16));
     for (int k = 0; k < 24; k++)
       send_fields(triangle(2048, 8191, 1024, 8191, 0, 65535, k == 23));
+
+    // every bin of a box is visible, so each bin that a walker tests or skips shows in the record
+    foreach (sweep_widths[i])
+      box_sweep(sweep_widths[i]);
     drain(30000);
+  endtask
+
+  int sweep_widths [8] = '{5, 8, 12, 13, 15, 24, 40, 64};
+
+  task automatic box_sweep(int width);
+    int height;
+    int x;
+    int y;
+    int box_width;
+    int box_height;
+    height = 512 / width > 64 ? 64 : 512 / width;
+    send(screen_packet(width, height));
+    for (int k = 0; k < 64; k++) begin
+      box_width = random.range(1, 9);
+      box_height = random.range(1, 10);
+      x = random.range(0, width - 1);
+      y = random.range(0, height - 1);
+      send_fields(covering(x, x + box_width - 1 > 63 ? 63 : x + box_width - 1, y, y + box_height - 1 > 63 ? 63 : y + box_height - 1,
+                           65535, 0, 0));
+    end
   endtask
 
   task automatic test_wrap();
@@ -713,7 +773,7 @@ module vsb_top_tb;
     start = core_cycle;
     do begin
       @(posedge core_clk);
-      #(DRIVE_DELAY);
+      #(STEP_DELAY);
     end while (!(prim_valid === 1'b1 && prim_ready === 1'b1) && core_cycle < start + 2000);
     if (!(prim_valid === 1'b1 && prim_ready === 1'b1))
       fail("no transfer pending to interrupt");
@@ -729,7 +789,7 @@ module vsb_top_tb;
     prim_valid = 1'b1;
     taken_before = packets_accepted;
     core_cycles(6);
-    #(DRIVE_DELAY);
+    #(STEP_DELAY);
     core_rst_n = 1'b1;
     release_cycle = core_cycle;
     while (packets_accepted == taken_before && core_cycle < release_cycle + 64)
@@ -794,6 +854,7 @@ module vsb_top_tb;
     start = fabric_cycle;
     while (!(scoreboard.status_error && status_axi_error === 1'b1) && fabric_cycle < start + 20000)
       @(posedge fabric_clk);
+    #(STEP_DELAY);
     response_code = 2'd0;
     if (status_axi_error !== 1'b1)
       fail("no error status to clear");
@@ -801,7 +862,7 @@ module vsb_top_tb;
     // reset just after an edge inside a burst
     do begin
       @(posedge fabric_clk);
-      #(DRIVE_DELAY);
+      #(STEP_DELAY);
     end while (!(axi_wvalid === 1'b1 && scoreboard.in_flight.size() > 0 && scoreboard.in_flight[0].taken > 0) && fabric_cycle < start + 40000);
     if (!(axi_wvalid === 1'b1 && scoreboard.in_flight.size() > 0 && scoreboard.in_flight[0].taken > 0))
       fail("no burst to interrupt");
@@ -811,7 +872,7 @@ module vsb_top_tb;
       fail($sformatf("awvalid %b wvalid %b bready %b after the fabric reset was asserted", axi_awvalid, axi_wvalid, axi_bready));
     $display("fabric_reset: asserted with %0d bursts open", scoreboard.replay.size());
     fabric_cycles(6);
-    #(DRIVE_DELAY);
+    #(STEP_DELAY);
     fabric_rst_n = 1'b1;
     release_cycle = fabric_cycle;
     first_address_cycle = -1;
@@ -827,7 +888,6 @@ module vsb_top_tb;
   task automatic bist_pass(bit expect_fail);
     longint start;
     longint done_cycle;
-    longint fail_cycle;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     core_cycles(6);
@@ -836,16 +896,11 @@ module vsb_top_tb;
     if (stream.size() == 0 && prim_valid !== 1'b1)
       send(screen_packet(8, 8));
     core_cycles(2);
-    #(DRIVE_DELAY);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     start = core_cycle;
-    fail_cycle = -1;
-    while (mbist_done !== 1'b1 && core_cycle < start + 3 * MARCH_OPERATIONS) begin
-      @(posedge core_clk);
-      if (mbist_fail === 1'b1 && fail_cycle < 0)
-        fail_cycle = core_cycle;
-    end
+    while (mbist_done !== 1'b1 && core_cycle < start + 3 * MARCH_OPERATIONS)
+      core_cycles(1);
     done_cycle = core_cycle;
     if (mbist_done !== 1'b1) begin
       fail("mbist_done never rose");
@@ -876,9 +931,6 @@ module vsb_top_tb;
     mbist_mode = 1'b0;
     core_cycles(2);
     bist_blocking = 0;
-    stream.delete();
-    prim_valid = 1'b0;
-    #(DRIVE_DELAY);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     send(screen_packet(8, 8));
@@ -904,19 +956,24 @@ module vsb_top_tb;
   int stream_width = 8;
   int stream_height = 64;
 
+  // arguments are drawn one by one, because simulators may evaluate a call's arguments in any order
   task automatic random_packet();
+    int bounds [7][2] = '{'{0, 8}, '{0, 20}, '{0, 8}, '{0, 20}, '{20000, 65535}, '{10000, 65535}, '{0, 99}};
+    int values [7];
     int choice;
     int width;
     int height;
     logic [255:0] packet;
     choice = random.below(100);
-    if (choice < 50)
+    if (choice < 50) begin
       send_fields(triangle(0, 128 * stream_width + 255, 0, 128 * stream_height + 255, 10000, 65535, random.chance(8)));
-    else if (choice < 62)
-      send_fields(covering(random.range(0, 8), random.range(0, 20), random.range(0, 8), random.range(0, 20), random.range(20000, 65535), random.range(10000, 65535), random.chance(8)));
-    else if (choice < 70)
+    end else if (choice < 62) begin
+      for (int k = 0; k < 7; k++)
+        values[k] = random.range(bounds[k][0], bounds[k][1]);
+      send_fields(covering(values[0], values[1], values[2], values[3], values[4], values[5], values[6] < 8));
+    end else if (choice < 70) begin
       send_fields(scrambled(random.chance(8)));
-    else if (choice < 76) begin
+    end else if (choice < 76) begin
       width = random.range(1, 64);
       height = random.range(1, 512 / width);
       if (random.chance(15))
@@ -926,11 +983,13 @@ module vsb_top_tb;
         stream_height = height;
       end
       send(screen_packet(width, height));
-    end else if (choice < 80)
-      send(ring_packet(28'(random.range(0, 4095)), random.chance(15) ? 0 : random.range(1, 3)));
-    else if (choice < 86)
+    end else if (choice < 80) begin
+      values[0] = random.range(0, 4095);
+      values[1] = random.chance(15) ? 0 : random.range(1, 3);
+      send(ring_packet(28'(values[0]), values[1]));
+    end else if (choice < 86) begin
       send(clear_packet(random.range(20000, 65535)));
-    else if (choice < 90) begin
+    end else if (choice < 90) begin
       packet = primitive_packet(scrambled(0));
       packet[247:240] = 8'(random.range(4, 255));
       packet[255:254] = 2'd1;
@@ -939,8 +998,11 @@ module vsb_top_tb;
       packet = primitive_packet(scrambled(1));
       packet[255:254] = 2'(random.range(2, 3));
       send(packet);
-    end else
-      send_fields(covering(0, 63, 0, 63, random.range(10000, 65535), random.range(10000, 65535), random.chance(8)));
+    end else begin
+      values[0] = random.range(10000, 65535);
+      values[1] = random.range(10000, 65535);
+      send_fields(covering(0, 63, 0, 63, values[0], values[1], random.chance(8)));
+    end
   endtask
 
   task automatic test_random();
@@ -957,15 +1019,19 @@ module vsb_top_tb;
     send_fields(covering(0, 0, 0, 0, 1000, 0, 1));
     send_fields(covering(0, 7, 0, 7, 1000, 0, 1));
 
-    for (int k = 0; k < 500; k++) begin
-      random_packet();
-      if (k % 50 == 0)
-        response_code = random.chance(20) ? 2'(random.range(2, 3)) : 2'd0;
+    for (int chunk = 0; chunk < 12; chunk++) begin
+      for (int k = 0; k < 60; k++)
+        random_packet();
+      response_code = random.chance(25) ? 2'(random.range(1, 3)) : 2'd0;
+      while (stream.size() > 10)
+        @(posedge core_clk);
+      #(STEP_DELAY);
     end
     send_fields(covering(0, 63, 0, 63, 65535, 0, 1));
     response_code = 2'd0;
     drain(80000);
-    $display("random: %0d packets, %0d primitives, %0d batches, %0d records", packets_accepted, model.primitives, model.batches, model.records);
+    $display("random: %0d packets, %0d primitives, %0d batches, %0d records, first error response %0d", packets_accepted,
+             model.primitives, model.batches, model.records, scoreboard.status_code);
   endtask
 
   // watchdog
