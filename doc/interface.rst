@@ -322,8 +322,10 @@ bursts wait for their responses at once. The interconnect is reset with
 ``fabric_rst_n``, so no response to a burst issued before a fabric reset
 arrives after it.
 
-A response other than OKAY sets ``status_axi_error`` and, if it is the first,
-``status_axi_bresp``. The burst is not repeated and the records go on.
+A burst waits for its response from its address handshake to its response
+handshake. A response other than OKAY (EXOKAY included, since no exclusive
+access is made) sets ``status_axi_error`` within four fabric cycles and, if it
+is the first, ``status_axi_bresp``. The burst is not repeated and the records go on.
 
 Resets
 ------

@@ -1,4 +1,4 @@
-include = "signoff/vsb_top.limits.toml"
+include = ["signoff/vsb_top.limits.toml", "signoff/vsb_top.sources.toml"]
 design = "design.json"
 patience = 4
 
