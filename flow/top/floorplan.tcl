@@ -3,7 +3,6 @@ source flow/top/setup.tcl
 read_kit_lef [concat $bank_lefs $tile_lef]
 read_verilog $build/synth.v
 link_design vsb_top
-read_constraints constraints/vsb_top.sdc layout
 
 set block [ord::get_db_block]
 proc snap {value grid} {
@@ -15,15 +14,16 @@ proc snap_up {value grid} {
 
 # outline
 # The tiles' origins stay on 0.048 um in x and 0.064 um in y, so that their M5 pins and
-# M6 stripes fall on the top's tracks in both rows. The spine between the rows is about
-# 50 um, and the die's width follows from its height at about 1.6:1.
+# M6 stripes fall on the top's tracks in both rows. The spine between the rows is 60 um,
+# enough for the placed and repaired top logic at about half the rows that the banks leave,
+# and the die's width follows from its height at about 1.6:1.
 set tile_master [[ord::get_db] findMaster vsb_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set channel 8.064
 set row_south [snap 10.5 0.064]
 set spine_bottom [expr {$row_south + $tile_height}]
-set row_north [snap_up [expr {$spine_bottom + 50.0}] 0.064]
+set row_north [snap_up [expr {$spine_bottom + 60.0}] 0.064]
 set spine_top $row_north
 set die_height [snap [expr {$row_north + $tile_height + $row_south}] 0.27]
 set die_width [snap [expr {1.6 * $die_height}] 0.432]
@@ -34,8 +34,11 @@ set bump_edge [expr {25.0 + 50.0 * floor(($die_width - 33.0) / 50.0) + 8.0}]
 if {$die_width - $bump_edge > 25.0} {
     set die_width [snap_up [expr {$bump_edge + 50.0 + 0.5}] 0.432]
 }
+
+# The columns start 12 um from the west edge, room for the clock's way north from the
+# southwest corner, and leave the wider margin in the east to the clock-crossing FIFO.
 set column_pitch [expr {$tile_width + $channel}]
-set column_west [snap [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}] 0.048]
+set column_west [snap 12.0 0.048]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {$die_height - 0.54}]]
@@ -121,16 +124,25 @@ foreach inst [$block getInsts] {
     incr banks
 
     # Rows at the pin edge are kept free of logic for the hold buffers on the bank's inputs.
-    # The blockage is soft, so legalization may still put repair buffers there.
-    create_blockage -soft -region [list [lindex $keepout 0] $y [lindex $keepout 1] [expr {$y + $bank_height}]]
+    # An exclusive region, whose only members become the taps in it, keeps out placement,
+    # repair and legalization alike, where a soft blockage did not. It is removed before
+    # hold repair. Its edges follow the sites and rows, so that every cell is in or out.
+    set region [odb::dbRegion_create $block "hold_rows_$banks"]
+    $region setRegionType EXCLUSIVE
+    set site_x0 [expr {0.432 + [snap [expr {[lindex $keepout 0] - 0.432}] 0.054]}]
+    set site_x1 [expr {0.432 + [snap [expr {[lindex $keepout 1] - 0.432}] 0.054]}]
+    set row_y0 [expr {0.54 + [snap_up [expr {$y - 0.54}] 0.27]}]
+    set row_y1 [expr {0.54 + floor(($y + $bank_height - 0.54) / 0.27 + 1e-6) * 0.27}]
+    odb::dbBox_create $region [ord::microns_to_dbu $site_x0] [ord::microns_to_dbu $row_y0] \
+        [ord::microns_to_dbu $site_x1] [ord::microns_to_dbu $row_y1]
 }
 if {$banks != 16} {
     error "found $banks banks"
 }
 
 # channels
-# Nothing is placed between neighbouring tiles. The blockage is soft, because the rows
-# there keep their end caps.
+# Global placement keeps out of the channels between neighbouring tiles. The blockage is
+# soft, because the rows there keep their end caps.
 foreach row_y [list $row_south $row_north] {
     for {set column 0} {$column < 3} {incr column} {
         set x [expr {$column_west + $column * $column_pitch + $tile_width}]

@@ -2,7 +2,8 @@ source flow/top/setup.tcl
 source flow/common/reports.tcl
 open_stage $::env(STAGE)
 source flow/top/settings.tcl
-read_constraints constraints/vsb_top.sdc $::env(VSB_MODE)
+read_checked_constraints $::env(VSB_MODE)
+check_constraints $::env(VSB_MODE)
 
 estimate_parasitics -placement
 report_placed_design

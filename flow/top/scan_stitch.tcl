@@ -23,26 +23,51 @@ if {[llength $fabric] < $share} {
     set core [lmap item [lrange $by_x $count end] { lindex $item 0 }]
 }
 
-# The scan ports are on the west edge, so each chain runs east along the lower half of a
-# horizontal band of the spine and comes back west along its upper half.
-proc band_chains {flops count} {
+# The scan ports are on the west edge. Each core chain takes a horizontal band of the spine,
+# runs east through every other flop of it, visits its share of the flops above and below
+# the spine at the east end, and comes back west through the rest, so both its ends are
+# near the ports.
+proc snake {flops index} {
+    set placed [lsort -integer -index $index [lmap inst $flops { concat [list $inst] [scan_center $inst] }]]
+    set out {}
+    set back {}
+    foreach {first second} $placed {
+        lappend out [lindex $first 0]
+        if {$second ne ""} {
+            set back [linsert $back 0 [lindex $second 0]]
+        }
+    }
+    list $out $back
+}
+proc slices {flops count} {
     set placed [lsort -integer -index 2 [lmap inst $flops { concat [list $inst] [scan_center $inst] }]]
     set total [llength $placed]
-    set chains {}
-    for {set band 0} {$band < $count} {incr band} {
-        set slice [lrange $placed [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
-        set middle [expr {[llength $slice] / 2}]
-        set east [lsort -integer -increasing -index 1 [lrange $slice 0 [expr {$middle - 1}]]]
-        set west [lsort -integer -decreasing -index 1 [lrange $slice $middle end]]
-        lappend chains [lmap item [concat $east $west] { lindex $item 0 }]
+    set slices {}
+    for {set slice 0} {$slice < $count} {incr slice} {
+        lappend slices [lmap item [lrange $placed [expr {$slice * $total / $count}] \
+            [expr {($slice + 1) * $total / $count - 1}]] { lindex $item 0 }]
     }
-    return $chains
+    return $slices
 }
-set chains [band_chains $core 11]
-set fabric_chain [lindex [band_chains $fabric 1] 0]
-set half [expr {[llength $fabric_chain] / 2}]
-lappend chains [concat [lrange $fabric_chain 0 [expr {$half - 1}]] [lindex [band_chains $borrowed 1] 0] \
-    [lrange $fabric_chain $half end]]
+lassign [spine_extent] spine_bottom spine_top
+set inside {}
+set outside {}
+foreach inst $core {
+    set y [expr {[lindex [scan_center $inst] 1] / 1000.0}]
+    if {$y >= $spine_bottom && $y <= $spine_top} {
+        lappend inside $inst
+    } else {
+        lappend outside $inst
+    }
+}
+set chains {}
+foreach band [slices $inside 11] group [slices $outside 11] {
+    lassign [snake $band 1] east west
+    lassign [snake $group 2] up down
+    lappend chains [concat $east $up $down $west]
+}
+lassign [snake $fabric 2] up down
+lappend chains [concat $up [lindex [snake $borrowed 2] 0] [lindex [snake $borrowed 2] 1] $down]
 
 # stitching
 # A lockup latch goes in wherever a chain passes from one clock to the other.
@@ -57,8 +82,7 @@ foreach chain $chains {
 # New lockup latches start on the flop whose clock they share; legalization moves them aside.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" && [string match DLL* [[$inst getMaster] getName]]} {
-        set driver [[[$inst findITerm D] getNet] getITerms]
-        foreach iterm $driver {
+        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set box [[$iterm getInst] getBBox]
                 $inst setLocation [$box xMin] [$box yMin]

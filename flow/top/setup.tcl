@@ -9,7 +9,7 @@ set tile_lef build/vsb_tile/vsb_tile.lef
 read_kit_liberty SS [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] build/vsb_tile/vsb_tile_SS.lib]
 
 proc microns {dbu} {
-    expr {$dbu / 1000.0}
+    ord::dbu_to_microns $dbu
 }
 
 # The spine runs between the south row's tiles and the north row's, found from the placed tiles.
@@ -63,4 +63,33 @@ proc tiles {} {
         error "found [dict size $found] tiles"
     }
     return $found
+}
+
+# Every constraint must match something: the timer only warns of one that does not.
+proc read_checked_constraints {mode} {
+    global build
+    set log $build/constraints_$mode.log
+    log_begin $log
+    read_constraints constraints/vsb_top.sdc $mode
+    log_end
+    set file [open $log]
+    set unmatched [regexp -all -line -inline {^.*(not found|does nothing).*$} [read $file]]
+    close $file
+    if {[llength $unmatched]} {
+        error "constraints ($mode): [llength $unmatched] lines match nothing, first: [lindex $unmatched 0]"
+    }
+}
+
+# No endpoint may go untimed, no register unclocked, in any mode.
+proc check_constraints {mode} {
+    global build
+    set log $build/check_setup_$mode.log
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock \
+        -no_input_delay -no_output_delay > $log
+    set file [open $log]
+    set gaps [regexp -all -line -inline {^Warning: There (?:is|are) .*$} [read $file]]
+    close $file
+    if {[llength $gaps]} {
+        error "constraints ($mode): [join $gaps {; }]"
+    }
 }
