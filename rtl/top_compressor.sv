@@ -174,9 +174,9 @@ module top_compressor
 
   // The banks are released once the last read has been issued and the last
   // row has entered the window, while the tail of the record still drains
-  // from the prefetch queues. The read of the issue edge is safe, because a
-  // tile writes a freed half no earlier than the second edge after
-  // drain_free.
+  // from the prefetch queues. The last read reaches its bank at the edge of
+  // drain_free, which is safe because a tile writes a freed half no earlier
+  // than the second edge after it.
   assign drain_now = reading && !mask_phase && fetch_any == 8'd0 && !next_any;
 
   // pair sequencer
