@@ -20,9 +20,10 @@ module top_stream_in (
   logic         store;
   logic         out_free;
   logic         edge_free;
-  logic         edge_load;
-  logic         skid_load;
   logic         out_load;
+  logic         offer;
+  logic         edge_capture;
+  logic         skid_capture;
   logic         edge_clock;
   logic         skid_clock;
   logic         out_clock;
@@ -40,9 +41,16 @@ module top_stream_in (
 
   assign out_free = !out_valid || out_ready;
   assign edge_free = !edge_valid || out_free;
-  assign edge_load = edge_free && (skid_valid || store);
-  assign skid_load = !edge_free && store;
   assign out_load = edge_valid && out_free;
+
+  // data capture
+  // The data registers load whenever a packet is offered to a ready flop, in
+  // reset and in BIST too, where nothing is taken and their contents are never
+  // read. Their clock gates then never see a constant enable, which would leave
+  // the registers unclocked in the mbist mode's timing.
+  assign offer = prim_valid && ready;
+  assign edge_capture = edge_free && (skid_valid || offer);
+  assign skid_capture = !edge_free && offer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +68,7 @@ module top_stream_in (
 
   vsb_clock_gate u_edge_gate (
     .clk         (clk),
-    .enable      (edge_load),
+    .enable      (edge_capture),
     .test_enable (scan_en),
     .gated_clk   (edge_clock)
   );
@@ -71,7 +79,7 @@ module top_stream_in (
 
   vsb_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_capture),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );

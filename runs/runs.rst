@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Setup and hold are
+the worst slacks at the slow corner in func with 5% OCV and uncertainty, on
+placement parasitics and ideal clocks unless the stage says otherwise.
+Overflow is global-route overflow in tracks. Area is standard-cell area. The
+commit is the one whose files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - tile
+     - 3cd8070
+     - synthesis, depths 4 to 7
+     - ideal -45 to -20
+     - not read
+     - not read
+     - none
+     - none
+     - 2,048 to 2,321
+   * - r02
+     - tile
+     - 66eca05
+     - placed, scan stitched
+     - +42.0
+     - 0
+     - +16.4
+     - 0 (16% used)
+     - not routed
+     - 2,733
+   * - r03
+     - top
+     - 0ec3191
+     - placed, scan stitched
+     - -6.6
+     - -12.1
+     - +16.8
+     - 1,545
+     - not routed
+     - 6,222
