@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952}
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "vsb_top_tb",
     "instance": "dut.g_tile[0].u_tile",
@@ -41,7 +49,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=startup",
+      "+test=config",
+      "+test=edges",
+      "+test=wrap",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=mbist",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vsb_model.sv",
@@ -49,8 +69,16 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/tile/settings.tcl",
-    "sdc": ["constraints/vsb_tile.sdc"]
+    "sdc": [
+      "constraints/vsb_tile.sdc"
+    ]
   },
-  "goal": {"figure": "bench_bin_tests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_bin_tests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
