@@ -33,7 +33,7 @@ class Design:
         self.rows = [(float(x) / self.units, float(y) / self.units, int(count) * int(step) / self.units)
                      for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)]
         self.components = {}
-        for name, master, status, x, y, orient in re.findall(
+        for name, master, _, x, y, orient in re.findall(
                 r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", self.section(text, "COMPONENTS"), re.M):
             self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
         self.unplaced = len(re.findall(r"^\s*- \S+ \S+(?: \+ SOURCE \w+)? ;", self.section(text, "COMPONENTS"), re.M))
@@ -45,11 +45,6 @@ class Design:
             special = "+ SPECIAL" in block
             if layer and place and not special:
                 self.pins[name] = (layer.group(1), int(place.group(1)) / self.units, int(place.group(2)) / self.units)
-        self.blockages = []
-        for block in re.split(r"\n\s*- ", self.section(text, "BLOCKAGES"))[1:]:
-            if block.startswith("PLACEMENT"):
-                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
-                    self.blockages.append(("+ SOFT" in block, [int(value) / self.units for value in box]))
         self.regions = {}
         for name, body, _ in re.findall(r"^\s*- (\S+) ((?:\( -?\d+ -?\d+ \) ?)+)(.*?);", self.section(text, "REGIONS"), re.M):
             boxes = [[int(value) / self.units for value in box]
@@ -59,7 +54,6 @@ class Design:
         for members, region in re.findall(r"^\s*- \S+((?:\s+[^+\s;]+)*)\s+\+ REGION (\S+)", self.section(text, "GROUPS"), re.M):
             self.members.setdefault(region, []).extend(members.split())
         self.nets = {}
-        self.ports_of = {}
         for block in re.split(r"\n\s*- ", self.section(text, "NETS"))[1:]:
             name = block.split()[0]
             connections = re.findall(r"\( (\S+) (\S+) \)", block.split("+ ROUTED")[0].split(";")[0])
@@ -270,11 +264,11 @@ def check_top(report, design, sizes):
     # keep-outs
     missing = []
     intruders = set()
+    empty = [rect for region, rects in design.regions.items()
+             if all(design.components.get(member, ("",))[0].startswith("TAPCELL") for member in design.members.get(region, []))
+             for rect in rects]
     for name, box in banks.items():
         pin_edge = box[2] if design.components[name][3] == "FN" else box[0]
-        empty = [rect for name, rects in design.regions.items()
-                 if all(design.components.get(member, ("",))[0].startswith("TAPCELL") for member in design.members.get(name, []))
-                 for rect in rects]
         strips = [rect for rect in empty
                   if abs((rect[0] if pin_edge == box[2] else rect[2]) - pin_edge) < 0.06
                   and rect[2] - rect[0] >= HOLD_ROWS and rect[1] <= box[1] + 0.27 and rect[3] >= box[3] - 0.27]
@@ -332,7 +326,10 @@ def main():
     missing = [path for path in [args.def_file] + lefs if not os.path.exists(path)]
     if missing:
         sys.exit(f"FAIL  inputs: missing {missing}")
-    design = Design(args.def_file)
+    try:
+        design = Design(args.def_file)
+    except (AttributeError, ValueError) as error:
+        sys.exit(f"FAIL  inputs: {args.def_file} is no placed DEF ({error})")
     sizes = read_sizes(lefs)
     unknown = sorted({master for master, _, _, _ in design.components.values() if master not in sizes})
     if unknown:

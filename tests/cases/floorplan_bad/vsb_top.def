@@ -4,7 +4,10 @@ BUSBITCHARS "[]" ;
 DESIGN vsb_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 300000 250000 ) ;
-ROW ROW_0 asap7sc7p5t 432 540 N DO 5546 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 432 540 N DO 5546 BY 1 STEP 54 0 ;
+REGIONS 1 ;
+    - hold_rows_1 ( 33048 80460 ) ( 37044 108270 ) + TYPE FENCE ;
+END REGIONS
 COMPONENTS 16 ;
     - g_tile\[0\].u_tile vsb_tile + FIXED ( 17568 10496 ) N ;
     - g_tile\[1\].u_tile vsb_tile + FIXED ( 105456 10496 ) N ;
@@ -77,9 +80,6 @@ PINS 13 ;
         + LAYER M5 ( -12 -12 ) ( 12 12 )
         + PLACED ( 260000 250000 ) N ;
 END PINS
-BLOCKAGES 1 ;
-    - PLACEMENT + SOFT RECT ( 33056 80448 ) ( 37056 108448 ) ;
-END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M9 1600 + SHAPE STRIPE ( 25000 540 ) ( 25000 249460 ) ;
