@@ -279,7 +279,8 @@ The memory BIST runs March C+ on all sixteen macros at core speed:
    ``scan_en`` low.
 2. Release the core reset with ``core_clk`` running at up to 1.05 GHz. The
    input stream stays stalled.
-3. Wait for ``mbist_done``, which rises 2,695 core cycles after the release
-   of ``core_rst_n``.
+3. Wait for ``mbist_done``, which rises after the number of core cycles that
+   the interface specification's section Memory BIST gives, about 2.6 us at
+   1.05 GHz.
 4. Read ``mbist_fail``. It is high if any read did not match.
 5. Assert both resets and take ``mbist_mode`` low before functional use.

@@ -14,8 +14,9 @@ Top ports
 
 Every input is sampled at the rising edge of its clock. Every output except
 the gated ready and valid signals (see `Resets`_) comes straight from a
-register. The scan outputs are tied low in the RTL and are driven by the last
-flop of each chain once the chains are stitched in layout.
+register, and ``axi_awid``, ``axi_awsize``, ``axi_awburst`` and ``axi_wstrb``
+are constant. The scan outputs are tied low in the RTL and are driven by the
+last flop of each chain once the chains are stitched in layout.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +362,10 @@ sees its own reset and the other side's together.
        cleared. The core side sees only back-pressure while the fabric side
        is in reset.
    * - first cycle after a release
-     - a packet offered in the first core cycle in which ``prim_ready`` is
-       high is taken; the AXI master may issue in its first fabric cycle
-       after the release
+     - the logic leaves reset two edges after the port is released, when its
+       synchroniser's output rises; a packet offered in the first core cycle in
+       which ``prim_ready`` is high is taken, and the AXI master may issue from
+       its second fabric cycle out of reset
 
 Memory BIST
 -----------

@@ -330,14 +330,15 @@ Stream input
 ~~~~~~~~~~~~
 
 ``top_stream_in`` takes a packet into a register at the west edge.
-``prim_ready`` is high while the skid buffer is empty, the core reset is
-deasserted and ``mbist_mode`` is low, and it falls as soon as the core reset
-is asserted. A packet taken while the next stage stalls goes into the skid
-buffer, and ``prim_ready`` stays low until the packet has moved on. Packets of
-the reserved kinds are taken and dropped here. A second register carries the
-stream over the 180 um to the middle of the spine, so a packet accepted at
-edge k is in the spine register from edge k + 1 and in the broadcast register
-from edge k + 2 if every tile has a credit.
+``prim_ready`` comes from a register of its own, which is high while the skid
+buffer is empty, and is gated with the core reset and with ``mbist_mode`` low,
+so it falls as soon as the core reset is asserted. A packet taken while the
+next stage stalls goes into the skid buffer, and ``prim_ready`` stays low
+until the packet has moved on. Packets of the reserved kinds are taken and
+dropped here. A second register carries the stream over the 180 um to the
+middle of the spine, so a packet accepted at edge k is in the spine register
+from edge k + 1 and in the broadcast register from edge k + 2 if every tile
+has a credit.
 
 Input and broadcast
 ~~~~~~~~~~~~~~~~~~~
@@ -633,11 +634,10 @@ controller for March C+*, section II, on all sixteen macros at core speed. The
 sequence is the one that the interface specification gives in its section
 Memory BIST, 14 operations per word, and the units that run it are described
 in `Memory BIST and banks`_. The eight depth banks are tested together over 64
-words and then the eight stream banks together over 128 words, so a run takes
-14 x 64 + 14 x 128 = 2,688 operations, one a cycle, and a few cycles to start
-and to compare the last read, about 2.6 us in all. The BIST tests the macros
-through their own pins, and the functional paths to the macros are left to
-scan.
+words and then the eight stream banks together over 128 words, one operation a
+cycle, so a run takes about 2.6 us at the core clock. The BIST tests the
+macros through their own pins, and the functional paths to the macros are left
+to scan.
 
 Memories in scan
 ~~~~~~~~~~~~~~~~
@@ -925,9 +925,9 @@ chain of 375 flops shifts in 3.75 us.
 Verification
 ------------
 
-The specification and a SystemVerilog reference model (package ``vsb_model``)
-come before the RTL. The top-level testbench compares every AXI write with the
-model and ends each run with BENCH PASS. Two runs report throughput figures.
+A SystemVerilog reference model (package ``vsb_model``) gives the expected
+output. The top-level testbench compares every AXI write with the model and
+ends each run with BENCH PASS. Two runs report throughput figures.
 
 .. list-table::
    :header-rows: 1
