@@ -1,0 +1,30 @@
+set corners {SS FF}
+source flow/top/setup.tcl
+source flow/common/reports.tcl
+open_stage route
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+read_checked_constraints layout
+set_routing_layers -clock M4-M7
+
+# extracted timing
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary
+
+# repair
+# Only cells on paths that miss on extracted wires, or keep less than the hold margin,
+# are changed. The nets whose pins change lose their wires and are routed again by the
+# incremental global route and the detailed router.
+global_route -start_incremental
+repair_design
+repair_timing -setup -few_cells
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build/eco_drc.rpt -verbose 1
+save_stage eco
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary
