@@ -3,7 +3,8 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
+
+.PHONY: signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
 all: tile-place
 
 # content stamps
@@ -79,6 +80,10 @@ check-selftest: $(CELL_MODELS)
 
 ci:
 	bash scripts/ci.sh
+
+# every level from the RTL to GDS, then the sign-off command and the own checks
+signoff: $(TILE)/final.gds views $(TOP)/final.gds $(CELL_MODELS)
+	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
 
 clean:
 	rm -rf $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)

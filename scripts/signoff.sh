@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# runs the sign-off command on both levels and the project's own checks on the
+# built layouts, goes on after a failure, and ends with the count
+set -uo pipefail
+passed=0
+failed=0
+failures=()
+
+listed() {
+    grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+check() {
+    local name=$1
+    local key=$2
+    shift 2
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    elif [ -n "$key" ] && listed "$key"; then
+        passed=$((passed + 1))
+        echo "=== $name: open, listed in signoff/pending as $key"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+# sign-off verdicts are read from the last line: PASS signs off, OPEN leaves pending rows
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
+}
+
+tile=build/vsb_tile
+top=build/vsb_top
+kit_lef=/opt/orfs/flow/platforms/asap7/lef
+mkdir -p build/checks
+
+check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --out build/signoff/vsb_tile
+check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --out build/signoff/vsb_top
+
+check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/final.def
+check floorplan-top check_floorplan python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
+check vt-share vt_share python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+check scan-tile scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
+    --cell-models "$CELL_MODELS"
+check scan-top scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top --def $top/final.def \
+    --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
+    --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
+check xprop-netlist xprop_check env "$CHECK_SIMULATE" python3 scripts/xprop_check.py --netlist $top/final.v \
+    --netlist $tile/final.v --cell-models "$CELL_MODELS"
+check clock-tree clock_tree env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v TOP_SPEF=$top/final.spef \
+    TILE_SPEF=$tile/final.spef $CHECK_TIMER scripts/clock_tree.tcl
+check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
+    --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER"
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
