@@ -3,7 +3,6 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-
 .PHONY: signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
 all: tile-place
 
