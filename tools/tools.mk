@@ -38,13 +38,25 @@ $(TILE)/%_func.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/se
 $(TILE)/%_shift.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl)
 	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
 
-# timing views for the top, one corner a session
-$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
-	STAGE=placed CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
-$(TILE)/vsb_tile_FF.lib: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
-	STAGE=placed CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
-$(TILE)/vsb_tile_TT.lib: $(TILE)/placed.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
-	STAGE=placed CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
+# tile layout from the clock tree to the stream, one session a stage
+TILE_TAIL := flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl flow/tile/settings.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc
+
+$(TILE)/cts.odb: $(TILE)/placed.odb $(call stamp,flow/tile/cts.tcl $(TILE_TAIL))
+	$(TILE_LAYOUT) flow/tile/cts.tcl > $(TILE)/cts.log 2>&1
+$(TILE)/route.odb: $(TILE)/cts.odb $(call stamp,flow/tile/route.tcl $(TILE_TAIL))
+	$(TILE_LAYOUT) flow/tile/route.tcl > $(TILE)/route.log 2>&1
+$(TILE)/eco.odb: $(TILE)/route.odb $(call stamp,flow/tile/eco.tcl $(TILE_TAIL))
+	$(TILE_LAYOUT) flow/tile/eco.tcl > $(TILE)/eco.log 2>&1
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/eco.odb $(call stamp,flow/tile/finish.tcl flow/common/stream.py $(TILE_TAIL))
+	$(TILE_LAYOUT) flow/tile/finish.tcl > $(TILE)/finish.log 2>&1
+
+# timing views of the routed tile for the top, one corner a session
+$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+	STAGE=final CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
+$(TILE)/vsb_tile_FF.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+	STAGE=final CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
+$(TILE)/vsb_tile_TT.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+	STAGE=final CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
 
 # equivalence of the placed tile with the RTL, scan held off
 $(TILE)/placed_proof.log: $(TILE)/placed.odb $(call stamp,tools/prove.sh $(wildcard rtl/*.sv))
