@@ -107,15 +107,12 @@ if {$mode ne "shift"} {
 }
 
 # output fifo, core to fabric
-# The beat write pointer crosses in Gray code through a two-flop synchroniser, so only its skew
+# The header write pointer crosses in Gray code through a two-flop synchroniser, so only its skew
 # between bits matters. One core period bounds it, and hold is left to the synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *beat_publish_gray*] -to [get_cells *u_beat_publish_sync.sample*]
-set_false_path -hold -from [get_cells *beat_publish_gray*] -to [get_cells *u_beat_publish_sync.sample*]
-# The header write pointer crosses in Gray code like the beat pointer.
 set_max_delay 952 -ignore_clock_latency -from [get_cells *header_write_gray*] -to [get_cells *u_header_write_sync.sample*]
 set_false_path -hold -from [get_cells *header_write_gray*] -to [get_cells *u_header_write_sync.sample*]
-# Beat words are read in the fabric domain only after the synchronised write pointer shows them,
-# two fabric clocks after they were written, so their paths need only a bound of one core period.
+# Beat words are read in the fabric domain only after the synchronised header pointer shows their
+# burst, two fabric clocks after they were written, so their paths need only a bound of one core period.
 set_max_delay 952 -ignore_clock_latency -from [get_cells *g_beat*word*] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_cells *g_beat*word*] -to [get_clocks fabric_clk]
 # Header words are read like beat words, behind the synchronised header pointer.
@@ -126,9 +123,6 @@ set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cel
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_core_state_sync.sample*]
 
 # output fifo, fabric to core
-# The beat release pointer crosses in Gray code through a two-flop synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *beat_release_gray*] -to [get_cells *u_beat_release_sync.sample*]
-set_false_path -hold -from [get_cells *beat_release_gray*] -to [get_cells *u_beat_release_sync.sample*]
 # The header completion pointer crosses in Gray code through a two-flop synchroniser.
 set_max_delay 952 -ignore_clock_latency -from [get_cells *header_done_gray*] -to [get_cells *u_header_done_sync.sample*]
 set_false_path -hold -from [get_cells *header_done_gray*] -to [get_cells *u_header_done_sync.sample*]

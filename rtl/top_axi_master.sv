@@ -49,6 +49,7 @@ module top_axi_master
   logic [QUEUE_BITS-1:0] queue_read;
   logic                  queue_empty;
   logic [3:0]            fetch_beat;
+  logic [3:0]            fetch_length;
   logic                  fetch_last;
   logic                  data_valid;
   logic                  data_last;
@@ -78,7 +79,9 @@ module top_axi_master
 
   // address channel
   assign hdr_take = hdr_valid && outstanding != COUNT_BITS'(MAX_OUTSTANDING) && (!address_valid || axi_awready);
-  assign address_fire = axi_awvalid && axi_awready;
+  // the handshake leaves out the reset gate to keep the reset port off the
+  // fetch path, since every register that it loads has a reset of its own
+  assign address_fire = address_valid && axi_awready;
   assign axi_awaddr = {address, 4'b0000};
   assign axi_awlen = {4'b0000, address_len};
 
@@ -141,9 +144,11 @@ module top_axi_master
 
   // beat fetch
   // a beat is fetched only while the skid register is empty, which keeps the
-  // late axi_wready out of the fetch and the read pointer
-  assign fetch_last = fetch_beat == burst_len[queue_read[QUEUE_BITS-2:0]];
-  assign beat_take = beat_valid && !queue_empty && !skid_valid;
+  // late axi_wready out of the fetch and the read pointer, and a burst's first
+  // beat as early as the cycle in which its address is accepted
+  assign fetch_length = queue_empty ? address_len : burst_len[queue_read[QUEUE_BITS-2:0]];
+  assign fetch_last = fetch_beat == fetch_length;
+  assign beat_take = beat_valid && (!queue_empty || address_fire) && !skid_valid;
 
   // data channel
   assign data_fire = axi_wvalid && axi_wready;
@@ -174,8 +179,13 @@ module top_axi_master
     skid <= beat_data;
 
   always_ff @(posedge clk) begin
-    if (data_load)
+    if (!rst_n)
+      data_last <= 1'b0;
+    else if (data_load)
       data_last <= skid_valid ? skid_last : fetch_last;
+  end
+
+  always_ff @(posedge clk) begin
     if (skid_load)
       skid_last <= fetch_last;
   end

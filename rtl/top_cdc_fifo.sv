@@ -32,23 +32,20 @@ module top_cdc_fifo
   logic [BEAT_BITS-1:0]   beat_write;
   logic [BEAT_BITS-1:0]   beat_write_next;
   logic [BEAT_BITS-1:0]   beat_commit;
-  logic [BEAT_BITS-1:0]   beat_publish;
-  logic [BEAT_BITS-1:0]   beat_publish_step;
-  logic [BEAT_BITS-1:0]   beat_publish_gray;
   logic [HEADER_BITS-1:0] header_write;
   logic [HEADER_BITS-1:0] header_write_next;
   logic [HEADER_BITS-1:0] header_write_gray;
-  logic [BEAT_BITS-1:0]   beat_release_core_gray;
-  logic [BEAT_BITS-1:0]   beat_release_core;
   logic [HEADER_BITS-1:0] header_done_core_gray;
   logic [HEADER_BITS-1:0] header_done_core;
+  logic [HEADER_BITS-1:0] header_free;
+  logic [BEAT_BITS-1:0]   beat_free;
+  logic [BEAT_BITS-1:0]   free_step;
+  logic [3:0]             free_len;
   logic [BEAT_BITS-1:0]   beats_used_next;
   logic [HEADER_BITS-1:0] headers_used_next;
 
   logic                   core_running;
   logic                   fabric_clear;
-  logic [BEAT_BITS-1:0]   beat_publish_fabric_gray;
-  logic [BEAT_BITS-1:0]   beat_publish_fabric;
   logic [HEADER_BITS-1:0] header_write_fabric_gray;
   logic [HEADER_BITS-1:0] header_write_fabric;
   logic [HEADER_BITS-1:0] header_read;
@@ -57,12 +54,8 @@ module top_cdc_fifo
   logic [HEADER_BITS-1:0] header_done_gray;
   logic [BEAT_BITS-1:0]   beat_read;
   logic [BEAT_BITS-1:0]   beat_reserve;
-  logic [BEAT_BITS-1:0]   beats_ready;
   logic [BEAT_BITS-1:0]   beat_done;
   logic [3:0]             done_len;
-  logic [BEAT_BITS-1:0]   beat_release;
-  logic [BEAT_BITS-1:0]   beat_release_step;
-  logic [BEAT_BITS-1:0]   beat_release_gray;
 
   logic [127:0]           beat_words [FIFO_BEATS];
   logic [39:0]            header_words [FIFO_BURSTS];
@@ -123,6 +116,8 @@ module top_cdc_fifo
   assign fabric_clear = !fabric_rst_n && !core_running;
 
   // core write pointers
+  // only the header pointer crosses, because it moves by one a burst where
+  // a beat pointer would jump by a whole burst and have to cross in steps
   assign beat_write_next = beat_write + BEAT_BITS'(beat_push);
   assign header_write_next = header_write + HEADER_BITS'(hdr_push);
 
@@ -143,30 +138,7 @@ module top_cdc_fifo
     end
   end
 
-  // the committed beat pointer jumps by a whole burst, so its published copy
-  // steps by one a cycle to keep the Gray code to one bit
-  // it keeps stepping through a core reset to let committed bursts reach the
-  // fabric side
-  assign beat_publish_step = beat_publish + 1'b1;
-
-  always_ff @(posedge core_clk) begin
-    if (core_clear) begin
-      beat_publish <= '0;
-      beat_publish_gray <= '0;
-    end else if (beat_publish != beat_commit) begin
-      beat_publish <= beat_publish_step;
-      beat_publish_gray <= beat_publish_step ^ (beat_publish_step >> 1);
-    end
-  end
-
-  // fabric read pointers into the core domain
-  vsb_sync #(.WIDTH(BEAT_BITS)) u_beat_release_sync (
-    .clk   (core_clk),
-    .rst_n (!core_clear),
-    .d     (beat_release_gray),
-    .q     (beat_release_core_gray)
-  );
-
+  // fabric commit pointer into the core domain
   vsb_sync #(.WIDTH(HEADER_BITS)) u_header_done_sync (
     .clk   (core_clk),
     .rst_n (!core_clear),
@@ -175,19 +147,31 @@ module top_cdc_fifo
   );
 
   always_comb begin
-    beat_release_core[BEAT_BITS-1] = beat_release_core_gray[BEAT_BITS-1];
-    for (int i = BEAT_BITS - 2; i >= 0; i--)
-      beat_release_core[i] = beat_release_core[i+1] ^ beat_release_core_gray[i];
     header_done_core[HEADER_BITS-1] = header_done_core_gray[HEADER_BITS-1];
     for (int i = HEADER_BITS - 2; i >= 0; i--)
       header_done_core[i] = header_done_core[i+1] ^ header_done_core_gray[i];
   end
 
+  // free the beats of each written burst, one burst a cycle
+  // this copy of the fabric's commit keeps walking through a core reset
+  assign free_len = header_words[header_free[HEADER_BITS-2:0]][3:0];
+  assign free_step = header_free != header_done_core ? BEAT_BITS'(free_len) + 1'b1 : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      header_free <= '0;
+      beat_free <= '0;
+    end else if (header_free != header_done_core) begin
+      header_free <= header_free + 1'b1;
+      beat_free <= beat_free + free_step;
+    end
+  end
+
   // space for one beat
   // a beat needs room for two headers, its own and the one that the writer
   // may push in the same cycle for the burst before it
-  assign beats_used_next = beat_write_next - beat_release_core;
-  assign headers_used_next = header_write_next - header_done_core;
+  assign beats_used_next = beat_write_next - beat_free - free_step;
+  assign headers_used_next = header_write_next - header_free;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -196,14 +180,7 @@ module top_cdc_fifo
       beat_space <= beats_used_next < BEAT_BITS'(FIFO_BEATS) && headers_used_next < HEADER_BITS'(FIFO_BURSTS - 1);
   end
 
-  // core write pointers into the fabric domain
-  vsb_sync #(.WIDTH(BEAT_BITS)) u_beat_publish_sync (
-    .clk   (fabric_clk),
-    .rst_n (!fabric_clear),
-    .d     (beat_publish_gray),
-    .q     (beat_publish_fabric_gray)
-  );
-
+  // core write pointer into the fabric domain
   vsb_sync #(.WIDTH(HEADER_BITS)) u_header_write_sync (
     .clk   (fabric_clk),
     .rst_n (!fabric_clear),
@@ -212,22 +189,19 @@ module top_cdc_fifo
   );
 
   always_comb begin
-    beat_publish_fabric[BEAT_BITS-1] = beat_publish_fabric_gray[BEAT_BITS-1];
-    for (int i = BEAT_BITS - 2; i >= 0; i--)
-      beat_publish_fabric[i] = beat_publish_fabric[i+1] ^ beat_publish_fabric_gray[i];
     header_write_fabric[HEADER_BITS-1] = header_write_fabric_gray[HEADER_BITS-1];
     for (int i = HEADER_BITS - 2; i >= 0; i--)
       header_write_fabric[i] = header_write_fabric[i+1] ^ header_write_fabric_gray[i];
   end
 
   // fabric read side
-  // a header is offered only once every beat of its burst is visible
+  // a visible header has every beat of its burst in storage, so a taken
+  // header reserves its beats for reading
   assign hdr_addr_out = header_words[header_read[HEADER_BITS-2:0]][39:4];
   assign hdr_len_out = header_words[header_read[HEADER_BITS-2:0]][3:0];
-  assign beats_ready = beat_publish_fabric - beat_reserve;
-  assign hdr_valid = header_read != header_write_fabric && beats_ready > BEAT_BITS'(hdr_len_out);
+  assign hdr_valid = header_read != header_write_fabric;
   assign beat_data_out = beat_words[beat_read[BEAT_BITS-2:0]];
-  assign beat_valid = beat_read != beat_publish_fabric;
+  assign beat_valid = beat_read != beat_reserve;
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_clear) begin
@@ -261,18 +235,6 @@ module top_cdc_fifo
       header_done <= header_done_next;
       header_done_gray <= header_done_next ^ (header_done_next >> 1);
       beat_done <= beat_done + BEAT_BITS'(done_len) + 1'b1;
-    end
-  end
-
-  assign beat_release_step = beat_release + 1'b1;
-
-  always_ff @(posedge fabric_clk) begin
-    if (fabric_clear) begin
-      beat_release <= '0;
-      beat_release_gray <= '0;
-    end else if (beat_release != beat_done) begin
-      beat_release <= beat_release_step;
-      beat_release_gray <= beat_release_step ^ (beat_release_step >> 1);
     end
   end
 

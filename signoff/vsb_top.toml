@@ -67,8 +67,8 @@ reason = "both resets are held released by case analysis while the chains shift,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.beat_publish_gray*", "u_cdc_fifo.header_write_gray*", "u_cdc_fifo.beat_release_gray*", "u_cdc_fifo.header_done_gray*"]
-reason = "Gray pointers of the CDC FIFO; a published pointer steps by one, so one bit changes at a time"
+from = ["u_cdc_fifo.header_write_gray*", "u_cdc_fifo.header_done_gray*"]
+reason = "Gray header pointers of the CDC FIFO; each moves by one a burst, so one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -78,4 +78,4 @@ reason = "each side learns whether the other side is in reset, to clear the FIFO
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_fifo.g_beat*", "u_cdc_fifo.g_header*"]
-reason = "FIFO words written in the core domain and read in the fabric domain only behind the synchronised write pointers"
+reason = "FIFO words written in the core domain and read in the fabric domain only behind the synchronised header write pointer"
