@@ -50,3 +50,26 @@ commit is the one whose files made the run.
      - 1,545
      - not routed
      - 6,222
+   * - r04
+     - top
+     - c532a1a
+     - placed, after the stream-input fix
+     - +62.2
+     - 0
+     - +16.7
+     - 978
+     - not routed
+     - not read
+   * - r05
+     - tile
+     - 3d24971
+     - routed, GDS, sign-off run
+     - +32.3 (extracted)
+     - 0
+     - +8.6 (fast corner)
+     - 0
+     - 0
+     - 2,852
+
+Runs of the testbench that decided something have records of their own:
+r06 (the output path's rate, commit 7d583ab).
