@@ -178,7 +178,9 @@ Input packets
 
 A packet is transferred in a cycle in which ``prim_valid`` and ``prim_ready``
 are both high. ``prim_valid`` may rise and ``prim_data`` may change in any
-cycle. Bits 255:254 give the kind. Kinds 2 and 3 are reserved and are dropped
+cycle. Outside a core reset and memory BIST, ``prim_ready`` falls only in the
+cycle after one in which a packet was taken, so a setup unit that sees it high
+with nothing to send may count on it in the next cycle. Bits 255:254 give the kind. Kinds 2 and 3 are reserved and are dropped
 on arrival with no effect.
 
 Primitive (kind 0)

@@ -193,16 +193,28 @@ module vsb_top_tb;
     end
   endfunction
 
+  // previous core cycle, for the ready rule
+  bit ready_before;
+  bit taken_before;
+  bit quiet_before;
+
   always @(posedge core_clk) begin
     bit taken;
+    bit quiet;
     core_cycle++;
+    quiet = core_rst_n === 1'b1 && mbist_mode === 1'b0;
     if (checks_armed) begin
       if ($isunknown({prim_ready, mbist_done, mbist_fail}))
         fail($sformatf("unknown control output: prim_ready %b mbist_done %b mbist_fail %b", prim_ready, mbist_done, mbist_fail));
       if ((core_rst_n !== 1'b1 || mbist_mode === 1'b1) && prim_ready !== 1'b0)
         fail("prim_ready high during the core reset or memory BIST");
+      if (quiet && quiet_before && ready_before && prim_ready === 1'b0 && !taken_before)
+        fail("prim_ready fell in the cycle after one in which no packet was taken");
     end
     taken = prim_valid === 1'b1 && prim_ready === 1'b1;
+    ready_before = prim_ready === 1'b1;
+    taken_before = taken;
+    quiet_before = quiet;
     if (taken && bist_blocking)
       fail("a packet was taken during memory BIST");
     if (taken)
