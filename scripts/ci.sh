@@ -52,7 +52,7 @@ mkdir -p build/ci
 
 step lock "" verdict build/ci/lock.log signoff lock
 step top-function "" verdict build/ci/top_function.log \
-    signoff run signoff/vsb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+    signoff run signoff/vsb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile-function "" verdict build/ci/tile_function.log \
     signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/ci_tile
 step depth4 prims_per_kcycle_depth4 make bench-depth4
