@@ -9,12 +9,20 @@ second review, of the plan together with the port and packet interface. Every
 finding has been fixed, and the fixes stand in *Specification of the
 visibility-stream binner* and *Interface of the visibility-stream binner*.
 
+Rows R14 to R19 record the later changes to the architecture. They were
+written from the design's own synthesis, layout and testbench runs, which
+showed each failing case, and not from a separate review. Each change is
+described in the specification.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
-local change mends.
+local change mends. It is of low severity when the plan asks for logic or a
+size that the function does not need, with no target missed.
 
-Runs named in the last column are those of the top-level testbench.
+Bench runs are named in code type, and the runs r01 to r06 are those of the
+runs table. Every bench run passes on the RTL of commit 7d583ab. A run marked
+as not yet made waits for the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +43,8 @@ Runs named in the last column are those of the top-level testbench.
      - ``top_input`` moves to the middle of the spine. The loop has four
        registers (credit output, credit counter, broadcast register, queue
        entry), so every depth from 4 to 7 sustains one primitive per cycle.
-     - ``small`` at the chosen queue depth and at depth 4
+     - ``small`` at the chosen queue depth and at depth 4: 1000 primitives
+       per 1000 cycles at both
    * - R2
      - A box past the screen edge tests wrong bins. On a screen of 10 x 10
        bins a box in row 0 from x 8 to 12 reaches n 10 to 12, which are bins
@@ -66,7 +75,8 @@ Runs named in the last column are those of the top-level testbench.
        residue lookup over eight rows and forms its edge values. W steps by
        addition and skips rows without its bins in the same cycle.
      - ``small`` with boxes of 8 x 1, 4 x 2 and 1 x 8, and the tile's
-       synthesis at the slow corner
+       timing at the slow corner: 1000 primitives per 1000 cycles, and the
+       routed tile meets setup by 32.3 ps
    * - R5
      - A reset asserted 100 ps after edge k leaves a registered
        ``prim_ready`` high until edge k + 1, so the setup unit retires a
@@ -85,8 +95,9 @@ Runs named in the last column are those of the top-level testbench.
      - medium
      - Each crossing has its own exceptions, applied in every mode. Scan
        paths between the domains pass through lockup latches and stay timed.
-     - sign-off timing in shift at the fast corner, and the scan shift
-       simulation through chains that cross domains
+     - sign-off timing in shift at the fast corner: the routed tile meets
+       hold by 8.6 ps, the top's is not yet made. The scan shift simulation
+       through chains that cross domains passes on the placed top.
    * - R7
      - With the bumps in a checkerboard, a vertical M9 strap under the VDD
        bump at (25, 25) um runs into the VSS bump at (25, 75) um. M9 could
@@ -96,7 +107,7 @@ Runs named in the last column are those of the top-level testbench.
      - Bump columns alternate VDD and VSS, so each M9 strap runs under one
        column of bumps of its own net.
      - the top's routing check (no shorts) and IR check, with the bumps as
-       the only feed points
+       the only feed points: not yet made
    * - R8
      - A gated tree of about 3,000 flops in a 77 um tile takes about 160 ps
        ideally at the slow corner, so a tile share of 180 ps of the 600 ps
@@ -105,8 +116,8 @@ Runs named in the last column are those of the top-level testbench.
      - medium
      - The insertion is split into 330 ps for the top and 230 ps for the
        tile, with 40 ps of margin.
-     - the tile's clock latency at the slow corner, and flat timing across
-       both levels
+     - the tile's clock latency at the slow corner: 173 ps in the tile's
+       sign-off run. Flat timing across both levels: not yet made.
    * - R9
      - The 1,776 bank inputs need about 58 ps of hold (50 ps for the macro
        and 8 ps of uncertainty) against a clock-to-output of 45 to 54 ps at
@@ -119,7 +130,7 @@ Runs named in the last column are those of the top-level testbench.
        pin edge are kept for hold buffers, and the top's size estimate leaves
        them out.
      - top hold repair at the fast corner with the count of inserted cells,
-       and flat timing across both levels
+       and flat timing across both levels: not yet made
    * - R10
      - A tile can finish two batches before another finishes one. On a
        screen 8 bins wide, a primitive over column 7 ends a batch and gives
@@ -138,10 +149,11 @@ Runs named in the last column are those of the top-level testbench.
        several Gray bits at once, could take the jump for a full FIFO of
        stale beats, and could issue a burst whose beats never arrived.
      - high
-     - A burst's header is pushed only after all its beats. Each side
-       publishes a committed pointer, and a reset of one side alone rolls
-       that side's working pointer back to its committed one. The pointers
-       are cleared only when both resets are asserted together.
+     - A burst's header is pushed only after all its beats, and only the
+       header pointers cross, one step a burst (see R15). A reset of one
+       side alone returns that side's working pointers to its committed
+       ones. A side clears its pointers only while it is in reset and sees
+       the other side in reset.
      - ``core_reset`` and ``fabric_reset``
    * - R12
      - A ring packet could overtake earlier batches. When a ring packet
@@ -159,4 +171,78 @@ Runs named in the last column are those of the top-level testbench.
      - medium
      - The compressor reads the eight banks in parallel, each ahead into a
        small prefetch FIFO, and merges two words per cycle in bin order.
-     - ``small``, which includes batches of 80 occupied bins
+     - ``small``, which includes batches of 80 occupied bins: 1000
+       primitives per 1000 cycles since R15, 761 before
+   * - R14
+     - The plan's CDC FIFO also carries completions from the fabric to the
+       core. No unit in the core domain reads a write response, because
+       response errors are kept in the fabric domain's sticky status, and the
+       core needs to know only which bursts have left, to free their beats. A
+       completions FIFO would be logic without a function.
+     - low
+     - The completions FIFO is not built. The header completion pointer,
+       which advances when a burst's last beat is accepted on AXI, tells the
+       core which bursts have left.
+     - ``axi`` and ``fabric_reset``. The top's sign-off crossings check:
+       not yet made.
+   * - R15
+     - The small run gave 761 primitives per 1000 cycles. Each direction of
+       the CDC FIFO moved a 16-beat commit across the clocks one beat a
+       cycle, because a Gray pointer changes one bit at a time. The fabric
+       side idled while the published beat pointer stepped, and the core saw
+       freed space 16 fabric cycles late, so records of 44 beats left at
+       0.64 beat per fabric cycle against the 0.90 needed.
+     - medium
+     - Only the header pointers cross, one step a burst. The fabric side
+       offers a header as soon as the synchronised pointer shows it and
+       reserves its beats. The core frees a completed burst's beats with the
+       length from its own header storage. The AXI master fetches a burst's
+       first beat as early as the cycle in which its address is accepted.
+     - ``small`` at queue depths 7 and 4: 1000 primitives per 1000 cycles.
+       ``core_reset`` and ``fabric_reset``. Record r06.
+   * - R16
+     - The plan sizes the tile at about 24,000 cells, trimmed by
+       ``QUEUE_DEPTH``. Synthesis gives 13,427 to 14,699 cells over the
+       whole range of 4 to 7, because the coverage stage evaluates each edge
+       at the 25 grid points of a bin and takes the sub-block corners from
+       them (75 sums, where the plan counted 3 x 16 x 2 = 96). No depth
+       reaches the plan's size without padding.
+     - low
+     - ``QUEUE_DEPTH`` is 7, the nearest. The planned tile size is corrected
+       to about 14,700 cells, and the datapath is left as designed.
+     - synthesis at every depth (r01), and every bench run against the
+       model's coverage by the interface's corner rule
+   * - R17
+     - With a spine of 50 um the placed and repaired top logic did not fit
+       beside the banks, and about 4,000 cells spilled into the margins.
+       Unfenced, the CDC FIFO spread among the last column's banks, and
+       global routing overflowed by 277,000 tracks there.
+     - medium
+     - The spine is 60 um high. The CDC FIFO and the AXI master are fenced in
+       the east margin of 37.4 um, as far above and below the spine as they
+       need. The fences are removed once their units are placed, before the
+       clock tree.
+     - the placed top, r03 and r04 (overflow 1,545 and then 978), and the
+       top's routing: not yet complete
+   * - R18
+     - M9 straps are at most 2 um wide, so one strap under a bump column
+       reaches only 2 um of each 16 um pad. All of a bump's current would
+       enter the grid through one strap and eight feed points.
+     - medium
+     - Each bump column has five straps of 1.6 um on a 3.6 um pitch, which
+       span the pad's 16 um, with 40 feed points a bump (640 for VDD, 480 for
+       VSS).
+     - the grid stage's check that every M9 strap lies under a pad of its own
+       net, and the top's IR check: not yet made
+   * - R19
+     - In mbist ``prim_ready`` is held low, so the enables of the clock gates
+       of the stream input's data registers, which loaded only on a
+       transfer, fold to a constant low. The placed top's timing setup in
+       mbist found 251 unclocked registers and 548 unconstrained endpoints,
+       on which the top's placement stage stops.
+     - medium
+     - The data registers load whenever a packet is offered while the ready
+       register is high, also in reset and in mbist. Their contents are read
+       only behind the valid flags, so nothing visible changes.
+     - the top's placement stage checks in every mode (r04), and every bench
+       run

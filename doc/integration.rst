@@ -13,11 +13,9 @@ block.
 Outline
 -------
 
-The block is a rectangle of about 1.6:1 whose origin is its southwest corner.
-At the first estimate it is 366 x 229 um, and the measured size replaces this
-figure after the first layout. The block routes signals on M1 to M7 and
-carries power on M8 and M9 over its whole outline, so no chip wire may cross
-it.
+The block is a rectangle of 350.784 x 219.240 um (1.600:1) whose origin is
+its southwest corner. The block routes signals on M1 to M7 and carries power
+on M8 and M9 over its whole outline, so no chip wire may cross it.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +43,9 @@ Clocks
 block's insertion delay from ``core_clk`` to its registers is at most 600 ps,
 with at most 100 ps of skew through both levels, to match the other front-end
 blocks. The timing views give the latency of the built tree at each corner.
+The tile's share of the insertion and skew, measured on the routed tile, is
+given in the specification's section Clock tree. The figures for the whole
+block come with the routed top.
 
 ``fabric_clk`` enters on the east edge and clocks only the AXI side. It is
 asynchronous to ``core_clk`` in functional use, and the block needs no
@@ -130,81 +131,18 @@ Power
 Bumps lie on a 50 um grid anchored at the block's southwest corner, with
 centres at (25 + 50 i, 25 + 50 j) um. Bump columns alternate between the
 rails, VDD where i is even and VSS where it is odd. Each bump is a 16 um
-square pad on M9, above the M9 straps of its own net. On the first-estimate
-outline there are seven columns of four bumps, 16 for VDD and 12 for VSS.
-
-The grid below is the one that the layout scripts build. Widths and pitches
-are in um, and each pitch holds one VDD and one VSS strap.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - level
-     - direction
-     - width
-     - pitch
-     - use
-   * - M9
-     - top
-     - vertical
-     - 1.6
-     - five straps 3.6 apart under each bump column
-     - power only
-   * - M8
-     - top
-     - horizontal
-     - 1.6
-     - 5.4
-     - power only
-   * - M7
-     - top
-     - vertical
-     - 0.544
-     - 5.4
-     - power straps shared with signals, crossing every tile's M6 stripes
-   * - M6
-     - top
-     - horizontal
-     - 0.288
-     - 5.4
-     - spine
-   * - M5
-     - top
-     - vertical
-     - 0.12
-     - 5.4, and 2.7 over each macro
-     - spine, and the macros' M4 supply pins
-   * - M1, M2
-     - top
-     - horizontal
-     - 0.018
-     - cell row
-     - rails
-   * - M6
-     - tile
-     - horizontal
-     - 0.288
-     - 5.376
-     - the tile's supply pins, stripes across the whole tile on the top's M6
-       tracks
-   * - M5
-     - tile
-     - vertical
-     - 0.12
-     - 5.4
-     - straps from the rails to the M6 stripes
-   * - M1, M2
-     - tile
-     - horizontal
-     - 0.018
-     - cell row
-     - rails
+square pad on M9, above five M9 straps of its own net. The outline holds seven
+columns of four bumps, 16 for VDD and 12 for VSS. The grid's layers, widths
+and pitches at both levels, and the feed points that the IR analysis uses, are
+given in the specification's section Power grid.
 
 Static IR drop is at most 3% per rail at 1.25 times the peak workload's power,
 shared as 2.25% for the top grid and 0.75% for the tile grid. The analysis
-assumes 2 mW for each macro. The hand-off carries the IR map at 1.25 times
-peak power.
+assumes 2 mW for each macro. The hand-off carries the IR map of each level at
+1.25 times peak power. *IR map of the tile*, generated from the tile's
+sign-off run of commit 339298b, gives the drop of each rail against the
+tile's share. The top's map comes with the top's sign-off run, which has not
+yet been made.
 
 Hand-off views
 --------------
@@ -225,18 +163,23 @@ repository. None of them is kept in the repository.
      - abstract with its M6 supply stripes
      - abstract with its supply pins on M9
    * - Liberty
-     - one file a corner (slow and fast), each written alone
-     - one file a corner (slow and fast), each written alone
+     - one file a corner (slow, typical and fast), each written alone from
+       the routed tile with its extracted wires and built clock tree
+     - one file a corner (slow, typical and fast), each written alone
    * - netlist
      - Verilog, with scan stitched
      - Verilog, with the tile as a module instance
    * - SPEF
-     - one file a corner
-     - one file a corner for the top's own nets, with the tile's read for
-       each placement
+     - one file, extracted from the routed tile
+     - one file for the top's own nets, with the tile's read for each
+       placement
    * - SDC
      - func and shift
      - func, shift and mbist
+
+The Makefile builds every view of the tile now, and the top's GDS, netlist and
+SPEF from its routing stages. The top's LEF and Liberty views are not yet
+scripted.
 
 The macros are the kit's ``fakeregfile`` views, which have no layout and a
 typical timing view only. The GDS therefore holds no macro layout, and every

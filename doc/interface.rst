@@ -354,9 +354,10 @@ sees its own reset and the other side's together.
    * - core reset alone
      - primitives and configuration in the binner and every batch not yet
        written are lost, and the depth, screen and ring return to their reset
-       values. Bursts whose data is complete inside the binner are still
-       written. A burst whose data is incomplete is dropped whole, so the
-       ring may hold part of a record. The fabric side goes on undisturbed.
+       values. A burst whose header has been pushed into the clock-crossing
+       FIFO, one core cycle after its last beat, is still written; any other
+       burst is dropped whole, so the ring may hold part of a record. The
+       fabric side goes on undisturbed.
    * - fabric reset alone
      - the burst being issued on AXI, if any, is abandoned and issued again
        in full after the reset, with every burst behind it. Bursts that have
@@ -373,8 +374,8 @@ Memory BIST
 -----------
 
 With ``mbist_mode`` high, ``prim_ready`` stays low and, once the core reset
-is released, the March C+ algorithm (the reference document on the FSM-based
-memory BIST controller, section II) runs on all sixteen banks: first the
+is released, the March C+ algorithm (*FSM-based memory BIST controller for
+March C+*, section II) runs on all sixteen banks: first the
 eight depth banks together over 64 words, then the eight stream banks
 together over 128 words. Each element is
 ``up(w0); up(r0,w1,r1); up(r1,w0,r0); down(r0,w1,r1); down(r1,w0,r0); up(r0)``,

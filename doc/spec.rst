@@ -33,31 +33,62 @@ through a FIFO, and the AXI master writes them to memory.
    * - level
      - module
      - copies
-     - logic cells (first estimate)
+     - logic cells, planned
+     - logic cells, synthesis
      - macros
    * - tile
      - ``vsb_tile``
      - 8, hardened
      - 24,000
+     - 14,699
      - none
    * - top
      - ``vsb_top``
      - 1
      - 17,000
+     - 23,894
      - 8 ``fakeregfile_64x64`` (depth), 8 ``fakeregfile_128x64`` (stream)
 
-The design therefore places about 8 x 24,000 + 17,000 = 209,000 cells, of
-which 24,000 + 17,000 = 41,000 are unique. The top's figure leaves out the
-hold buffers at the bank inputs (see `Bank budgets`_).
+Synthesis at the slow corner therefore gives 8 x 14,699 + 23,894 = 141,486
+logic cells, of which 14,699 + 23,894 = 38,593 are unique, against the plan's
+209,000 and 41,000. The top's figure leaves out its eight tiles and sixteen
+banks, and also the port buffers, the clock tree and the hold buffers at the
+bank inputs that layout adds (see `Bank budgets`_). The routed
+tile holds 17,323 placed cells by its sign-off run of commit 339298b, which
+passes every check. The tile's measured figures below come from that run.
 
 The sizing parameter is ``QUEUE_DEPTH``, the number of primitive queue entries
 in a tile. Its range is 4 to 7, and every value in it sustains one primitive
-per cycle (see `Credit loop`_). A queue entry is about 260 flops, so one step
-moves the tile by about 600 cells. The depth is set once, after the first
-synthesis, to the value that brings the tile nearest 24,000 cells, and
-``vsb_pkg`` holds it. If the tile is still far from that figure at either end
-of the range, the planned size is corrected here and the datapath is left as
-designed.
+per cycle (see `Credit loop`_). It was to be set after the first synthesis to
+the value that brings the tile nearest the planned 24,000 cells. Synthesis
+gives the tile sizes below, about 500 cells and 244 registers a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cells
+     - 13,427
+     - 13,660
+     - 14,155
+     - 14,699
+   * - registers
+     - 3,214
+     - 3,458
+     - 3,702
+     - 3,946
+
+Every depth leaves the tile far below the plan, so ``QUEUE_DEPTH`` is 7, the
+value nearest it, and ``vsb_pkg`` holds it. The planned tile size is corrected
+to about 14,700 cells, and the datapath is left as designed. The main cause
+of the smaller tile is the coverage stage, which evaluates each edge once at
+each of the 25 grid points of a bin and takes the sub-block corners from them
+(see `Coverage`_), where the plan counted an evaluation for each corner of
+each sub-block.
 
 Binning model
 -------------
@@ -340,6 +371,13 @@ middle of the spine, so a packet accepted at edge k is in the spine register
 from edge k + 1 and in the broadcast register from edge k + 2 if every tile
 has a credit.
 
+The west-edge and skid data registers load whenever a packet is offered while
+the ready register is high, also in reset and in mbist, where nothing is
+taken. Only the valid flags decide what is passed on, so the extra loads
+change nothing visible. Loading on the transfer alone would give their clock
+gates a constant low enable in mbist, where ``prim_ready`` is held low, and
+leave the registers without a clock in that mode's timing.
+
 Input and broadcast
 ~~~~~~~~~~~~~~~~~~~
 
@@ -402,7 +440,8 @@ sixteenth beat, at a 4 KB boundary or at the record's last beat. Bursts
 therefore follow one another in address order without alignment to 256 bytes.
 The ring's end is a 4 KB boundary, so no burst crosses it, and a record that
 reaches the end continues at the base. The burst's header (address and length)
-is pushed one cycle after its last beat.
+is pushed one cycle after its last beat, at the edge at which the CDC FIFO
+commits the burst's beats.
 
 With no ring set, a record's beats are taken and dropped. The writer reports a
 record as formed once the header of its last burst has been pushed, or once
@@ -411,34 +450,48 @@ its last beat has been dropped.
 Clock-domain crossing FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``top_cdc_fifo`` holds a beat FIFO of 32 entries of 128 bits and a header FIFO
-of 8 entries of 40 bits. Both are written in the core domain, a clock-gated
-register per entry, and read in the fabric domain.
+``top_cdc_fifo`` holds 32 beat words of 128 bits and 8 header words of 40 bits
+(a 36-bit address in 16-byte units and a 4-bit length). Both are written in
+the core domain, a clock-gated register per word, and read in the fabric
+domain. Only the two header pointers cross between the domains. Each moves by
+one step a burst and crosses in Gray code, so one bit changes at a time.
 
-The core side keeps a working beat pointer, which counts pushed beats, and
-commits it when the burst's header is pushed. The header pointer needs no
-commit, because a header is pushed only after all its beats. A committed beat
-pointer jumps by a whole burst, so a published copy steps towards it by one a
-cycle and crosses in Gray code, one bit at a time. The fabric side offers a
-header only when every beat of its burst is visible. It keeps working read
-pointers for headers and beats, and commits them when the burst's last beat
-has been accepted on AXI. A published copy of the committed beat pointer steps
-towards it in the same way and crosses back to free the space. The core side
-accepts a beat only while the FIFO has room for it and for two more headers,
-its own and one that the writer may push in the same cycle.
+The core side counts pushed beats in a working beat pointer. When the writer
+pushes a burst's header, one cycle after the burst's last beat, the header
+write pointer advances and the working beat pointer is committed. The core
+publishes the header write pointer. It also receives the fabric's header
+completion pointer and frees the beats of each completed burst, one burst a
+cycle, with the burst's length read from its own header storage. The core
+side accepts a beat only while the FIFO has room for it and for two more
+headers, its own and one that the writer may push in the same cycle for the
+burst before it.
+
+The fabric side sees a header once the synchronised header write pointer has
+passed it. The burst's beats were stored before its header, so the header is
+offered at once. Taking a header advances the header read pointer and
+reserves the burst's beats, and the AXI master then reads the reserved beats
+one a cycle. When a burst's last beat is accepted on AXI, the header
+completion pointer advances by one and the fabric's committed beat pointer by
+the burst's number of beats. The fabric publishes the header completion
+pointer.
 
 The rules for a reset of one side are given in `Resets`_.
 
 AXI master
 ~~~~~~~~~~
 
-``top_axi_master`` issues the write address of a burst from its header and
-fetches the burst's beats only after the address has been accepted, so the
-data never comes ahead of its address. The last beat is marked. At most 8
-bursts wait for their responses at once, and ``axi_bready`` is high from the
-first cycle after reset. A response other than OKAY sets the sticky status if
-it is the first. ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are ANDed
-with the fabric reset, so they fall as soon as it is asserted.
+``top_axi_master`` takes a header while fewer than 8 bursts wait for their
+responses and its address register is free or being emptied, and issues the
+write address from it. It fetches a burst's beats in order, the first no
+earlier than the cycle in which the burst's address is accepted, so the data
+never comes ahead of its address. A fetched beat goes into the data register,
+or into a skid register while AXI holds the data register, and a beat is
+fetched only while the skid register is empty, which keeps ``axi_wready`` out
+of the fetch. The last beat is marked, and the register that marks it is
+reset. ``axi_bready`` is high from the first cycle after reset. A response
+other than OKAY sets the sticky status if it is the first. ``axi_awvalid``,
+``axi_wvalid`` and ``axi_bready`` are ANDed with the fabric reset, so they fall
+as soon as it is asserted.
 
 Memory BIST and banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -461,13 +514,17 @@ Output rate
 
 At one primitive per cycle a batch of 64 primitives lasts 64 x 0.952 = 60.9
 ns, which is 60.9 / 1.25 = 48.7 fabric cycles. A batch's record has 4 + ceil(k
-/ 2) beats for k occupied bins. The writer, the CDC FIFO and the AXI master
-must therefore pass one beat per fabric cycle while AXI is ready, and then a
-record keeps the full rate while k is at most 2 x (48 - 4) = 88. The
-compressor's two words a cycle form such a record in about 4 + 44 = 48 core
-cycles, inside the batch's 64, and the 32-beat FIFO absorbs the difference of
-clock rates. A tile can finish one more batch while the previous one drains,
-so a longer drain stalls the tiles only when it outlasts a whole batch.
+/ 2) beats for k occupied bins. The small run's batches have 80 occupied bins
+and records of 44 beats, which must leave at 44 / 48.7 = 0.90 beat per fabric
+cycle. The compressor's two words a cycle form such a record in about 4 + 40 =
+44 core cycles, inside the batch's 64. With records of 44 beats always
+offered and AXI always ready, the writer, the CDC FIFO and the AXI master pass
+0.919 beat per fabric cycle, so a record leaves in 44 / 0.919 = 47.9 fabric
+cycles. A header crosses once a burst, so the fabric side can take a burst
+within about three fabric cycles of its header's push, and the core regains
+a burst's space a few core cycles after the burst's last beat is accepted.
+A tile can finish one more batch while the previous one drains, so a longer
+drain stalls the tiles only when it outlasts a whole batch.
 
 Clocks and modes
 ----------------
@@ -531,18 +588,18 @@ is. No clock groups are set.
      - from
      - to
      - scheme
-   * - published beat pointer, header write pointer
+   * - header write pointer
      - core
      - fabric
-     - Gray code through ``vsb_sync``, one bit changing at a time
-   * - published beat release pointer, header completion pointer
+     - Gray code through ``vsb_sync``, one step a burst
+   * - header completion pointer
      - fabric
      - core
-     - Gray code through ``vsb_sync``, one bit changing at a time
+     - Gray code through ``vsb_sync``, one step a burst
    * - beat and header storage words
      - core
      - fabric
-     - read only once the synchronised pointer shows them
+     - read only once the synchronised header write pointer shows them
    * - core reset state
      - core
      - fabric
@@ -577,22 +634,26 @@ specification's section Resets. Inside the binner it rests on the FIFO's
 pointers, which follow these rules:
 
 * Each side learns whether the other is in reset through a ``vsb_sync`` that
-  has no reset of its own. The pointers, their published copies and the
-  synchronisers that carry them are cleared only while a side is in reset
-  and sees the other side in reset too.
+  has no reset of its own.
+* A side clears its pointers and the synchroniser that brings the other
+  side's pointer only while it is in reset and sees the other side in reset
+  too. Both resets must therefore overlap for the time the interface
+  specification's section Resets gives.
 * A core reset alone returns the working beat pointer to the committed one,
-  so the beats of a burst whose header has not been pushed are discarded.
-  The header pointer and the published beat pointer are kept, and the
-  published pointer goes on stepping to the committed one, so every burst
-  whose header was pushed still reaches the fabric side and is written.
-  Everything else in the core domain returns to its reset value, the ring
-  among it.
-* A fabric reset alone returns the header and beat read pointers to the
-  committed ones, so the burst being issued on AXI is issued again in full
-  after the reset, with every burst behind it. The AXI master's outstanding
-  count and status are cleared.
-* Published pointers move only by single steps, except when both sides
-  are in reset, so a running side never sees a pointer jump.
+  so the beats of a burst whose header has not been pushed are dropped. The
+  header write pointer is kept, so every burst whose header was pushed still
+  reaches the fabric side and is written. The core goes on freeing the beats
+  of completed bursts during its reset, with the lengths from its own header
+  storage. Everything else in the core domain returns to its reset value,
+  the ring among it.
+* A fabric reset alone returns the header read, beat read and beat reserve
+  pointers to the committed ones, so the burst in flight is issued again in
+  full after the reset, with every burst behind it. The header completion
+  pointer is kept, so no completed burst is written twice. The AXI master's
+  outstanding count and status are cleared.
+* The crossing pointers move only by single steps, except when they are
+  cleared with both sides in reset, so a running side never sees a pointer
+  jump.
 
 Design for test
 ---------------
@@ -667,10 +728,16 @@ bank stands west of the middle in MY and the stream bank east of it in R0, so
 that the pins of both face the middle. The south tile's banks stand nearer the
 middle than the north tile's, so the four banks of a column never overlap. A
 strip 4 um wide at each bank's pin edge is kept free of other logic for the
-hold buffers on the bank inputs. ``top_stream_in`` is fenced at the west end
-of the spine, ``top_input`` in its middle so that the broadcast and the
-credits cross at most half the spine in one cycle, and the CDC FIFO and AXI
-master at the east end.
+hold buffers on the bank inputs until hold repair.
+
+Placement puts ``top_stream_in`` in a fence at the west end of the spine and
+``top_input`` in one at its middle, so that the broadcast and the credits
+cross at most half the spine in one cycle. The CDC FIFO and the AXI master
+have the east margin as their fence, as far above and below the spine as they
+need. Spread among the banks of the last column, their flops and read
+multiplexers overflowed the global routes there. The fences are removed once
+their units are placed, before the clock tree, so that the tree's and
+repair's cells can stand next to their loads.
 
 .. list-table::
    :header-rows: 1
@@ -686,48 +753,52 @@ master at the east end.
    * - ``tile_scan_in``, ``tile_scan_out``
      - north and south, in front of each tile
 
-The tile's signal pins are on M5 along its spine edge, facing the banks, and
-its scan pins on its outer edge. Tile signals use M1 to M6, and the top's
-signals reach M7.
+Tile signals use M1 to M6, and the top's signals reach M7.
 
 Sizes
 ~~~~~
 
-The sizes below rest on the first estimate of the tile's cell area, 3,400 um2
-with scan flops in place. They are first estimates, and are redone from the
-area that synthesis measures.
+The sizes rest on the tile's synthesis at ``QUEUE_DEPTH`` 7. Its cells take
+2,321 um2, and the scan flops add 288 um2, 2,608 um2 in all. At 58%
+utilization the core needs 2,608 / 0.58 = 4,497 um2, a square of 67.06 um. In
+whole sites of 0.054 um and rows of 0.27 um the core is 1,242 sites by 248
+rows, 67.068 x 66.960 um. A margin of 1.08 um at each edge gives 69.228 x
+69.120 um. The width is rounded up to a multiple of 0.048 um and the height to
+0.032 um more than a multiple of 0.064 um, so that the tile's pins and M6
+stripes fall on the top's tracks in both orientations. The tile is therefore
+69.264 x 69.152 um, square within 0.2%. Its core of 4,490.9 um2 gives a
+utilization of 2,608 / 4,490.9 = 58.1% at the floorplan. The routed tile's
+sign-off run reports 64.0%, with the clock tree and 1,325 hold buffers.
 
-At 58% utilization the tile's core is 3,400 / 0.58 = 5,862 um2, and a square
-of that area has a side of 76.6 um, so the core is 77 um square. A margin of
-1.08 um at each edge makes the tile's outline about 79 um square. Its height
-is rounded to put its M6 stripes on the top's M6 tracks in both orientations,
-which keeps it square within 10%.
+The die's height is two tile rows, the spine of 60 um and a margin at the
+north and south edges for the tile scan pins. The south row stands at
+y = 10.496 um, the multiple of 0.064 um nearest 10.5, so the spine runs from
+10.496 + 69.152 = 79.648 um to 139.648 um, where the north row stands. The sum
+139.648 + 69.152 + 10.496 = 219.296 um, rounded to whole rows, gives a die
+height of 219.240 um, and at 1.6:1 the die is 1.6 x 219.240 = 350.784 um wide.
+The columns stand at x = 12.096 + 77.328 k um, a tile's width and a channel of
+8.064 um apart. The channel is within the limit of 12 um. Four tiles and three
+channels take 4 x 69.264 + 3 x 8.064 = 301.248 um, which leaves 12.096 um at
+the west edge for the clock's way north and 350.784 - 12.096 - 301.248 =
+37.440 um at the east edge for the CDC FIFO and the AXI master.
 
-The die's height is two tile rows, the spine and a margin of 10.5 um at the
-north and south edges for the tile scan pins: 2 x 79 + 50 + 2 x 10.5 = 229 um.
-At 1.6:1 the die is 1.6 x 229 = 366 um wide. Four tiles take 316 um and three
-channels of 8 um take 24 um, within the limit of 12 um a channel, which leaves
-13 um at the west and east edges for the clock trunk and the port pins.
-
-The spine is 50 um high. A north and a south stream bank are 33.6 um high
-each, 67.2 um together, so they cannot stand one above the other and are
+A north and a south stream bank are 33.6 um high each, 67.2 um together, more
+than the spine's height, so they cannot stand one above the other and are
 offset along x. With a gap of 12 um at the column's middle and 8 um between
 the south and the north tile's banks, the four banks of a column span
-2 x (6 + 8.36 + 8 + 8.36) = 61.4 um of the column's 79 um.
+2 x (6 + 8.36 + 8 + 8.36) = 61.44 um of the tile's 69.264 um.
 
-The spine's area is 366 x 50 = 18,300 um2, of which the macros take 8 x 8.36 x
-(28 + 33.6) = 4,120 um2, which leaves 14,180 um2. At the tile's density of
-3,400 / 24,000 = 0.142 um2 a cell, the top's 17,000 cells take about 2,400
-um2, a sixth of the free area. The macros and the wires along the spine set
-its height while the top's cells, hold buffers included, stay below the tile's
-utilization of 58%, that is below 0.58 x 14,180 = 8,220 um2. A larger top
-makes the spine taller.
+The spine's area is 350.784 x 60 = 21,047 um2, of which the macros take
+8 x 8.36 x (28 + 33.6) = 4,120 um2, which leaves 16,927 um2. The first placed
+top had 6,222 um2 of cells, 37% of that, and the hold buffers at the bank
+inputs come on top of it. At a spine of 50 um the top logic did not fit
+beside the banks, and about 4,000 cells spilled into the margins.
 
 A tile has 610 signal pins on its spine edge: 259 for the broadcast and its
 credit, 142 for the depth bank, 136 for the stream bank, 66 for the batch
-handshake and 7 for clock, reset, tile number and test controls. The edge
-crosses 79 / 0.048 = 1,645 tracks of M5, so the pins take under two fifths of
-them.
+handshake and 7 for clock, reset, tile number and test controls. They stand on
+M3 and M5 between x = 14.5 and 58.2 um of the tile, in front of its banks. The
+16 scan pins stand on its outer edge.
 
 Clock tree
 ----------
@@ -750,14 +821,19 @@ The requirements allow 600 ps of core insertion delay. The top takes 330 ps
 to the tile clock pins and the tile 230 ps to its registers, which adds up to
 560 ps and leaves 40 ps of margin.
 
-The tile's share covers a gated tree of about 3,000 flops over 77 um, whose
-ideal delay at the slow corner is about 160 ps, plus the gate level and the
-tree's imbalance. The top's share covers the trunk to the farthest tile clock
-pin, that of the northeast tile 7. From the southwest corner the trunk runs
-about 90 um north to the spine, about 310 um east to the middle of the last
-column and up to 50 um across the spine, about 450 um in all, which is about
-290 ps at the slow corner. The remaining 40 ps cover the branch from the trunk
-to the pin and the tree's imbalance.
+The tile's share covers a gated tree of 3,946 flops over 67 um, whose ideal
+delay at the slow corner is about 160 ps, plus the gate level and the tree's
+imbalance. The top's share covers the trunk to the farthest tile clock pin,
+that of the northeast tile 7. From the southwest corner the trunk runs about
+80 um north to the spine, about 280 um east to the middle of the last column
+and up to 60 um across the spine, about 420 um in all, which is about 270 ps
+at the slow corner. The rest covers the branch from the trunk to the pin and
+the tree's imbalance.
+
+The routed tile's tree has 165 LVT clock buffers in six levels. Its sign-off
+run measures an insertion of 173 ps at the slow corner (126 ps typical,
+100 ps fast), inside the tile's 230 ps. The top's share is not yet measured
+on a routed top.
 
 Skew
 ~~~~
@@ -765,7 +841,8 @@ Skew
 The requirements allow 100 ps of core skew through the hierarchy. The top
 holds its tile pins, macros and flops within 45 ps of the balanced target, and
 the tile holds its registers within 35 ps. The sum is 80 ps, with 20 ps of
-margin.
+margin. The tile's sign-off run measures a skew of 14.2 ps, 7.4 ps among the
+port registers, and a clock slew of 27.6 ps.
 
 Power grid
 ----------
@@ -773,49 +850,107 @@ Power grid
 Bumps lie on a 50 um grid anchored at the die's southwest corner, with centres
 at (25 + 50 i, 25 + 50 j) um. The columns alternate, VDD where i is even and
 VSS where it is odd, so that each M9 strap, which is vertical, runs under one
-column of bumps of its own net. Each bump is a 16 um square pad on M9. M9
-straps are at most 2 um wide, so each bump column has five straps of 1.6 um on
-a 3.6 um pitch, which span the pad's 16 um. The sign-off feed points of a rail
-are the points of its M9 straps under its pads. On the first-estimate die of
-366 x 229 um there are seven columns (i from 0 to 6) of four bumps (j from 0
-to 3), 16 for VDD and 12 for VSS.
+column of bumps of its own net. Each bump is a 16 um square pad on M9. The die
+of 350.784 x 219.240 um holds seven columns (i from 0 to 6) of four bumps
+(j from 0 to 3), whose pads lie wholly on the die, 16 for VDD and 12 for VSS.
+
+M9 straps are at most 2 um wide, so a single strap would reach only 2 um of a
+pad's 16 um. Each bump column therefore has five straps of 1.6 um on a 3.6 um
+pitch, which span 4 x 3.6 + 1.6 = 16 um, the pad's width. The sign-off feed
+points of a rail are the points of its M9 straps under its pads, one every
+2 um along each strap, 5 x 8 = 40 a bump. That gives 640 feed points for VDD
+and 480 for VSS.
+
+The top grid is built as below. Widths, pitches and spacings are in um, and
+each pitch holds one VDD and one VSS strap, the spacing apart.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - direction
-     - level
+     - width
+     - pitch
+     - spacing
      - use
    * - M9
      - vertical
-     - top
-     - power straps under the bump columns
+     - 1.6
+     - five straps 3.6 apart under each bump column
+     -
+     - power only
    * - M8
      - horizontal
-     - top
+     - 1.6
+     - 5.4
+     - 1.1
      - power only
    * - M7
      - vertical
-     - top
-     - power straps shared with top signals, crossing every tile stripe
+     - 0.544
+     - 5.4
+     - 2.156
+     - power straps shared with top signals, crossing every tile's M6
+       stripes
    * - M6
      - horizontal
-     - tile
-     - the tile's supply pins, stripes across the whole tile
+     - 0.288
+     - 5.4
+     - 0.096
+     - the spine
    * - M5
      - vertical
-     - top
-     - straps in the spine, and over each macro the straps that join its M4
-       supply pins
+     - 0.12
+     - 5.4, and 2.7 over each macro
+     - 0.072
+     - the spine, and over each macro the straps that join its M4 supply
+       pins
    * - M1, M2
      - horizontal
-     - tile and top
+     - 0.018
+     - cell row
+     -
+     - rails along the cell rows
+
+The vias from M6 to M7, also onto the tiles' stripes, have a cut pitch of
+0.34 um across and 0.08 um along the strap, and those from M8 to M9 a cut pitch
+of 0.114 um. The default via arrays from M6 to M7 are closer than the kit's cut
+spacing, and M9's wide-metal rule wants its cuts apart.
+
+The tile grid ends on M6, whose stripes are the tile's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - placement
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.376
+     - VSS centres at y = 1.552 + 5.376 k um and VDD centres at
+       y = 1.936 + 5.376 k um, k from 0 to 12, across the whole tile
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - VDD and VSS 0.072 apart, from the rails to the M6 stripes
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - cell row
      - rails along the cell rows
 
 The top's M7 straps cross every tile stripe, so one tile grid connects in all
-eight placements. The tile's height and the tiles' origins keep its M6 stripes
-on the top's M6 tracks in both R0 and MX.
+eight placements. Every stripe centre lies on an M6 track of the tile,
+y = 0.016 + 0.064 j um, because 1.552 and 1.936 um lie on tracks 24 and 30 and
+the pitch of 5.376 um is 84 tracks. The tile's height is 0.064 x 1,080 + 0.032 um, so
+in MX a stripe at local y lands at 0.016 + 0.064 (1,080 - j) um from the
+tile's origin, again on a track. The tiles' origins lie on multiples of
+0.064 um, so the stripes fall on the top's M6 tracks in both rows.
 
 IR drop
 ~~~~~~~
@@ -824,13 +959,20 @@ The requirements allow 3% static drop per rail at 1.25 times the peak
 workload's power. The drops of the two levels add, so the limit is shared
 between them. The top grid, which carries the whole die's current from the
 bumps, takes 2.25%, and the tile grid, which carries one tile's current over
-77 um, takes 0.75%. At 0.63 V these are 14.2 mV and 4.7 mV.
+69 um, takes 0.75%. At 0.63 V these are 14.2 mV and 4.7 mV.
 
 Static drop scales with current, and at a fixed supply the current scales with
 power. Sign-off analyses the workload at its own power, so the limits there
 are 2.25 / 1.25 = 1.8% for the top and 0.75 / 1.25 = 0.6% for the tile, 2.4%
 in all. The workload's activity comes from the testbench's workload run, with
 2 mW for each macro.
+
+The tile's sign-off run measures 0.33% on its worse rail at the workload's
+power of 3.26 mW, inside the tile's 0.6%. *IR map of the tile* gives the drop
+of each rail at the workload's power and at 1.25 times peak power, with a map
+of the worst drop over the tile. It is generated from that run's node
+voltages. The top's map follows from the top's sign-off run, which has not
+yet been made.
 
 Budgets
 -------
@@ -883,6 +1025,12 @@ request passes the bank wrapper's BIST mux (40 ps), 30 um of wire (25 ps) and
 up to five hold buffers (125 ps) before the macro's setup of 50 ps, 240 ps in
 all, which 300 ps covers.
 
+The routed tile meets these budgets. Its sign-off run gives a worst setup
+slack of +32.3 ps in func at the slow corner and a worst hold slack of
++8.6 ps in func and in shift at the fast corner, on extracted parasitics with
+5% OCV. The share of the budgets that the top uses is not yet measured on a
+routed top.
+
 Bank budgets
 ~~~~~~~~~~~~
 
@@ -899,8 +1047,9 @@ the tile's port registers and the bank, each input must be delayed by up to
 50 + 8 + 20 - 45 = 33 ps, about two buffers, or about 3,600 cells for the 1,776
 inputs. With the 80 ps of skew that the hierarchy's budget would allow it
 would be 93 ps, about five buffers an input and about 9,000 cells. The rows
-kept free at the bank pin edges hold these buffers, and the top's estimate of
-17,000 cells leaves them out. The macros have one typical timing view for
+kept free at the bank pin edges hold these buffers, and the top's synthesis
+count leaves them out. These counts are estimates until the top's hold
+repair has run on the routed top. The macros have one typical timing view for
 every corner, so their timing takes twice the derate of the cells, 10% early
 and late, and every figure that rests on it is an estimate.
 
@@ -908,26 +1057,27 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 SLVT cells are at most 28% of the cells at each level, for the standby budget.
-At the first estimate that is 6,720 of the tile's 24,000 cells and 4,760 of
-the top's 17,000. The levels are counted apart, so neither can borrow the
-other's share. Synthesis maps to LVT and RVT cells, and SLVT enters only where
-the layout's repair chooses it.
+The levels are counted apart, so neither can borrow the other's share.
+Synthesis maps to LVT and RVT cells, and SLVT enters only where the layout's
+repair chooses it. The placed tile and the placed top hold no SLVT cell.
 
 Scan chains
 ~~~~~~~~~~~
 
-The tile's 8 chains share its flops. At the first estimate of about 3,000
-flops a chain holds about 375, and the longest may be at most 10% longer than
-the shortest. The top's 12 chains hold its own flops, among them the CDC
-FIFO's 32 x 128 + 8 x 40 = 4,416 storage bits. At the shift period of 10 ns a
-chain of 375 flops shifts in 3.75 us.
+The tile's 8 chains share its 3,946 flops, 493 or 494 a chain, and the
+longest may be at most 10% longer than the shortest. The top's 12 chains hold
+its own flops, 660 to 662 a chain, among them the CDC FIFO's 32 x 128 + 8 x 40
+= 4,416 storage bits. The two flops of each reset synchroniser stay out of the
+chains. At the shift period of 10 ns the longest chain shifts in 662 x 10 ns
+= 6.62 us.
 
 Verification
 ------------
 
 A SystemVerilog reference model (package ``vsb_model``) gives the expected
 output. The top-level testbench compares every AXI write with the model and
-ends each run with BENCH PASS. Two runs report throughput figures.
+ends each run with BENCH PASS. Two runs report throughput figures, given
+below as measured on the RTL of commit 7d583ab.
 
 .. list-table::
    :header-rows: 1
@@ -939,12 +1089,13 @@ ends each run with BENCH PASS. Two runs report throughput figures.
        cycle and every depth update writing, and the writer drains each batch.
        The run reports ``bin_tests_per_kcycle``, which must be at least 950 per
        tile per 1000 core cycles over the steady window, and gives the
-       activity for power analysis.
+       activity for power analysis. It reports 1000.
    * - small
      - Primitives touch at most one bin in each tile, in boxes of 8 x 1, of
        4 x 2 on a screen 12 bins wide and of 1 x 8 on a screen 15 bins wide,
        and in batches of 80 occupied bins. The run reports
-       ``prims_per_kcycle``, which must be at least 950.
+       ``prims_per_kcycle``, which must be at least 950. It reports 1000 at
+       ``QUEUE_DEPTH`` 7 and at 4.
    * - startup
      - No write comes before the first record, which lands at the ring base.
        Empty batches write nothing.
