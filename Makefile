@@ -76,6 +76,8 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL scan_shift broken_link link scan_in\[5\]' build/checks/scan_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/xprop_check.py --netlist tests/cases/xprop_check/unreset_ready.v --cell-models $(CELL_MODELS) --label unreset_ready > build/checks/xprop_bad.log 2>&1
 	grep -q 'FAIL xprop unreset_ready func prim_ready' build/checks/xprop_bad.log
+	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
+	grep -q 'FAIL ir_map tile: cannot run: tests/cases/ir_map/ir/VDD.voltage.csv:4' build/checks/ir_bad.log
 
 ci:
 	bash scripts/ci.sh
