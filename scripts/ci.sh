@@ -50,7 +50,7 @@ verdict() {
 
 mkdir -p build/ci
 
-step lock "" verdict build/ci/lock.log signoff lock
+step lock "" signoff lock
 step top-function "" verdict build/ci/top_function.log \
     signoff run signoff/vsb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile-function "" verdict build/ci/tile_function.log \

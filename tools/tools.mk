@@ -104,7 +104,7 @@ $(CELL_MODELS):
 	gatesyn models $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib $(firstword $(sort $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(family)_$(vt)VT_TT_*.lib*))))) -o $@ > $(@D)/cell_models.log 2>&1
 
 # top layout from the clock tree to the stream, one session a stage, on the routed tile
-TOP_TAIL := $(TOP_COMMON) flow/common/reports.tcl flow/top/settings.tcl constraints/vsb_top.sdc
+TOP_TAIL := flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
 TILE_ROUTED := $(TILE_VIEWS) $(TILE)/vsb_tile_FF.lib
 
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TILE_ROUTED) $(call stamp,flow/top/cts.tcl $(TOP_TAIL))
@@ -113,5 +113,5 @@ $(TOP)/route.odb: $(TOP)/cts.odb $(call stamp,flow/top/route.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1
 $(TOP)/eco.odb: $(TOP)/route.odb $(call stamp,flow/top/eco.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/eco.tcl > $(TOP)/eco.log 2>&1
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/common/stream.py $(TOP_TAIL))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/stream.py $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/finish.tcl > $(TOP)/finish.log 2>&1

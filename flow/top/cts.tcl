@@ -1,10 +1,15 @@
-set corners {SS FF}
-source flow/top/setup.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
 source flow/common/reports.tcl
+
+source flow/top/corners.tcl
 open_stage placed
 source flow/top/settings.tcl
-read_checked_constraints layout
+read_layout_constraints
 set block [ord::get_db_block]
+
+# Every switching port keeps a buffer of its own through the repairs that follow.
+set_opt_config -keep_port_buffers 1
 
 proc remove_regions {pattern} {
     foreach region [[ord::get_db_block] getRegions] {
@@ -59,7 +64,9 @@ foreach inst [$block getInsts] {
         set net [$input getNet]
     }
 }
-remove_buffers {*}[lsort -unique $repeaters]
+if {[llength $repeaters]} {
+    remove_buffers {*}[lsort -unique $repeaters]
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus LOCKED
@@ -88,7 +95,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # The port delays count from the mean clock arrival, which the constraints take from the
 # built tree once they are read again.
 set ::clock_tree_built 1
-read_checked_constraints layout
+read_layout_constraints
 
 # hold rows
 # The rows at the bank pins were kept free for the hold buffers on the bank inputs.

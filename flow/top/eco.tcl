@@ -1,10 +1,12 @@
-set corners {SS FF}
-source flow/top/setup.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
 source flow/common/reports.tcl
+
+source flow/top/corners.tcl
 open_stage route
 source flow/top/settings.tcl
 set ::clock_tree_built 1
-read_checked_constraints layout
+read_layout_constraints
 set_routing_layers -clock M4-M7
 
 # extracted timing
@@ -14,9 +16,9 @@ report_timing_summary
 # repair
 # Only cells on paths that miss on extracted wires, or keep less than the hold margin,
 # are changed. The nets whose pins change lose their wires and are routed again by the
-# incremental global route and the detailed router.
+# incremental global route and the detailed router. repair_design is left out, as on
+# global routes, because it buffers the nets over the blocks for no limit.
 global_route -start_incremental
-repair_design
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -1,11 +1,21 @@
-set corners {SS FF}
-source flow/top/setup.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
 source flow/common/reports.tcl
+
+source flow/top/corners.tcl
 open_stage eco
 source flow/top/settings.tcl
 set ::clock_tree_built 1
-read_checked_constraints layout
+read_layout_constraints
 report_placed_design
+
+# bank pin access
+# The M5 strips that kept the router to M4 at the bank pin edges are removed.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 
 # fill
 # Each threshold voltage has fillers of its own implant.
@@ -41,8 +51,8 @@ report_timing_summary
 
 # stream
 # The kit's cell layouts and the routed tile's replace the LEF views, with the platform's
-# layer map. The banks have no layout in the kit and stay empty cells.
-exec klayout -zz -r flow/common/stream.py \
+# layer map. The banks have no layout in the kit and stay black boxes.
+exec klayout -zz -r flow/top/stream.py \
     -rd top=vsb_top \
     -rd def_file=$build/final.def \
     -rd gds_file=$build/final.gds \
@@ -51,5 +61,5 @@ exec klayout -zz -r flow/common/stream.py \
         {*}[lmap vt $kit_vts { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]]] \
     -rd cell_gds=[join [concat [lmap vt $kit_vts { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }] \
         build/vsb_tile/final.gds]] \
-    -rd allow_empty=fakeregfile_* \
+    -rd black_boxes=$bank_masters \
     >@ stdout 2>@ stderr
