@@ -115,3 +115,11 @@ $(TOP)/eco.odb: $(TOP)/route.odb $(call stamp,flow/top/eco.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/eco.tcl > $(TOP)/eco.log 2>&1
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/stream.py $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/finish.tcl > $(TOP)/finish.log 2>&1
+
+# hand-off views of the routed top, one corner a session
+$(TOP)/vsb_top.lef $(TOP)/vsb_top_SS.lib &: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=SS $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_SS.log 2>&1
+$(TOP)/vsb_top_TT.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=TT $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_TT.log 2>&1
+$(TOP)/vsb_top_FF.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=FF $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_FF.log 2>&1
