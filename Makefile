@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
+.PHONY: handoff signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
 all: tile-place
 
 # content stamps
@@ -46,6 +46,9 @@ tile-place: $(TILE)/placed.odb $(TILE)/placed_func.rpt $(TILE)/placed_shift.rpt
 views: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib $(TILE)/vsb_tile_TT.lib $(TILE)/vsb_tile_FF.lib
 top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TOP)/placed_mbist.rpt
 
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF; the SDCs are in constraints/
+handoff: views $(TILE)/final.gds $(TOP)/final.gds $(TOP)/vsb_top.lef $(TOP)/vsb_top_SS.lib $(TOP)/vsb_top_TT.lib $(TOP)/vsb_top_FF.lib
+
 # equivalence of the placed tile with the RTL
 equiv-tile: $(TILE)/placed_proof.log
 
@@ -83,7 +86,7 @@ ci:
 	bash scripts/ci.sh
 
 # every level from the RTL to GDS, then the sign-off command and the own checks
-signoff: $(TILE)/final.gds views $(TOP)/final.gds $(CELL_MODELS)
+signoff: handoff $(CELL_MODELS)
 	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
 
 clean:
