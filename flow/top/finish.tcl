@@ -23,24 +23,12 @@ filler_placement [concat {*}[lmap vt $kit_vts { list FILLER_ASAP7_75t_$vt FILLER
 global_connect
 check_placement -verbose
 
-# final checks
-drt::check_drc -output_file $build/final_drc.rpt
-set markers [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount]
-if {$markers} {
-    error "finish: $markers routing markers, see $build/final_drc.rpt"
-}
-set antennas [check_antennas]
-if {$antennas} {
-    error "finish: $antennas nets break the antenna rules"
-}
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-
 # layout and netlist
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage final
 write_verilog $build/final.v
+drt::check_drc -output_file $build/final_drc.rpt
+set markers [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount]
 
 # parasitics and timing
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -63,3 +51,16 @@ exec klayout -zz -r flow/top/stream.py \
         build/vsb_tile/final.gds]] \
     -rd black_boxes=$bank_masters \
     >@ stdout 2>@ stderr
+
+# final checks
+# They come after the outputs, so that a failed stage leaves its layout for inspection.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set antennas [check_antennas]
+if {$antennas} {
+    error "finish: $antennas nets break the antenna rules"
+}
+if {$markers} {
+    error "finish: $markers routing markers, see $build/final_drc.rpt"
+}

@@ -89,7 +89,9 @@ if {$antennas} {
 }
 
 # detailed route
-# Signals stay on M2 to M7. M8 and M9 carry the supplies alone.
+# Signals stay on M2 to M7. M8 and M9 carry the supplies alone. Over the middle banks the
+# router came within 90 markers in 15 minutes and then only restarted, so it is given that
+# long, and the ECO's route goes on from what is left.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build/route_drc.rpt -verbose 1
+    -output_drc $build/route_drc.rpt -verbose 1 -droute_time_limit 900
 save_stage route
