@@ -102,8 +102,10 @@ read_layout_constraints
 remove_regions hold_rows_*
 
 # repair
+# test_mode is held by case analysis in every mode, and repair leaves such ports' nets
+# unbuffered unless told, which left its eight tile pins at over a nanosecond of slew.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

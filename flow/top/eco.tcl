@@ -14,13 +14,15 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_timing_summary
 
 # repair
-# Only cells on paths that miss on extracted wires, or keep less than the hold margin,
-# are changed. The nets whose pins change lose their wires and are routed again by the
-# incremental global route and the detailed router. repair_design is left out, as on
-# global routes, because it buffers the nets over the blocks for no limit.
+# Only cells on paths that miss on extracted wires are changed. The nets whose pins
+# change lose their wires and are routed again by the incremental global route and the
+# detailed router. repair_design is left out, as on global routes, because it buffers
+# the nets over the blocks for no limit.
 global_route -start_incremental
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin 5
+# Here only the ends that miss hold are repaired: a margin of 5 ps put 3,400 buffers into
+# the routed layout, more than the router can place its wires round.
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

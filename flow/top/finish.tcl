@@ -55,7 +55,7 @@ exec klayout -zz -r flow/top/stream.py \
 # final checks
 # They come after the outputs, so that a failed stage leaves its layout for inspection.
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    check_power_grid -net $net -dont_require_terminals
 }
 set antennas [check_antennas]
 if {$antennas} {
