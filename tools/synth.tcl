@@ -56,6 +56,10 @@ read_sdc -read_dir /opt/signoff constraints/$top.sdc
 # The wrappers' gates stay even where their enable is constant.
 set_dont_touch [get_cells *u_icg]
 
+# reset bypass
+# The synchronisers' bypass select stays as the RTL builds it from kit cells.
+set_dont_touch [get_cells {*u_bypass *u_functional}]
+
 synthesize -stages $out/synth_stages
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
