@@ -7,6 +7,7 @@ module vsb_reset_sync (
 
   logic sample;
   logic released;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +19,22 @@ module vsb_reset_sync (
     end
   end
 
-  // scan drives the reset straight from the port
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // scan bypass
+  // Scan drives the reset straight from the port. The select is built from kit
+  // cells, because synthesis otherwise maps it as a gate with a consensus term
+  // that keeps the port's path to every synchronous reset live with test_mode
+  // low, which the crossing and timing checks then see as the raw reset.
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (released),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -16,6 +16,8 @@ MACRO_MODELS = [
     "model/macros/fakeregfile_128x64.sv",
 ]
 CLOCK_GATE_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.sv"
+# kit cells that the RTL instantiates, for runs on the RTL
+RTL_CELL_MODELS = ["tb/cells/AO22x1_ASAP7_75t_R.sv", "tb/cells/INVx1_ASAP7_75t_R.sv"]
 CHECKED = [
     "prim_ready", "mbist_done", "mbist_fail",
     "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready",
@@ -36,7 +38,7 @@ def sources(args):
             raise FileNotFoundError("--cell-models is needed with --netlist")
         return MACRO_MODELS + [CLOCK_GATE_MODEL, args.cell_models] + args.netlist + [HARNESS]
     design = json.loads(Path("design.json").read_text())
-    return MACRO_MODELS + [CLOCK_GATE_MODEL] + design["files"] + [HARNESS]
+    return MACRO_MODELS + [CLOCK_GATE_MODEL] + RTL_CELL_MODELS + design["files"] + [HARNESS]
 
 
 def run(args, files, mode, plusargs, window):

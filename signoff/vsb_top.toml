@@ -60,12 +60,6 @@ modes = ["func", "mbist"]
 reason = "each raw reset reaches only its own reset synchroniser"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "both resets are held released by case analysis while the chains shift, and test_mode bypasses the synchronisers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_fifo.header_write_gray*", "u_cdc_fifo.header_done_gray*"]
 reason = "Gray header pointers of the CDC FIFO; each moves by one a burst, so one bit changes at a time"
@@ -79,3 +73,19 @@ reason = "each side learns whether the other side is in reset, to clear the FIFO
 scheme = "qualified"
 from = ["u_cdc_fifo.g_beat*", "u_cdc_fifo.g_header*"]
 reason = "FIFO words written in the core domain and read in the fabric domain only behind the synchronised header write pointer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts start on 16-byte beats and hold at most 16 beats, so the low four address bits and the high four length bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]"]
+reason = "every burst has ID 0, so the response ID is ignored, and packet bits 252 to 248 are reserved and ignored, as the interface states"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"

@@ -20,6 +20,8 @@ rtl/top_cdc_fifo.sv
 rtl/top_axi_master.sv
 rtl/vsb_top.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/AO22x1_ASAP7_75t_R.sv
+tb/cells/INVx1_ASAP7_75t_R.sv
 model/macros/vsb_macro_fault_pkg.sv
 model/macros/fakeregfile_64x64.sv
 model/macros/fakeregfile_128x64.sv
