@@ -39,14 +39,16 @@ report_timing_summary
 
 # stream
 # The kit's cell layouts and the routed tile's replace the LEF views, with the platform's
-# layer map. The banks have no layout in the kit and stay black boxes.
+# layer map. The banks have no layout in the kit and stay black boxes. The reader takes
+# a relative LEF path from the DEF's folder, so the tile's LEF is given in full.
 exec klayout -zz -r flow/top/stream.py \
     -rd top=vsb_top \
     -rd def_file=$build/final.def \
     -rd gds_file=$build/final.gds \
     -rd technology=$platform/KLayout/asap7.lyt \
     -rd lef_files=[join [list $platform/lef/asap7_tech_1x_201209.lef \
-        {*}[lmap vt $kit_vts { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]]] \
+        {*}[lmap vt $kit_vts { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }] \
+        {*}[lmap bank $bank_masters { file join $platform lef $bank.lef }] [file normalize build/vsb_tile/vsb_tile.lef]]] \
     -rd cell_gds=[join [concat [lmap vt $kit_vts { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }] \
         build/vsb_tile/final.gds]] \
     -rd black_boxes=$bank_masters \

@@ -14,6 +14,11 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
 
+# Macros are read with their LEF views, since a mirrored instance is only placed right
+# with its cell's size. The black boxes are emptied of those LEF shapes.
+for name in black_boxes.split():
+    layout.cell(name).clear()
+
 # cell layouts
 # Each GDS replaces the cells of its names. The routed tile's GDS holds the kit's cells
 # once more, and reading it into the same cells would draw their shapes twice. The vias
