@@ -6,7 +6,11 @@ SIMULATE = poppy sim
 PROVE = eqcheck --config
 
 # synthesis of either level; QUEUE_DEPTH empty keeps the package's value
-build/%/synth.v: $(call stamp,tools/synth.tcl constraints/%.sdc $(wildcard rtl/*.sv))
+# each level's synthesis waits on its own RTL only
+RTL_vsb_tile := rtl/vsb_pkg.sv rtl/vsb_clock_gate.sv $(wildcard rtl/tile_*.sv) rtl/vsb_tile.sv
+RTL_vsb_top := $(wildcard rtl/*.sv)
+.SECONDEXPANSION:
+build/%/synth.v: $$(call stamp,tools/synth.tcl constraints/%.sdc $$(RTL_$$*))
 	mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
 
