@@ -79,6 +79,8 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL scan_shift broken_link link scan_in\[5\]' build/checks/scan_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/xprop_check.py --netlist tests/cases/xprop_check/unreset_ready.v --cell-models $(CELL_MODELS) --label unreset_ready > build/checks/xprop_bad.log 2>&1
 	grep -q 'FAIL xprop unreset_ready func prim_ready' build/checks/xprop_bad.log
+	! python3 scripts/flat_timing.py --top-netlist tests/cases/flat_timing/top.v --tile-netlist tests/cases/flat_timing/tile.v --top-spef tests/cases/flat_timing/top_late_tile_clock.spef --tile-spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --sta "$(CHECK_TIMER)" --build build/checks/flat_bad > build/checks/flat_bad.log 2>&1
+	grep -q 'FAIL flat_timing func SS hold' build/checks/flat_bad.log
 	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
 	grep -q 'FAIL ir_map tile: cannot run: tests/cases/ir_map/ir/VDD.voltage.csv:4' build/checks/ir_bad.log
 

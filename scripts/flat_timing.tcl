@@ -88,15 +88,29 @@ if {[catch {
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         error "cannot read the parasitic annotation report"
     }
+    # A driver left unconnected, or whose net has no load, carries no wire, so it
+    # needs no parasitics.
     set names {}
+    set loadless 0
     foreach line [split $annotation "\n"] {
         set name [string trim $line]
-        if {$name ne "" && ![string match Found* $name] && [llength $names] < 3} {
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+            set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+            if {![llength $net] || (![llength $loads] && ![llength [get_ports -quiet -of_objects $net]])} {
+                incr loadless
+                continue
+            }
+        }
+        if {[llength $names] < 3} {
             lappend names $name
         }
     }
+    set unannotated [expr {$unannotated - $loadless}]
     verdict [expr {$unannotated == 0 && $partial == 0}] \
-        "parasitics: $unannotated unannotated and $partial partly annotated drivers $names"
+        "parasitics: $unannotated unannotated and $partial partly annotated drivers with loads $names ($loadless without a load left out)"
 
     # setup and hold
     set setup [report_number {worst slack max (\S+)} {report_worst_slack -max -digits 1}]
