@@ -70,6 +70,16 @@ commit is the one whose files made the run.
      - 0
      - 0
      - 2,852
+   * - r07
+     - top
+     - df3cc8d
+     - routed, GDS, sign-off checks in two parts
+     - +52.5 (extracted)
+     - 0
+     - +9.1 (fast corner)
+     - 0
+     - 166 router markers
+     - 6,484
 
 Runs of the testbench that decided something have records of their own:
 r06 (the output path's rate, commit 7d583ab).
