@@ -16,6 +16,7 @@ $(STAMPS)/%.md5: FORCE
 	@md5sum $* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
+.PRECIOUS: $(STAMPS)/%.md5
 
 include tools/tools.mk
 
