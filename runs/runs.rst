@@ -80,6 +80,16 @@ commit is the one whose files made the run.
      - 0
      - 166 router markers
      - 6,484
+   * - r08
+     - top
+     - 2f33d1e
+     - routed, GDS, whole sign-off run
+     - +49.4 (extracted)
+     - 0
+     - +8.6 (fast corner)
+     - 0
+     - 0
+     - 6,463
 
 Runs of the testbench that decided something have records of their own:
 r06 (the output path's rate, commit 7d583ab).
