@@ -32,3 +32,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 58% utilization, square within 10%, gives 69.264 x 69.152 um
+[[goal]]
+figure = "die_area_um2"
+max = 4790

@@ -86,3 +86,9 @@ min = 950
 [[goal]]
 figure = "bench_prims_per_kcycle"
 min = 950
+
+# outline at RTL freeze: the tile's 58% utilization in two rows of four about the
+# spine, at 1.6:1, gives 350.784 x 219.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 76906
