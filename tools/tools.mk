@@ -17,7 +17,7 @@ build/%/synth.v: $$(call stamp,tools/synth.tcl constraints/%.sdc $$(RTL_$$*))
 # tile layout through placement, one session a stage
 TILE := build/vsb_tile
 TILE_LAYOUT = BUILD=$(TILE) THREADS=$(THREADS) $(LAYOUT)
-TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
+TILE_COMMON := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
 
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(call stamp,flow/tile/floorplan.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1
@@ -43,7 +43,7 @@ $(TILE)/%_shift.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/s
 	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
 
 # tile layout from the clock tree to the stream, one session a stage
-TILE_TAIL := flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl flow/tile/settings.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc
+TILE_TAIL := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/tile/settings.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc
 
 $(TILE)/cts.odb: $(TILE)/placed.odb $(call stamp,flow/tile/cts.tcl $(TILE_TAIL))
 	$(TILE_LAYOUT) flow/tile/cts.tcl > $(TILE)/cts.log 2>&1
@@ -69,7 +69,7 @@ $(TILE)/placed_proof.log: $(TILE)/placed.odb $(call stamp,tools/prove.sh $(wildc
 # top layout through placement, on the tile's views
 TOP := build/vsb_top
 TOP_LAYOUT = BUILD=$(TOP) THREADS=$(THREADS) $(LAYOUT)
-TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
+TOP_COMMON := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
 TILE_VIEWS := $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib
 
 $(TOP)/synth.v: $(TILE_VIEWS)
@@ -108,10 +108,10 @@ $(CELL_MODELS):
 	gatesyn models $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib $(firstword $(sort $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(family)_$(vt)VT_TT_*.lib*))))) -o $@ > $(@D)/cell_models.log 2>&1
 
 # top layout from the clock tree to the stream, one session a stage, on the routed tile
-TOP_TAIL := flow/common/kit.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
+TOP_TAIL := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
 TILE_ROUTED := $(TILE_VIEWS) $(TILE)/vsb_tile_FF.lib
 
-$(TOP)/cts.odb: $(TOP)/placed.odb $(TILE_ROUTED) $(call stamp,flow/top/cts.tcl $(TOP_TAIL))
+$(TOP)/cts.odb: $(TOP)/placed.odb $(TILE_ROUTED) $(call stamp,flow/top/cts.tcl flow/top/test_mode_tree.tcl flow/top/bank_clocks.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 $(TOP)/route.odb: $(TOP)/cts.odb $(call stamp,flow/top/route.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1

@@ -1,0 +1,17 @@
+# options of the layout tool beyond OpenROAD's, kept here so that the stages in flow/
+# use OpenROAD's commands alone
+
+# clock tree with a bound on skew
+proc build_clock_tree {max_skew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# Repair keeps a buffer on every switching port.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# setup repair on a routed layout by steps that change a few cells, each one timed
+proc repair_setup_by_few_cells {} {
+    repair_timing -setup -few_cells
+}
