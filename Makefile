@@ -3,22 +3,27 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest ci clean FORCE
+.PHONY: handoff signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
 # A stamp is rewritten only when its file's content changes, so a stage is
-# redone when its inputs change and not when their dates do.
+# redone when its inputs change and not when their dates do. Every committed
+# source's stamp is refreshed once, as make reads this file and before it weighs
+# any rule: a stamp rule that runs on every call can be taken for a change by
+# the second target that shares the stamp.
 STAMPS := build/stamps
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-$(STAMPS)/%.md5: FORCE
+STAMPED := $(sort $(shell find rtl constraints flow tools scripts tb model -type f 2>/dev/null))
+STAMP_UPDATE := $(shell for f in $(STAMPED); do s=$(STAMPS)/$$f.md5; mkdir -p $$(dirname $$s); \
+	md5sum $$f > $$s.new; if cmp -s $$s.new $$s; then rm $$s.new; else mv $$s.new $$s; fi; done)
+$(STAMPS)/%.md5:
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-FORCE:
+	@md5sum $* > $@
 .PRECIOUS: $(STAMPS)/%.md5
 
 include tools/tools.mk
+include tools/handoff.mk
 
 TILE := build/vsb_tile
 TOP := build/vsb_top
@@ -47,8 +52,38 @@ tile-place: $(TILE)/placed.odb $(TILE)/placed_func.rpt $(TILE)/placed_shift.rpt
 views: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib $(TILE)/vsb_tile_TT.lib $(TILE)/vsb_tile_FF.lib
 top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TOP)/placed_mbist.rpt
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF; the SDCs are in constraints/
-handoff: views $(TILE)/final.gds $(TOP)/final.gds $(TOP)/vsb_top.lef $(TOP)/vsb_top_SS.lib $(TOP)/vsb_top_TT.lib $(TOP)/vsb_top_FF.lib
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode
+# Each file and the manifest name the run (RUN) and the commit that made them.
+RUN ?= local
+BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
+$(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_ROUTED) $(TILE)/vsb_tile_TT.lib \
+		$(TILE_MODES:%=$(HANDOFF)/work/vsb_tile_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
+	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TILE)/final.gds \
+		--lef $(TILE)/vsb_tile.lef --liberty '$(TILE)/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v \
+		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)'
+$(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/vsb_top.lef \
+		$(TOP)/vsb_top_SS.lib $(TOP)/vsb_top_TT.lib $(TOP)/vsb_top_FF.lib $(TILE_ROUTED) \
+		$(TOP_MODES:%=$(HANDOFF)/work/vsb_top_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
+	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(TOP)/final.gds \
+		--lef $(TOP)/vsb_top.lef --liberty '$(TOP)/vsb_top_{corner}.lib' --netlist $(TOP)/final.v \
+		--spef $(TOP)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
+		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)'
+
+# the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
+VIEWS_CHECK = python3 scripts/check_views.py --corners 'SS TT FF' --tolerance 5 --sta "$(CHECK_TIMER)"
+check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
+	mkdir -p build/checks
+	set -o pipefail; $(VIEWS_CHECK) --level vsb_tile --lef $(HANDOFF)/vsb_tile/vsb_tile.lef --def $(TILE)/final.def \
+		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
+		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
+		--build build/checks/views_tile | tee build/checks/views_tile.log
+	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(TOP)/final.def \
+		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(TOP)/final.v --spef $(TOP)/final.spef \
+		--sdc constraints/vsb_top_views.sdc --libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
+		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
+		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
+		--build build/checks/views_top | tee build/checks/views_top.log
 
 # equivalence of the placed tile with the RTL
 equiv-tile: $(TILE)/placed_proof.log
@@ -84,6 +119,9 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL flat_timing func SS hold' build/checks/flat_bad.log
 	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
 	grep -q 'FAIL ir_map tile: cannot run: tests/cases/ir_map/ir/VDD.voltage.csv:4' build/checks/ir_bad.log
+	! python3 scripts/check_views.py --level vsb_tile --label moved_pin --lef tests/cases/views_check/tile_moved_pin.lef --def tests/cases/views_check/tile.def --liberty tests/cases/views_check/tile_early_setup.lib --corners SS --netlist tests/cases/flat_timing/tile.v --spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --mode func --arc input:data_in:core_clk --arc output:data_out:core_clk --sta "$(CHECK_TIMER)" --build build/checks/views_bad > build/checks/views_bad.log 2>&1
+	grep -q 'FAIL views_check moved_pin pin sides: 1 of 3 pins differ from the routed DEF: data_out (east, routed north)' build/checks/views_bad.log
+	grep -q 'FAIL views_check moved_pin SS input data_in setup: routed -55.1 ps (at r0), Liberty -155.1 ps' build/checks/views_bad.log
 
 ci:
 	bash scripts/ci.sh
