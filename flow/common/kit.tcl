@@ -1,4 +1,5 @@
 set platform /opt/orfs/flow/platforms/asap7
+source tools/layout_hooks.tcl
 set kit_vts {L R}
 
 # The kit's fractional-drive cells crowd the pin tracks. Flops keep to DFFHQN and its
@@ -37,4 +38,14 @@ proc set_kit_rc {} {
 proc set_kit_dont_use {} {
     global kit_dont_use
     set_dont_use $kit_dont_use
+}
+
+# Hold repair may use the kit's delay cells, which the fractional-drive ban above bars
+# from every other step: one gives up to three times a buffer's delay for its area.
+set kit_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {margin} {
+    global kit_delay_cells
+    unset_dont_use $kit_delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $kit_delay_cells
 }

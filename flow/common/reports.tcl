@@ -89,3 +89,81 @@ proc report_scan_enables {} {
     }
     puts "scan: $gates clock gates and $flops scan flops, [llength $wrong] of them with SE not on scan_en [lrange $wrong 0 4]"
 }
+
+# hold ends by class
+# The ends under the hold margin at the fast corner, before repair, counted by what
+# launches and what captures them, with the delay that each class lacks in all. Shift
+# links are split by whether both flops sit behind the same clock gate, and input ports
+# by their name.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 32} {incr level} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+proc hold_class {launch capture} {
+    set launch_port [expr {[string first / $launch] < 0}]
+    if {[regexp {u_ram/} $capture]} {
+        if {$launch_port} { return "banks, from ports" }
+        if {[regexp {u_tile/} $launch]} { return "banks, from the tiles" }
+        if {[regexp {collar} $launch]} { return "banks, from the BIST collars" }
+        return "banks, from other top registers"
+    }
+    if {[regexp {/SI$} $capture]} {
+        set block [ord::get_db_block]
+        set from [$block findInst [file dirname $launch]]
+        set to [$block findInst [file dirname $capture]]
+        if {$from ne "NULL" && $to ne "NULL" && [[$from getMaster] getName] ne "vsb_tile"
+            && [clock_gate_of $from] eq [clock_gate_of $to]} {
+            return "scan shift, behind one clock gate"
+        }
+        return "scan shift, across clock gates"
+    }
+    if {[string first / $capture] < 0} { return "output ports" }
+    if {$launch_port} {
+        regsub {\[[0-9]+\]$} $launch {} port
+        return "from input port $port"
+    }
+    if {[regexp {u_tile/} $capture]} { return "tile inputs" }
+    return "other"
+}
+
+proc report_hold_classes {label margin} {
+    set counts [dict create]
+    set lacking [dict create]
+    foreach end [find_timing_paths -path_delay min -corner FF -slack_max $margin \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set pins [[$end path] pins]
+        set class [hold_class [get_full_name [lindex $pins end]] [get_full_name [$end pin]]]
+        if {![dict exists $counts $class]} {
+            dict set counts $class 0
+            dict set lacking $class 0.0
+        }
+        dict incr counts $class
+        dict set lacking $class [expr {[dict get $lacking $class] + $margin - [$end slack] * 1e12}]
+    }
+    puts "hold ends under $margin ps at the fast corner, $label:"
+    set total 0
+    foreach class [lsort [dict keys $counts]] {
+        puts [format "  %-40s %6d ends, %9.1f ps lacking in all" $class [dict get $counts $class] [dict get $lacking $class]]
+        incr total [dict get $counts $class]
+    }
+    puts [format "  %-40s %6d ends" total $total]
+}

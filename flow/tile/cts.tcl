@@ -11,9 +11,8 @@ read_constraints constraints/vsb_tile.sdc layout
 # The tree is built of LVT buffers, which keep the insertion inside the tile's 230 ps
 # share at the slow corner. The same tree in RVT came to about 260 ps.
 set_routing_layers -clock M4-M6
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 25
+build_clock_tree 25 -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # port budgets
 # The port delays count from the mean clock arrival, which the constraints take from the

@@ -19,7 +19,7 @@ report_timing_summary
 # incremental global route and the detailed router.
 global_route -start_incremental
 repair_design
-repair_timing -setup -few_cells
+repair_setup_by_few_cells
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement -verbose

@@ -19,4 +19,7 @@ proc read_layout_constraints {} {
     # scan_en is held low in func and mbist, and shift times its setup at the 10 ns clock,
     # so its setup at the core period binds in no mode. Its hold stays timed.
     set_false_path -setup -from [get_ports scan_en]
+    # mbist_mode is held in every mode, 0 in func and shift and 1 in mbist, so its setup at
+    # the core period binds nowhere. It is left free here only so that repair buffers it.
+    set_false_path -setup -from [get_ports mbist_mode]
 }

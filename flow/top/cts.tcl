@@ -9,7 +9,7 @@ read_layout_constraints
 set block [ord::get_db_block]
 
 # Every switching port keeps a buffer of its own through the repairs that follow.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 proc remove_regions {pattern} {
     foreach region [[ord::get_db_block] getRegions] {
@@ -81,37 +81,43 @@ repair_design
 repair_timing -setup
 detailed_placement
 
+# test_mode tree
+source flow/top/test_mode_tree.tcl
+set test_mode_buffers [build_test_mode_tree]
+detailed_placement
+
 # clock tree
 # LVT buffers keep the trunk from the southwest corner to the far tiles inside the
 # top's share of the insertion. Each tile pin is balanced against the insertion that
-# the tile's view gives, so the banks, which hang on the same register tree, arrive
-# with the tile's port registers.
+# the tile's view gives. The banks are left off the tree and hung on it afterwards.
+source flow/top/bank_clocks.tcl
+detach_bank_clocks
 set_routing_layers -clock M4-M7
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 30
+build_clock_tree 30 -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # port budgets
 # The port delays count from the mean clock arrival, which the constraints take from the
 # built tree once they are read again.
 set ::clock_tree_built 1
 read_layout_constraints
-
-# hold rows
-# The rows at the bank pins were kept free for the hold buffers on the bank inputs.
-remove_regions hold_rows_*
+estimate_parasitics -placement
+hang_bank_clocks $bank_offset
+detailed_placement
 
 # repair
-# test_mode is held by case analysis in every mode, and repair leaves such ports' nets
-# unbuffered unless told, which left its eight tile pins at over a nanosecond of slew.
 estimate_parasitics -placement
-repair_design -case_ports
+report_hold_classes "after the tree" 5
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 save_stage cts
 
+estimate_parasitics -placement
+report_bank_offsets
+check_test_mode_slew $test_mode_buffers layout
 report_clock_latency
 report_clock_skew
 report_placed_design

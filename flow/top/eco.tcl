@@ -19,10 +19,10 @@ report_timing_summary
 # detailed router. repair_design is left out, as on global routes, because it buffers
 # the nets over the blocks for no limit.
 global_route -start_incremental
-repair_timing -setup -few_cells
+repair_setup_by_few_cells
 # Here only the ends that miss hold are repaired: a margin of 5 ps put 3,400 buffers into
 # the routed layout, more than the router can place its wires round.
-repair_timing -hold -hold_margin 0
+repair_hold 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -90,7 +90,6 @@ proc driving_tile {iterm depth} {
 set middle_gap 12.0
 set bank_gap 8.0
 set spine_clearance 2.112
-set hold_rows 4.0
 set banks 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -107,12 +106,9 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq "fakeregfile_64x64"} {
         set x [snap [expr {$middle - $offset - $bank_width}] 0.048]
         set orientation MY
-        set pin_edge [expr {$x + $bank_width}]
-        set keepout [list $pin_edge [expr {$pin_edge + $hold_rows}]]
     } else {
         set x [snap [expr {$middle + $offset}] 0.048]
         set orientation R0
-        set keepout [list [expr {$x - $hold_rows}] $x]
     }
     if {$tile < 4} {
         set y [snap_up [expr {$spine_bottom + $spine_clearance}] 0.048]
@@ -122,19 +118,6 @@ foreach inst [$block getInsts] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
     incr banks
-
-    # Rows at the pin edge are kept free of logic for the hold buffers on the bank's inputs.
-    # An exclusive region, whose only members become the taps in it, keeps out placement,
-    # repair and legalization alike, where a soft blockage did not. It is removed before
-    # hold repair. Its edges follow the sites and rows, so that every cell is in or out.
-    set region [odb::dbRegion_create $block "hold_rows_$banks"]
-    $region setRegionType EXCLUSIVE
-    set site_x0 [expr {0.432 + [snap [expr {[lindex $keepout 0] - 0.432}] 0.054]}]
-    set site_x1 [expr {0.432 + [snap [expr {[lindex $keepout 1] - 0.432}] 0.054]}]
-    set row_y0 [expr {0.54 + [snap_up [expr {$y - 0.54}] 0.27]}]
-    set row_y1 [expr {0.54 + floor(($y + $bank_height - 0.54) / 0.27 + 1e-6) * 0.27}]
-    odb::dbBox_create $region [ord::microns_to_dbu $site_x0] [ord::microns_to_dbu $row_y0] \
-        [ord::microns_to_dbu $site_x1] [ord::microns_to_dbu $row_y1]
 }
 if {$banks != 16} {
     error "found $banks banks"

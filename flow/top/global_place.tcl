@@ -63,35 +63,9 @@ proc fence {name cells seed grow density} {
         }
     }
 
-    # The fence leaves out the hold rows that it crosses.
-    set boxes [list [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $bottom] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $top]]]
-    foreach hold [$block getRegions] {
-        if {![string match hold_rows_* [$hold getName]]} continue
-        set cut [lindex [$hold getBoundaries] 0]
-        lassign [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]] cx0 cy0 cx1 cy1
-        set pieces {}
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$cx0 >= $bx1 || $cx1 <= $bx0 || $cy0 >= $by1 || $cy1 <= $by0} {
-                lappend pieces $box
-                continue
-            }
-            foreach piece [list [list $bx0 $by0 $cx0 $by1] [list $cx1 $by0 $bx1 $by1] \
-                    [list [expr {max($bx0, $cx0)}] $by0 [expr {min($bx1, $cx1)}] $cy0] \
-                    [list [expr {max($bx0, $cx0)}] $cy1 [expr {min($bx1, $cx1)}] $by1]] {
-                lassign $piece px0 py0 px1 py1
-                if {$px1 > $px0 && $py1 > $py0} {
-                    lappend pieces $piece
-                }
-            }
-        }
-        set boxes $pieces
-    }
     set region [odb::dbRegion_create $block $name]
-    foreach box $boxes {
-        odb::dbBox_create $region {*}$box
-    }
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $top]
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells {
         $group addInst $inst

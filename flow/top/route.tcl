@@ -73,7 +73,7 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt

@@ -27,25 +27,60 @@ if {[llength $fabric] < $share} {
 # runs east through every other flop of it, visits its share of the flops above and below
 # the spine at the east end, and comes back west through the rest, so both its ends are
 # near the ports.
+# A link between flops behind different clock gates meets hold only with a delay cell,
+# because the derates of the two branches from the root differ by some 20 ps. The flops
+# behind one gate are therefore kept together: bands and runs are cut by the gate's mean
+# place first and the flop's own place second.
+proc scan_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 16} {incr level} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [regexp {^ICG} [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    expr {$driver eq "" ? [$net getName] : [$driver getName]}
+}
+proc by_gate {flops index} {
+    set places [dict create]
+    foreach inst $flops {
+        dict lappend places [scan_gate $inst] [lindex [scan_center $inst] [expr {$index - 1}]]
+    }
+    set keyed {}
+    foreach inst $flops {
+        set gate [scan_gate $inst]
+        set coordinates [dict get $places $gate]
+        set mean [expr {round([tcl::mathop::+ {*}$coordinates] / double([llength $coordinates]))}]
+        lappend keyed [list $inst $mean $gate [lindex [scan_center $inst] [expr {$index - 1}]]]
+    }
+    lmap item [lsort -integer -index 1 [lsort -index 2 [lsort -integer -index 3 $keyed]]] { lindex $item 0 }
+}
 proc snake {flops index} {
-    set placed [lsort -integer -index $index [lmap inst $flops { concat [list $inst] [scan_center $inst] }]]
     set out {}
     set back {}
-    foreach {first second} $placed {
-        lappend out [lindex $first 0]
+    foreach {first second} [by_gate $flops $index] {
+        lappend out $first
         if {$second ne ""} {
-            set back [linsert $back 0 [lindex $second 0]]
+            set back [linsert $back 0 $second]
         }
     }
     list $out $back
 }
 proc slices {flops count} {
-    set placed [lsort -integer -index 2 [lmap inst $flops { concat [list $inst] [scan_center $inst] }]]
+    set placed [by_gate $flops 2]
     set total [llength $placed]
     set slices {}
     for {set slice 0} {$slice < $count} {incr slice} {
-        lappend slices [lmap item [lrange $placed [expr {$slice * $total / $count}] \
-            [expr {($slice + 1) * $total / $count - 1}]] { lindex $item 0 }]
+        lappend slices [lrange $placed [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
     }
     return $slices
 }
