@@ -15,3 +15,9 @@ proc keep_port_buffers {} {
 proc repair_setup_by_few_cells {} {
     repair_timing -setup -few_cells
 }
+
+# Hold repair pads only the ends under the margin. Left to itself it also pads ends that
+# meet it, which on global routes put 1,636 cells on 39 failing ends.
+proc repair_hold_ends {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}

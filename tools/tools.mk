@@ -117,7 +117,7 @@ $(TOP)/route.odb: $(TOP)/cts.odb $(call stamp,flow/top/route.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1
 $(TOP)/eco.odb: $(TOP)/route.odb $(call stamp,flow/top/eco.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/eco.tcl > $(TOP)/eco.log 2>&1
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/stream.py $(TOP_TAIL))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/test_mode_tree.tcl flow/common/stream.py $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/finish.tcl > $(TOP)/finish.log 2>&1
 
 # hand-off views of the routed top, one corner a session
