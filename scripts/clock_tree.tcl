@@ -1,5 +1,8 @@
 set insertion_limit 600.0
 set skew_limit 100.0
+# The banks are clocked ahead of the registers by design. Their offset is held to a window
+# about the flow's 60 ps: enough for the banks' hold, and within the write paths' setup slack.
+set bank_offset_window {30.0 100.0}
 set failures 0
 
 proc setting {name {default ""}} {
@@ -160,6 +163,31 @@ if {[catch {
         [format "insertion: %.1f ps at %s, late %.1f ps (limit %.0f)" $last_latency $last_pin $late_max $insertion_limit]
     verdict [expr {$last_latency - $first_latency <= $skew_limit}] \
         [format "skew: %.1f ps from %s to %s (limit %.0f)" [expr {$last_latency - $first_latency}] $first_pin $last_pin $skew_limit]
+
+    # banks, ahead of the registers' mean by their scheduled offset
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $latencies { lindex $item 1 }]] / double([llength $latencies])}]
+    set offsets {}
+    foreach cell [get_cells -filter "ref_name =~ fakeregfile*"] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ni {rclk wclk}} continue
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            lappend offsets [list [get_full_name $pin] [expr {$mean - ($early + $late) / 2.0}]]
+        }
+    }
+    if {[llength $offsets] != 32} {
+        error "found [llength $offsets] bank clock pins, not 32"
+    }
+    set offsets [lsort -real -index 1 $offsets]
+    lassign $bank_offset_window least most
+    lassign [lindex $offsets 0] least_pin least_offset
+    lassign [lindex $offsets end] most_pin most_offset
+    verdict [expr {$least_offset >= $least && $most_offset <= $most}] \
+        [format "banks: ahead of the registers' mean of %.1f ps by %.1f ps (%s) to %.1f ps (%s), window %.0f to %.0f" \
+            $mean $least_offset $least_pin $most_offset $most_pin $least $most]
 } message]} {
     puts "FAIL clock_tree: cannot run: $message"
     exit 1

@@ -120,6 +120,58 @@ if {[catch {
     verdict [expr {[string is double -strict $setup] && $setup >= 0}] "setup: worst slack $setup ps, total $setup_total ps"
     verdict [expr {[string is double -strict $hold] && $hold >= 0}] "hold: worst slack $hold ps, total $hold_total ps"
 
+    # tile input budgets
+    # The tile is signed off with its inputs changing no sooner than the mean clock arrival
+    # at its registers. At the fast corner the earliest arrival at each tile input, taken
+    # at the first cell inside the tile, is held to that budget.
+    set budget_lines {}
+    set groups_seen [dict create]
+    if {$corner eq "FF"} {
+        set earliest ""
+        set register_clocks [all_registers -edge_triggered -clock_pins]
+        foreach tile $tiles {
+            set name [get_full_name $tile]
+            set arrivals {}
+            foreach pin $register_clocks {
+                if {[string first "$name/" [get_full_name $pin]] != 0} continue
+                set time [get_property $pin arrival_min_rise]
+                if {[string is double -strict $time] && abs($time) < 1e6} {
+                    lappend arrivals $time
+                }
+            }
+            if {![llength $arrivals]} {
+                error "no clocked register in $name"
+            }
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+            foreach port [get_pins -of_objects $tile -filter "direction == input"] {
+                if {[get_property $port lib_pin_name] eq "core_clk"} continue
+                set net [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $port]]]
+                if {![llength $net]} continue
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set load_name [get_full_name $load]
+                    if {[string first "$name/" $load_name] != 0 || [get_property $load is_hierarchical]} continue
+                    foreach kind {arrival_min_rise arrival_min_fall} {
+                        set time [get_property $load $kind]
+                        if {![string is double -strict $time] || abs($time) > 1e6} continue
+                        set margin [expr {$time - $mean}]
+                        if {$earliest eq "" || $margin < [lindex $earliest 0]} {
+                            set earliest [list $margin [get_full_name $port] $load_name]
+                        }
+                        regsub {\[[0-9]+\]$} [get_property $port lib_pin_name] {} group
+                        dict set groups_seen $group [expr {[dict exists $groups_seen $group] ? min([dict get $groups_seen $group], $margin) : $margin}]
+                    }
+                }
+            }
+        }
+        if {$earliest eq ""} {
+            error "no timed arrival at any tile input"
+        }
+        dict for {group margin} $groups_seen {
+            lappend budget_lines [format "  %-20s earliest %7.1f ps after the mean" $group $margin]
+        }
+        verdict [expr {[lindex $earliest 0] >= 0.0}] [format "budget: earliest tile input %.1f ps after the registers' mean, at %s (%s), against the tile's 0 ps" {*}$earliest]
+    }
+
     file mkdir [file dirname $report]
     with_output_to_variable paths {
         report_checks -path_delay max -group_path_count 20 -format end
@@ -128,6 +180,10 @@ if {[catch {
         report_checks -path_delay min -fields {slew cap input_pins fanout}
     }
     set out [open $report w]
+    if {[llength $budget_lines]} {
+        puts $out "earliest arrival at the tile inputs, by port, against the mean clock arrival at the tile's registers"
+        puts $out [join $budget_lines "\n"]
+    }
     puts $out $paths
     close $out
     puts "wrote $report"

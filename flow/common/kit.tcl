@@ -46,6 +46,6 @@ set kit_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 proc repair_hold {margin} {
     global kit_delay_cells
     unset_dont_use $kit_delay_cells
-    repair_timing -hold -hold_margin $margin
+    repair_hold_ends $margin
     set_dont_use $kit_delay_cells
 }

@@ -118,6 +118,19 @@ proc clock_gate_of {inst} {
     return [$net getName]
 }
 
+# the launching register's clock pin or block clock pin, or else the input port, past the
+# clock network that the path's pins begin with
+proc launch_point {end} {
+    set pins [[$end path] pins]
+    for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin is_register_clock]} {
+            return [get_full_name $pin]
+        }
+    }
+    get_full_name [lindex $pins end]
+}
+
 proc hold_class {launch capture} {
     set launch_port [expr {[string first / $launch] < 0}]
     if {[regexp {u_ram/} $capture]} {
@@ -150,8 +163,7 @@ proc report_hold_classes {label margin} {
     set lacking [dict create]
     foreach end [find_timing_paths -path_delay min -corner FF -slack_max $margin \
                      -group_path_count 1000000 -endpoint_path_count 1] {
-        set pins [[$end path] pins]
-        set class [hold_class [get_full_name [lindex $pins end]] [get_full_name [$end pin]]]
+        set class [hold_class [launch_point $end] [get_full_name [$end pin]]]
         if {![dict exists $counts $class]} {
             dict set counts $class 0
             dict set lacking $class 0.0

@@ -1,8 +1,11 @@
 # klayout -zz -r flow/common/stream.py -rd top=NAME -rd def_file=DEF -rd gds_file=GDS
 #     -rd technology=LYT -rd lef_files="TECH.lef ..." -rd cell_gds="CELLS.gds ..."
+#     [-rd black_boxes="MACRO ..."]
 import sys
 
 import pya
+
+black_boxes = globals().get("black_boxes", "")
 
 technology_file = pya.Technology()
 technology_file.load(technology)
@@ -13,27 +16,31 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
 
+# Macros are read with their LEF views, since a mirrored instance is only placed right
+# with its cell's size. The black boxes are emptied of those LEF shapes.
+for name in black_boxes.split():
+    layout.cell(name).clear()
+
 # cell layouts
-# Every cell that the DEF places is emptied of its LEF shapes and takes the kit's
-# layout of the same name. The vias that the DEF defines keep their shapes.
-kit = pya.Layout()
+# Each GDS replaces the cells of its names. The routed tile's GDS holds the kit's cells
+# once more, and reading it into the same cells would draw their shapes twice. The vias
+# that the DEF defines keep their shapes.
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for name in cell_gds.split():
-    kit.read(name)
-kit_cells = {cell.name for cell in kit.each_cell()}
-for cell in layout.each_cell():
-    if cell.name in kit_cells:
-        cell.clear()
-for name in cell_gds.split():
-    layout.read(name)
+    layout.read(name, replace)
 
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
-if empty:
-    print("stream: cells without a layout: " + " ".join(sorted(empty)))
+# Macros without a layout of their own stay as empty cells, which the checks treat as
+# black boxes. Any other empty cell is a missing layout.
+empty = {cell.name for cell in result.each_cell() if cell.is_empty()}
+missing = empty - set(black_boxes.split())
+if missing:
+    print("stream: cells without a layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
 result.write(gds_file)
-print(f"stream: wrote {gds_file}, {result.cells()} cells")
+print(f"stream: wrote {gds_file}, {result.cells()} cells, black boxes {' '.join(sorted(empty)) or 'none'}")

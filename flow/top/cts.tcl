@@ -83,7 +83,7 @@ detailed_placement
 
 # test_mode tree
 source flow/top/test_mode_tree.tcl
-set test_mode_buffers [build_test_mode_tree]
+build_test_mode_tree
 detailed_placement
 
 # clock tree
@@ -117,7 +117,7 @@ save_stage cts
 
 estimate_parasitics -placement
 report_bank_offsets
-check_test_mode_slew $test_mode_buffers layout
+check_test_mode_slew layout
 report_clock_latency
 report_clock_skew
 report_placed_design

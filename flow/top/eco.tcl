@@ -6,11 +6,13 @@ source flow/top/corners.tcl
 open_stage route
 source flow/top/settings.tcl
 set ::clock_tree_built 1
-read_layout_constraints
 set_routing_layers -clock M4-M7
 
 # extracted timing
+# The constraints are read after extraction, so that the port budgets count from the
+# mean clock arrival on the routed tree.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_layout_constraints
 report_timing_summary
 
 # repair

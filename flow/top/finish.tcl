@@ -6,7 +6,6 @@ source flow/top/corners.tcl
 open_stage eco
 source flow/top/settings.tcl
 set ::clock_tree_built 1
-read_layout_constraints
 report_placed_design
 
 # bank pin access
@@ -32,7 +31,10 @@ set markers [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount]
 
 # parasitics and timing
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_layout_constraints
 write_spef $build/final.spef
+source flow/top/test_mode_tree.tcl
+check_test_mode_slew layout
 report_clock_latency
 report_clock_skew
 report_timing_summary
@@ -41,7 +43,7 @@ report_timing_summary
 # The kit's cell layouts and the routed tile's replace the LEF views, with the platform's
 # layer map. The banks have no layout in the kit and stay black boxes. The reader takes
 # a relative LEF path from the DEF's folder, so the tile's LEF is given in full.
-exec klayout -zz -r flow/top/stream.py \
+exec klayout -zz -r flow/common/stream.py \
     -rd top=vsb_top \
     -rd def_file=$build/final.def \
     -rd gds_file=$build/final.gds \

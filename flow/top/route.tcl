@@ -70,9 +70,14 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # nets into or over blocks for sharper edges that no limit asks for. That doubled the
 # markers of detailed routing and cost 40 ps, so slew and load are left to the tree
 # stage's repair, and the limits are read again after extraction.
+# Setup is repaired path by path: a repair that sizes every cell together before detailed
+# routing put in 9,773 buffers for 81 failing ends and left global routing overflowed.
+# The port budgets count from the mean clock arrival, which moves once the tree has wires,
+# so the constraints are read again on the global routes.
 estimate_parasitics -global_routing
+read_layout_constraints
 global_route -start_incremental
-repair_timing -setup
+repair_setup_by_few_cells
 repair_hold 5
 detailed_placement
 check_placement -verbose

@@ -70,7 +70,16 @@ proc build_test_mode_tree {} {
 }
 
 # the slew at every pin of the tree, against the kit's 320 ps, in the mode given
-proc check_test_mode_slew {buffers mode} {
+proc check_test_mode_slew {mode} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match test_mode_* [$inst getName]]} {
+            lappend buffers [$inst getName]
+        }
+    }
+    if {[llength $buffers] < 2} {
+        error "test_mode tree ($mode): [llength $buffers] buffers found"
+    }
     set worst 0.0
     set nets [get_nets -of_objects [get_pins [lmap buffer $buffers { string cat $buffer /Y }]]]
     set pins [get_pins -of_objects [concat $nets [get_nets -of_objects [get_ports test_mode]]]]
