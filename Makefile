@@ -117,6 +117,8 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL xprop unreset_ready func prim_ready' build/checks/xprop_bad.log
 	! python3 scripts/flat_timing.py --top-netlist tests/cases/flat_timing/top.v --tile-netlist tests/cases/flat_timing/tile.v --top-spef tests/cases/flat_timing/top_late_tile_clock.spef --tile-spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --sta "$(CHECK_TIMER)" --build build/checks/flat_bad > build/checks/flat_bad.log 2>&1
 	grep -q 'FAIL flat_timing func SS hold' build/checks/flat_bad.log
+	! env TOP_NETLIST=tests/cases/flat_timing/top.v TILE_NETLIST=tests/cases/flat_timing/tile.v TOP_SPEF=tests/cases/flat_timing/top_late_tile_clock.spef TILE_SPEF=tests/cases/flat_timing/tile.spef SDC=tests/cases/flat_timing/clocks.sdc REPORT=build/checks/clock_tree_bad.txt $(CHECK_TIMER) scripts/clock_tree.tcl > build/checks/clock_tree_bad.log 2>&1
+	grep -q 'FAIL clock_tree skew: 876.6 ps' build/checks/clock_tree_bad.log
 	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
 	grep -q 'FAIL ir_map tile: cannot run: tests/cases/ir_map/ir/VDD.voltage.csv:4' build/checks/ir_bad.log
 	! python3 scripts/check_views.py --level vsb_tile --label moved_pin --lef tests/cases/views_check/tile_moved_pin.lef --def tests/cases/views_check/tile.def --liberty tests/cases/views_check/tile_early_setup.lib --corners SS --netlist tests/cases/flat_timing/tile.v --spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --mode func --arc input:data_in:core_clk --arc output:data_out:core_clk --sta "$(CHECK_TIMER)" --build build/checks/views_bad > build/checks/views_bad.log 2>&1
