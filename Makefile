@@ -117,6 +117,12 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL xprop unreset_ready func prim_ready' build/checks/xprop_bad.log
 	! python3 scripts/flat_timing.py --top-netlist tests/cases/flat_timing/top.v --tile-netlist tests/cases/flat_timing/tile.v --top-spef tests/cases/flat_timing/top_late_tile_clock.spef --tile-spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --sta "$(CHECK_TIMER)" --build build/checks/flat_bad > build/checks/flat_bad.log 2>&1
 	grep -q 'FAIL flat_timing func SS hold' build/checks/flat_bad.log
+	! python3 scripts/power_breakdown.py tests/cases/power_breakdown/broken_line --label broken_line > build/checks/power_broken.log 2>&1
+	grep -q 'FAIL power_breakdown broken_line: cannot run: tests/cases/power_breakdown/broken_line/power/instances.tsv:3' build/checks/power_broken.log
+	! python3 scripts/power_breakdown.py tests/cases/power_breakdown/short_total --label short_total > build/checks/power_short.log 2>&1
+	grep -q 'FAIL power_breakdown short_total: groups add up to 1.780 mW against 2.180 mW reported' build/checks/power_short.log
+	! python3 scripts/grid_tables.py --tile-def tests/cases/grid_tables/tile.def --tile-lef tests/cases/grid_tables/vsb_tile.lef --top-def tests/cases/grid_tables/vsb_top.def --run "a test case" --out build/checks/grid_tables_case.rst > build/checks/grid_bad.log 2>&1
+	grep -q 'FAIL grid_tables g_tile\[4\].u_tile (MX): VSS stripe' build/checks/grid_bad.log
 	! env TOP_NETLIST=tests/cases/flat_timing/top.v TILE_NETLIST=tests/cases/flat_timing/tile.v TOP_SPEF=tests/cases/flat_timing/top_late_tile_clock.spef TILE_SPEF=tests/cases/flat_timing/tile.spef SDC=tests/cases/flat_timing/clocks.sdc REPORT=build/checks/clock_tree_bad.txt $(CHECK_TIMER) scripts/clock_tree.tcl > build/checks/clock_tree_bad.log 2>&1
 	grep -q 'FAIL clock_tree skew: 876.6 ps' build/checks/clock_tree_bad.log
 	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
