@@ -15,7 +15,9 @@ TOP_ASPECT = 1.6
 TOP_ASPECT_TOLERANCE = 0.05
 MAX_CHANNEL = 12.0
 CHAIN_SPREAD = 0.10
-HOLD_ROWS = 3.0
+# banks snap to the 0.048 um grid, so a gap may come out up to one step short
+BANK_GAP = 12.0
+BANK_SNAP = 0.048
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 LEVELS = {
     "vsb_tile": {"chains": 8, "top_layer": "M6", "settings": "flow/tile/settings.tcl"},
@@ -261,28 +263,17 @@ def check_top(report, design, sizes):
     overlaps = [(a, b) for a in banks for b in banks if a < b and overlap(banks[a], banks[b])]
     report.check("bank overlap", not overlaps, f"{len(overlaps)} overlapping pairs")
 
-    # keep-outs
-    missing = []
-    intruders = set()
-    empty = [rect for region, rects in design.regions.items()
-             if all(design.components.get(member, ("",))[0].startswith("TAPCELL") for member in design.members.get(region, []))
-             for rect in rects]
-    for name, box in banks.items():
-        pin_edge = box[2] if design.components[name][3] == "FN" else box[0]
-        strips = [rect for rect in empty
-                  if abs((rect[0] if pin_edge == box[2] else rect[2]) - pin_edge) < 0.06
-                  and rect[2] - rect[0] >= HOLD_ROWS and rect[1] <= box[1] + 0.27 and rect[3] >= box[3] - 0.27]
-        if not strips:
-            missing.append(name)
-            continue
-        for component, (master, _, _, _) in design.components.items():
-            if master in sizes and not re.match(r"(TAPCELL|BUF|INV|HB|fakeregfile|vsb_tile)", master):
-                if overlap(box_of(design, sizes, component), strips[0]):
-                    intruders.add(component)
-    report.check("bank keep-outs", not missing,
-                 f"a fence of taps alone, {HOLD_ROWS:.0f} um or more wide, at each bank's pin edge; missing at {missing[:3]}")
-    report.check("keep-outs free", not intruders,
-                 f"only taps and buffers in the keep-outs; other cells {sorted(intruders)[:3]}")
+    # gaps between the two banks of a side, where the outer bank's pins face
+    narrow = []
+    for first in banks:
+        for second in banks:
+            if first >= second or design.components[first][0] != design.components[second][0]:
+                continue
+            left, right = sorted((banks[first], banks[second]))
+            gap = right[0] - left[2]
+            if 0 <= gap < 3 * BANK_GAP and gap < BANK_GAP - BANK_SNAP - 1e-6:
+                narrow.append(f"{first} {second} {gap:.3f} um")
+    report.check("bank gaps", not narrow, f"at least {BANK_GAP:.0f} um between the banks of a side; narrower {narrow[:3]}")
 
     # pins
     expected = {}

@@ -29,7 +29,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build/eco_drc.rpt -verbose 1 -droute_time_limit 300
+    -output_drc $build/eco_drc.rpt -verbose 1 -droute_time_limit 600
 save_stage eco
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -87,8 +87,11 @@ proc driving_tile {iterm depth} {
 # Depth banks stand west of the middle of their tile's column and stream banks east of
 # it, pins facing the middle, where the tile has its bank pins. The south tile's banks
 # are the inner pair and the north tile's the outer pair, so that the two never overlap.
+# The outer bank's pins face the gap between the two banks of a side, so the gap holds
+# that bank's input muxes and the wires that pass between the spine's halves. At 8 um the
+# routes in the gaps at the middle of the spine did not close.
 set middle_gap 12.0
-set bank_gap 8.0
+set bank_gap 12.0
 set spine_clearance 2.112
 set banks 0
 foreach inst [$block getInsts] {

@@ -9,14 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine rows and mesh, shared M7, power-only M8
 # M7 is shared with signals. Its straps cross every M6 stripe of every tile, at either
-# orientation, and M8 takes the current across to the bump columns.
+# orientation, and M8 takes the current across to the bump columns, up to 50 um for VDD
+# and 75 um for VSS at the west end. M8 carries nothing else, so its straps are as wide
+# as the layer allows, at the spacing that the kit asks between wide straps.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.6
 
 # bump columns
 # Bumps sit on a 50 um grid from the die's southwest corner, VDD in the even columns
@@ -40,9 +42,11 @@ define_pdn_grid -name tiles -macro -cells vsb_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # banks
-# M5 straps over each macro join its M4 supply pins to the spine's M6.
+# M5 straps over each macro join its M4 supply pins to the spine's M6. A bank draws some
+# fifty times the current of the spine logic on the same area, so its straps are nearly
+# twice as wide as the spine's, which doubles the cuts onto each M4 pin.
 define_pdn_grid -name banks -macro -cells $bank_masters -grid_over_boundary
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

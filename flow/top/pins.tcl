@@ -42,5 +42,7 @@ dict for {tile inst} [tiles] {
     }
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+# The north and south pins keep off M7, whose supply straps at 5.4 um left the router
+# short of room beside the pins that landed next to them.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 save_stage pins
