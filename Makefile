@@ -127,6 +127,8 @@ check-selftest: $(CELL_MODELS)
 	grep -q 'FAIL clock_tree skew: 876.6 ps' build/checks/clock_tree_bad.log
 	! python3 scripts/ir_map.py tile tests/cases/ir_map --run "a test case" --out build/checks/ir_map_case > build/checks/ir_bad.log 2>&1
 	grep -q 'FAIL ir_map tile: cannot run: tests/cases/ir_map/ir/VDD.voltage.csv:4' build/checks/ir_bad.log
+	! python3 scripts/ir_map.py top tests/cases/ir_map/top --tile-run tests/cases/ir_map/tile_without_vss --run "a test case" --out build/checks/ir_map_top_case > build/checks/ir_top_bad.log 2>&1
+	grep -q 'FAIL ir_map top: cannot run: tests/cases/ir_map/tile_without_vss/ir/VSS.voltage.csv: missing' build/checks/ir_top_bad.log
 	! python3 scripts/check_views.py --level vsb_tile --label moved_pin --lef tests/cases/views_check/tile_moved_pin.lef --def tests/cases/views_check/tile.def --liberty tests/cases/views_check/tile_early_setup.lib --corners SS --netlist tests/cases/flat_timing/tile.v --spef tests/cases/flat_timing/tile.spef --sdc tests/cases/flat_timing/clocks.sdc --mode func --arc input:data_in:core_clk --arc output:data_out:core_clk --sta "$(CHECK_TIMER)" --build build/checks/views_bad > build/checks/views_bad.log 2>&1
 	grep -q 'FAIL views_check moved_pin pin sides: 1 of 3 pins differ from the routed DEF: data_out (east, routed north)' build/checks/views_bad.log
 	grep -q 'FAIL views_check moved_pin SS input data_in setup: routed -55.1 ps (at r0), Liberty -155.1 ps' build/checks/views_bad.log

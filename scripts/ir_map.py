@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import struct
@@ -18,6 +19,10 @@ LEVELS = {
     "tile": {"design": "vsb_tile", "share_pct": 0.75, "bin": 1.0},
     "top": {"design": "vsb_top", "share_pct": 2.25, "bin": 4.0},
 }
+LIMIT_PCT = 3.0
+TILES = 8
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+ORIENTATIONS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 PIXELS_PER_BIN = 6
 GAP = 12
@@ -59,6 +64,92 @@ def read_die(path):
             if line.startswith("COMPONENTS"):
                 break
     raise Unreadable(f"{path}: no rectangular DIEAREA")
+
+
+def read_tiles(path, master):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    units = None
+    tiles = {}
+    section = False
+    statement = ""
+    with path.open() as handle:
+        for number, line in enumerate(handle, start=1):
+            if not section:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)\s*;", line)
+                if match:
+                    units = int(match.group(1))
+                section = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            tokens = statement.split()
+            statement = ""
+            if len(tokens) < 3 or tokens[0] != "-":
+                raise Unreadable(f"{path}:{number}: cannot read component '{' '.join(tokens)[:80]}'")
+            if tokens[2] != master:
+                continue
+            name = tokens[1].replace("\\", "")
+            for place in ("FIXED", "PLACED"):
+                if place in tokens:
+                    index = tokens.index(place)
+                    break
+            else:
+                raise Unreadable(f"{path}:{number}: {name} is not placed")
+            try:
+                x = int(tokens[index + 2]) / units
+                y = int(tokens[index + 3]) / units
+                orientation = tokens[index + 5]
+            except (IndexError, ValueError, TypeError):
+                raise Unreadable(f"{path}:{number}: cannot read the placement of {name}")
+            tiles[name] = (x, y, orientation)
+        else:
+            raise Unreadable(f"{path}: no complete COMPONENTS section")
+    if len(tiles) != TILES:
+        raise Unreadable(f"{path}: {len(tiles)} instances of {master}, not {TILES}")
+    return tiles
+
+
+def read_tile_power(path, names):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    power = {}
+    with path.open() as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != POWER_HEADER:
+            raise Unreadable(f"{path}:1: header is not {' '.join(POWER_HEADER)}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(POWER_HEADER):
+                raise Unreadable(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
+            name = fields[0].replace("\\", "")
+            if name not in names:
+                continue
+            try:
+                power[name] = float(fields[-1]) * 1000
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
+    missing = sorted(set(names) - set(power))
+    if missing:
+        raise Unreadable(f"{path}: no power for {', '.join(missing)}")
+    return power
+
+
+def check_tile_report(top_report, tile_report, design):
+    try:
+        inputs = json.loads(top_report.read_text())["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{top_report}: no inputs ({error})")
+    read = [digest for name, digest in inputs.items() if name.endswith(f"{design}/report.json")]
+    if not read:
+        raise Unreadable(f"{top_report}: names no report of {design} among its inputs, so the tile run it read is unknown")
+    if not tile_report.is_file():
+        raise Unreadable(f"{tile_report}: missing")
+    if hashlib.sha256(tile_report.read_bytes()).hexdigest() not in read:
+        raise Unreadable(f"{tile_report}: not the tile report that the top's run read")
 
 
 def read_power(path):
@@ -186,6 +277,106 @@ def draw_map(path, grids, full_scale, notes):
     write_png(path, width, height, pixels, notes)
 
 
+def tile_positions(tiles, tile_die, die):
+    width = tile_die[2] - tile_die[0]
+    height = tile_die[3] - tile_die[1]
+    middle = (die[1] + die[3]) / 2
+    positions = {}
+    for name, (x, y, orientation) in tiles.items():
+        across, up = (height, width) if orientation in ("W", "E", "FW", "FE") else (width, height)
+        row = "south" if y + up / 2 < middle else "north"
+        positions[name] = {"row": row, "orientation": ORIENTATIONS.get(orientation, orientation),
+                           "box": (x, y, x + across, y + up)}
+    for row in ("south", "north"):
+        names = sorted((place["box"][0], name) for name, place in positions.items() if place["row"] == row)
+        for column, (_, name) in enumerate(names, start=1):
+            positions[name]["column"] = column
+    return positions
+
+
+def drop_at_tiles(path, nodes, positions):
+    drops = {}
+    for drop, x, y, instance in nodes:
+        # the top's tie cells take the tile's name as a prefix, so only the exact name counts
+        name = instance.replace("\\", "")
+        if name not in positions:
+            continue
+        x0, y0, x1, y1 = positions[name]["box"]
+        if not (x0 <= x <= x1 and y0 <= y <= y1):
+            raise Unreadable(f"{path}: node of {name} at ({x}, {y}) lies outside the tile")
+        drops[name] = max(drops.get(name, drop), drop)
+    missing = [name for name in sorted(positions) if name not in drops]
+    if missing:
+        raise Unreadable(f"{path}: no row for {', '.join(missing)}")
+    return drops
+
+
+def position_order(positions):
+    return sorted(positions, key=lambda name: (positions[name]["row"] == "north", positions[name]["column"]))
+
+
+def combined_verdict(total, power):
+    if power <= 0:
+        return "not valid"
+    return "met" if total * PEAK_SCALE <= LIMIT_PCT / 100 * SUPPLY else "missed"
+
+
+def combined_lines(combined, positions, top_power, tile_power):
+    limit = LIMIT_PCT / 100 * SUPPLY
+    low = min(top_power.values())
+    high = max(top_power.values())
+    counted = f"{low:.2f} mW" if high - low < 0.005 else f"between {low:.2f} and {high:.2f} mW"
+    title = "Drop at the tile positions"
+    lines = [title, "-" * len(title), ""]
+    lines += paragraph(
+        f"The requirements allow a static drop of {LIMIT_PCT:g}% per rail at 1.25 times peak power "
+        f"to both levels together, which is {limit * 1000:.3f} mV of {SUPPLY} V. The combined drop at "
+        f"a tile position is the top's drop at that tile's supply terminal plus the tile's own worst "
+        f"drop on the rail, both at 1.25 times peak power. The tile's figure comes from the tile's "
+        f"sign-off run whose report the top's run read, which analyses the tile at {tile_power:.2f} mW "
+        f"with ideal supplies at its pins, so it is the same at every position. The top's run counted "
+        f"each tile at {counted}.")
+    lines += paragraph(
+        "The top's voltage file holds one node for each supply terminal of a tile, near the middle "
+        "of the tile, and none for its separate pin shapes. The top's figure is the drop at that "
+        "node, so a larger drop along the tile's stripes away from it is not shown.")
+    if low <= 0:
+        lines += paragraph(
+            "A tile that the top's run counted at no power leaves its own current out of the top's "
+            "drop at its terminal, so its position is marked not valid.")
+    for rail, (tile_worst, drops) in combined.items():
+        tile_drop = tile_worst[0] * PEAK_SCALE
+        lines += [
+            f".. list-table:: {rail} at 1.25 times peak power",
+            "   :header-rows: 1",
+            "",
+            "   * - instance",
+            "     - row",
+            "     - column",
+            "     - orientation",
+            "     - top at its terminal",
+            "     - tile's own worst",
+            "     - sum",
+            f"     - within {LIMIT_PCT:g}%",
+        ]
+        for name in position_order(positions):
+            place = positions[name]
+            top_drop = drops[name] * PEAK_SCALE
+            total = drops[name] + tile_worst[0]
+            lines += [
+                f"   * - ``{name}``",
+                f"     - {place['row']}",
+                f"     - {place['column']}",
+                f"     - {place['orientation']}",
+                f"     - {top_drop * 1000:.2f} mV, {top_drop / SUPPLY * 100:.3f}%",
+                f"     - {tile_drop * 1000:.2f} mV, {tile_drop / SUPPLY * 100:.3f}%",
+                f"     - {total * PEAK_SCALE * 1000:.2f} mV, {total * PEAK_SCALE / SUPPLY * 100:.3f}%",
+                f"     - {combined_verdict(total, top_power[name])}",
+            ]
+        lines += [""]
+    return lines
+
+
 def summary(nodes):
     worst = max(nodes)
     mean = sum(node[0] for node in nodes) / len(nodes)
@@ -196,7 +387,7 @@ def paragraph(text):
     return textwrap.fill(text, width=78, break_on_hyphens=False).split("\n") + [""]
 
 
-def write_table(path, level, run, power, die, edge, results, picture):
+def write_table(path, level, run, power, die, edge, results, picture, extra=()):
     share = LEVELS[level]["share_pct"]
     full_scale = share / 100 * SUPPLY
     design = LEVELS[level]["design"]
@@ -250,6 +441,7 @@ def write_table(path, level, run, power, die, edge, results, picture):
         f"north up. The colour runs from dark blue at no drop to yellow at the level's share of "
         f"{full_scale * 1000:.3f} mV, as the bar below the panels shows. Red marks a bin above the "
         f"share, grey a bin without a supply node, and a white frame the worst bin of each rail.")
+    lines += extra
     path.write_text("\n".join(lines))
 
 
@@ -259,6 +451,7 @@ def main():
     parser.add_argument("run_dir", type=Path, help="output folder of the level's sign-off run")
     parser.add_argument("--run", required=True, help="the run as the table names it")
     parser.add_argument("--out", type=Path, default=Path("doc/ir"))
+    parser.add_argument("--tile-run", type=Path, help="output folder of the tile's sign-off run, for the top")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -287,8 +480,64 @@ def main():
         except Unreadable as error:
             failures.append(str(error))
 
+    # tile positions of the top
+    tile_run = arguments.tile_run
+    tile_design = LEVELS["tile"]["design"]
+    combined = {}
+    positions = None
+    top_power = None
+    if level == "tile" and tile_run is not None:
+        failures.append("--tile-run is for the top only")
+    if level == "top" and tile_run is None:
+        failures.append("no tile run (--tile-run), so the combined drop at the tile positions cannot be given")
+    if level == "top" and tile_run is not None:
+        tile_die = None
+        tile_power = None
+        tile_rails = {}
+        try:
+            check_tile_report(run_dir / "report.json", tile_run / "report.json", tile_design)
+        except Unreadable as error:
+            failures.append(str(error))
+        try:
+            tile_die = read_die(tile_run / "layout" / "final.def")
+        except Unreadable as error:
+            failures.append(str(error))
+        try:
+            tile_power = read_power(tile_run / "report.json")
+        except Unreadable as error:
+            failures.append(str(error))
+        for rail in RAILS:
+            path = tile_run / "ir" / f"{rail}.voltage.csv"
+            if tile_die is None:
+                if not path.is_file():
+                    failures.append(f"{path}: missing")
+                continue
+            try:
+                tile_rails[rail] = read_rail(path, rail, tile_die)
+            except Unreadable as error:
+                failures.append(str(error))
+        try:
+            tiles = read_tiles(run_dir / "layout" / "final.def", tile_design)
+            if tile_die is not None and die is not None:
+                positions = tile_positions(tiles, tile_die, die)
+        except Unreadable as error:
+            failures.append(str(error))
+        if positions is not None:
+            try:
+                top_power = read_tile_power(run_dir / "power" / "instances.tsv", positions)
+            except Unreadable as error:
+                failures.append(str(error))
+            for rail in RAILS:
+                if rail not in rails or rail not in tile_rails:
+                    continue
+                try:
+                    drops = drop_at_tiles(run_dir / "ir" / f"{rail}.voltage.csv", rails[rail], positions)
+                    combined[rail] = (max(tile_rails[rail]), drops)
+                except Unreadable as error:
+                    failures.append(str(error))
+
     if failures:
-        for failure in failures:
+        for failure in dict.fromkeys(failures):
             print(f"FAIL ir_map {level}: cannot run: {failure}")
         return 1
 
@@ -304,7 +553,8 @@ def main():
     }
     draw_map(picture, [bin_worst(rails[rail], die, edge) for rail in RAILS], full_scale, notes)
     results = {rail: (len(rails[rail]), summary(rails[rail])) for rail in RAILS}
-    write_table(table, level, arguments.run, power, die, edge, results, picture)
+    extra = combined_lines(combined, positions, top_power, tile_power) if combined else []
+    write_table(table, level, arguments.run, power, die, edge, results, picture, extra)
 
     status = 0
     for rail, (_, ((drop, x, y, instance), mean)) in results.items():
@@ -314,6 +564,23 @@ def main():
               f"mean {mean * PEAK_SCALE / SUPPLY * 100:.4f}%, at {instance} ({x:.2f}, {y:.2f})")
         if verdict == "FAIL":
             status = 1
+    for rail, (tile_worst, drops) in combined.items():
+        name = max(drops, key=lambda name: (drops[name], name))
+        place = positions[name]
+        total = (drops[name] + tile_worst[0]) * PEAK_SCALE / SUPPLY * 100
+        verdicts = [combined_verdict(drops[name] + tile_worst[0], top_power[name]) for name in drops]
+        verdict = "PASS" if all(verdict == "met" for verdict in verdicts) else "FAIL"
+        print(f"{verdict} ir_map top {rail} tile positions: worst {total:.3f}% at 1.25 x (limit {LIMIT_PCT:g}%) "
+              f"at {name} ({place['row']} row, column {place['column']}, {place['orientation']}), "
+              f"top {drops[name] * PEAK_SCALE / SUPPLY * 100:.3f}% and tile {tile_worst[0] * PEAK_SCALE / SUPPLY * 100:.3f}%, "
+              f"{verdicts.count('missed')} of {len(drops)} over, {verdicts.count('not valid')} not valid")
+        if verdict == "FAIL":
+            status = 1
+    unpowered = [name for name in position_order(positions) if top_power[name] <= 0] if combined else []
+    if unpowered:
+        print(f"FAIL ir_map top tile positions: the top's run counted {', '.join(unpowered)} at 0 mW, "
+              f"so the top's drop at their terminals leaves out their current")
+        status = 1
     print(f"wrote {picture} and {table}")
     return status
 

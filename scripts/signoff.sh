@@ -41,8 +41,10 @@ top=build/vsb_top
 kit_lef=/opt/orfs/flow/platforms/asap7/lef
 mkdir -p build/checks
 
-check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --out build/signoff/vsb_tile
-check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --out build/signoff/vsb_top
+# The tile goes first: the top's run reads the tile's report, and counts the tile's power
+# only when the tile's GDS is the one that report was made from.
+check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
+check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
 
 check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/final.def
 check floorplan-top check_floorplan python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
@@ -58,6 +60,13 @@ check clock-tree clock_tree env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/fina
     TILE_SPEF=$tile/final.spef $CHECK_TIMER scripts/clock_tree.tcl
 check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
     --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER"
+
+run_name="make signoff, commit $(git rev-parse --short HEAD)"
+check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
+check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top --tile-run build/signoff/vsb_tile \
+    --run "$run_name" --out build/checks/ir
+check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
+    --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
