@@ -8,96 +8,170 @@ output through an AXI4 write master on its east edge. The ports and their
 protocols are given in *Interface of the visibility-stream binner*, and the
 design and its budgets in *Specification of the visibility-stream binner*.
 These notes give what the chip needs to place, clock, power, time and test the
-block.
+block. Each figure names the run that measured it, and the runs are recorded
+in ``runs/``.
 
-Outline
--------
+Outline and orientation
+-----------------------
 
-The block is a rectangle of 350.784 x 219.240 um (1.600:1) whose origin is
-its southwest corner. The block routes signals on M1 to M7 and carries power
-on M8 and M9 over its whole outline, so no chip wire may cross it.
+The block is a rectangle of 350.784 x 219.240 um (1.600:1, run r08), whose
+origin is its southwest corner. It is placed as drawn, in orientation R0,
+because the bump array is anchored at its southwest corner by the package
+drawing, the setup unit abuts its west edge and the clock enters at its
+southwest corner. The block routes signals on M1 to M7 and carries power on M8
+and M9 over its whole outline, so no chip wire may cross it.
 
-.. list-table::
-   :header-rows: 1
+Inside, the tiles stand in two rows of four about a horizontal spine. The
+south row holds tiles 0 to 3 in orientation R0 and the north row tiles 4 to 7
+in MX, so that each tile's spine edge faces the spine, which holds the top
+logic and the sixteen macros.
 
-   * - edge
-     - ports
-   * - west, at the south end
-     - ``core_clk``, ``core_rst_n``
-   * - west, at the spine
-     - ``prim_valid``, ``prim_ready``, ``prim_data``, ``test_mode``,
-       ``scan_en``, ``mbist_mode``, ``mbist_done``, ``mbist_fail``,
-       ``scan_in``, ``scan_out``
-   * - east, at the spine
-     - ``axi_*``, ``status_*``, ``fabric_clk``, ``fabric_rst_n``
-   * - north and south, in front of each tile
-     - ``tile_scan_in``, ``tile_scan_out``
+Pins
+----
 
-The setup unit abuts the west edge. The NoC's interface is distant, and its
-wires to the east edge are counted in the AXI port budget below.
-
-Clocks
-------
-
-``core_clk`` enters at the southwest corner from the GPU's clock spine. The
-block's insertion delay from ``core_clk`` to its registers is at most 600 ps,
-with at most 100 ps of skew through both levels, to match the other front-end
-blocks. The timing views give the latency of the built tree at each corner.
-The tile's share of the insertion and skew, measured on the routed tile, is
-given in the specification's section Clock tree. The figures for the whole
-block come with the routed top.
-
-``fabric_clk`` enters on the east edge and clocks only the AXI side. It is
-asynchronous to ``core_clk`` in functional use, and the block needs no
-relation between the two. The period and uncertainty of each clock in each
-mode are given in the specification's section Clocks and modes.
-
-Port timing
------------
-
-The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The chip's tree must therefore deliver the
-setup unit's and the NoC's clocks at that arrival, which the timing views give
-as the latency to the port registers. The figures hold at the slow corner (SS,
-0.63 V, 100 C), and hold is also met at the fast corner.
+Every signal pin stands on the block's edge. Pins on the west and east edges
+use M4 and M6, and pins on the north and south edges use M5. The edges,
+layers and positions below are read from the placed top built from commit
+fcb772a. Positions are in um from the block's origin, along the edge.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - modes
+     - edge
+     - layers
+     - position along the edge
      - clock
-     - outside delay, input and output
+   * - ``core_clk``, ``core_rst_n``
+     - west
+     - M4, M6
+     - y 5.9 to 6.0
+     -
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``,
+       ``mbist_mode``, ``mbist_done``, ``mbist_fail``
+     - west
+     - M4, M6
+     - y 80.6 to 87.6
+     - ``core_clk``, except chain 11 on ``fabric_clk``
+   * - ``prim_valid``, ``prim_ready``, ``prim_data``
+     - west
+     - M4, M6
+     - y 87.7 to 138.6
+     - ``core_clk``
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - east
+     - M4, M6
+     - y 84.6
+     -
+   * - ``axi_*``, ``status_*``
+     - east
+     - M4, M6
+     - y 84.7 to 138.6
+     - ``fabric_clk``
+   * - ``tile_scan_in``, ``tile_scan_out`` of tiles 0 to 3
+     - south
+     - M5
+     - x 15.5 to 308.0, in front of each tile
+     - ``core_clk``
+   * - ``tile_scan_in``, ``tile_scan_out`` of tiles 4 to 7
+     - north
+     - M5
+     - x 15.5 to 308.0, in front of each tile
+     - ``core_clk``
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. The chip's tree must therefore deliver the
+setup unit's and the NoC's clocks at that arrival, which the timing views give
+as the latency to the port registers. The outside delays below are the
+minimum and maximum of input and output delay. Setup holds at the slow corner
+(SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func and mbist
+     - shift (10 ns clocks)
      - driver
      - load
    * - ``prim_*``
-     - func, mbist
-     - ``core_clk``
-     - 0 to 380 ps
+     - 0 to 380 ps on ``core_clk``
+     - 0 to 4 ns
      - ``BUFx4_ASAP7_75t_R``
      - 4 fF
    * - ``axi_*``
-     - func, mbist
-     - ``fabric_clk``
-     - 0 to 625 ps
+     - 0 to 625 ps on ``fabric_clk``
+     - 0 to 4 ns
      - ``BUFx4_ASAP7_75t_R``
      - 8 fF
-   * - every other port
-     - func, mbist
-     - its own clock
-     - 0 to 380 ps
+   * - ``status_*``, ``fabric_rst_n``, ``scan_in[11]``, ``scan_out[11]``
+     - 0 to 380 ps on ``fabric_clk``
+     - 0 to 4 ns
      - ``BUFx4_ASAP7_75t_R``
      - 4 fF
-   * - every port
-     - shift
-     - 10 ns
+   * - every other port
+     - 0 to 380 ps on ``core_clk``
      - 0 to 4 ns
      - ``BUFx4_ASAP7_75t_R``
      - 4 fF
 
-``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are the
-only outputs that pass through a gate after their register. The gate is their
-domain's reset, so they fall as soon as the reset is asserted.
+The reset ports are asynchronous. Each reaches only the clear pins of its
+reset synchroniser, within one core period (0.952 ns), and their removal is
+not timed. ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
+are the only outputs that pass through a gate after their register. The gate
+is their domain's reset, so they fall as soon as the reset is asserted.
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner from the GPU's clock spine. The
+block's tree runs north along the west margin to the spine and along the spine
+to the eight tile clock pins, the sixteen macros and the spine's registers.
+The limits are at most 600 ps of insertion from ``core_clk`` to any register
+and at most 100 ps of skew through both levels, to match the other front-end
+blocks. The timing views give the latency of the built tree at each corner.
+
+``fabric_clk`` enters on the east edge and clocks only the AXI side. It is
+asynchronous to ``core_clk`` in func and mbist, and the block needs no
+relation between the two. In shift both clocks run at 100 MHz in phase. The
+period and uncertainty of each clock in each mode are given in the
+specification's section Clocks and modes.
+
+The banks are clocked ahead of the registers that write them (the tiles'
+port registers and the BIST collars), so that the macros' 50 ps hold is met
+without hold buffers on the bank inputs. Each bank takes its clock through a
+buffer of its own from the point of the core tree whose arrival is nearest
+its target. The offset costs setup slack on the write paths into the banks and
+adds to it on the read paths out of them. It lies wholly inside the block, and
+the timing views include it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - limit
+     - measured
+     - run
+   * - core insertion through both levels
+     - 600 ps
+     - at most 463.0 ps
+     - r08 (commit 2f33d1e)
+   * - core skew through both levels
+     - 100 ps
+     - 46.0 ps
+     - r08 (commit 2f33d1e)
+   * - insertion inside the tile
+     - 230 ps
+     - 173 ps
+     - r05
+   * - core insertion and skew with the banks clocked early
+     - 600 ps and 100 ps
+     - see runs/, closing run
+     - closing run
+   * - bank clock ahead of the mean arrival at the registers
+     - none, set by the bank hold
+     - see runs/, closing run
+     - closing run
 
 Resets and power-up
 -------------------
@@ -112,11 +186,11 @@ At power-up:
 
 1. Start both clocks.
 2. Assert both resets together, with ``test_mode`` low and ``mbist_mode``
-   set for the mode that follows, for as long as the interface
-   specification's section Resets requires.
-3. Release the resets in either order. ``prim_ready`` rises at the second
-   ``core_clk`` edge after the core reset's release, and the AXI master can
-   issue as soon as the fabric reset has passed its synchroniser.
+   set for the mode that follows, for at least four cycles of each clock, as
+   the interface specification's section Resets requires.
+3. Release the resets in either order. The logic leaves reset two clock
+   edges after its port is released, when ``prim_ready`` can rise, and the
+   AXI master can issue from its second fabric cycle out of reset.
 
 A fabric reset alone abandons the burst in flight and issues it again in full,
 so it must also reset the AXI port that the binner writes to. That port must
@@ -131,59 +205,45 @@ Power
 Bumps lie on a 50 um grid anchored at the block's southwest corner, with
 centres at (25 + 50 i, 25 + 50 j) um. Bump columns alternate between the
 rails, VDD where i is even and VSS where it is odd. Each bump is a 16 um
-square pad on M9, above five M9 straps of its own net. The outline holds seven
-columns of four bumps, 16 for VDD and 12 for VSS. The grid's layers, widths
-and pitches at both levels, and the feed points that the IR analysis uses, are
-given in the specification's section Power grid.
-
-Static IR drop is at most 3% per rail at 1.25 times the peak workload's power,
-shared as 2.25% for the top grid and 0.75% for the tile grid. The analysis
-assumes 2 mW for each macro. The hand-off carries the IR map of each level at
-1.25 times peak power. *IR map of the tile*, generated from the tile's
-sign-off run of commit 339298b, gives the drop of each rail against the
-tile's share. The top's map comes with the top's sign-off run, which has not
-yet been made.
-
-Hand-off views
---------------
-
-Each level is delivered with the views below, built by the Makefile from the
-repository. None of them is kept in the repository.
+square pad on M9, above M9 straps of its own net, and only pads that lie
+wholly on the outline are used. The bump map with its count of each rail, the
+grid's layers, widths, pitches and vias at both levels, and the joints between
+the tiles' M6 stripes and the top's M7 straps in all eight placements are
+given in *Power grid as built*, which is generated from the layouts. The
+sign-off feed points of a rail are the points of its M9 straps under its
+pads.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``vsb_tile``
-     - ``vsb_top``
-   * - GDS
-     - the routed tile
-     - the routed top with the tile's GDS merged
-   * - LEF
-     - abstract with its M6 supply stripes
-     - abstract with its supply pins on M9
-   * - Liberty
-     - one file a corner (slow, typical and fast), each written alone from
-       the routed tile with its extracted wires and built clock tree
-     - one file a corner (slow, typical and fast), each written alone
-   * - netlist
-     - Verilog, with scan stitched
-     - Verilog, with the tile as a module instance
-   * - SPEF
-     - one file, extracted from the routed tile
-     - one file for the top's own nets, with the tile's read for each
-       placement
-   * - SDC
-     - func and shift
-     - func, shift and mbist
+   * - mode
+     - power
+     - run
+   * - func, workload activity, slow corner
+     - 153.9 mW, with 2 mW assumed for each macro
+     - r08 (commit 2f33d1e)
+   * - func at 1.25 times the workload's power
+     - 192.4 mW, the same scaled
+     - r08 (commit 2f33d1e)
+   * - func, closing run
+     - see runs/, closing run
+     - closing run
+   * - mbist
+     - not analysed
+     -
+   * - shift
+     - not analysed
+     -
 
-The Makefile builds every view of the tile now, and the top's GDS, netlist and
-SPEF from its routing stages. The top's LEF and Liberty views are not yet
-scripted.
-
-The macros are the kit's ``fakeregfile`` views, which have no layout and a
-typical timing view only. The GDS therefore holds no macro layout, and every
-figure that rests on the macros' timing is an estimate.
+Static IR drop is at most 3% per rail at 1.25 times the peak workload's power,
+shared as 2.25% for the top grid and 0.75% for the tile grid. *IR map of the
+tile* gives the tile's drop from the tile's sign-off run of commit 339298b,
+0.41% at 1.25 times its workload's power. *IR map of the top* gives the top's
+drop from run r07 (commit df3cc8d), 3.76% on VDD and 4.41% on VSS at 1.25
+times the workload's power, above the top's share. Run r08 measured 3.01% and
+3.53% at the workload's power. The top's drop on the grid as built for the
+closing run is in runs/, and it stays open in ``signoff/pending`` until it is
+within the share.
 
 Test
 ----
@@ -196,18 +256,21 @@ Scan
 ~~~~
 
 The block is fully scanned. The top has 12 chains on ``scan_in`` and
-``scan_out``, and each tile has 8 chains on ``tile_scan_in`` and
-``tile_scan_out``, where chain 8t + c is chain c of tile t. Each ASAP7 scan
-flop has an inverting output, so the data inverts at every stage, and the
-chain order and polarity come from each level's netlist.
+``scan_out``, of 660 to 662 flops (run r04). Chain 11 begins and ends among
+the fabric flops, and where a chain passes from one clock domain to the other
+it does so through a ``DLLx1`` lockup latch. Each tile has 8 chains of 493 or 494 flops (run r02)
+on ``tile_scan_in`` and ``tile_scan_out``, where chain 8t + c is chain c of
+tile t. Each ASAP7 scan flop has an inverting output, so the data inverts at
+every stage, and the chain order and polarity come from each level's netlist.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock both clocks at
-100 MHz in phase. ``test_mode`` bypasses the reset synchronisers, so the reset
-ports drive the resets directly and must be held high while shifting. Every
-clock gate passes the clock while ``scan_en`` is high. To capture, take
-``scan_en`` low with ``test_mode`` still high. Pulse one clock domain at a
-time in capture, because the paths that cross between the domains are not
-timed for hold against each other.
+100 MHz in phase. The longest chain shifts in 662 x 10 ns = 6.62 us.
+``test_mode`` bypasses the reset synchronisers, so the reset ports drive the
+resets directly and must be held high while shifting. Every clock gate passes
+the clock while ``scan_en`` is high. To capture, take ``scan_en`` low with
+``test_mode`` still high. Pulse one clock domain at a time in capture, because
+the paths that cross between the domains are not timed for hold against each
+other.
 
 The memories are not bypassed. Their inputs follow the scan flops during
 shift, so they do not keep their contents, and a pattern that tests the logic
@@ -224,6 +287,77 @@ The memory BIST runs March C+ on all sixteen macros at core speed:
    input stream stays stalled.
 3. Wait for ``mbist_done``, which rises after the number of core cycles that
    the interface specification's section Memory BIST gives, about 2.6 us at
-   1.05 GHz.
-4. Read ``mbist_fail``. It is high if any read did not match.
+   1.05 GHz, and stays high until the core reset.
+4. Read ``mbist_fail``, which is high if any read did not match. It is sticky
+   and never rises later than ``mbist_done``.
 5. Assert both resets and take ``mbist_mode`` low before functional use.
+
+Hand-off views
+--------------
+
+Each level is delivered with the views below, built by ``make handoff`` into
+``build/handoff/vsb_tile/`` and ``build/handoff/vsb_top/``. None of them is
+kept in the repository. Every file except the GDS names the run and commit
+that made it in a comment line, and ``MANIFEST.txt`` lists every file with
+its size and MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what it models
+   * - GDS
+     - the routed level; the top's holds the tile's GDS at its eight
+       placements and the banks as black boxes, since the kit has no layout
+       for them
+   * - LEF
+     - a block the size of the die with the routed pin shapes, the supply
+       pins and obstructions over every layer that the level uses
+   * - Liberty
+     - one timing model a corner (SS at 0.63 V and 100 C, TT at 0.70 V and
+       25 C, FF at 0.77 V and 0 C), each written alone from the routed level
+   * - netlist
+     - Verilog of the routed level with its scan chains, fillers and taps
+       included
+   * - SPEF
+     - one file a corner; the kit has one set of extraction rules, so the
+       three are one extraction and differ only in their comment lines
+   * - SDC
+     - one file a mode (top: func, shift, mbist; tile: func, shift), written
+       from the timed database, which names no install path and reads alone
+
+The tile's LEF pins are on M3 and M5, 610 on the spine edge and 16 scan pins on
+the outer edge, and its supply pins are its M6 stripes across the whole tile.
+The top's pins are on the west, east, north and south edges, and its supply
+pins are its whole grid from M1 to M9, the M9 straps under the bumps included.
+Every layer that a level uses is blocked over its outline, M1 to M6 for the
+tile and M1 to M9 for the top, so a parent routes over a tile only on M7 and
+above and cannot route over the top. The abstracts carry no antenna data.
+
+The Liberty views are written from the layout mode of each level's
+constraints, in which the scan and memory-test controls are free and no
+driving cell is set on the inputs, so an arc is the worst over the functional
+and test paths. The top's layout mode holds ``test_mode`` low, so the top's view
+leaves out the paths that shift mode opens through the reset synchronisers'
+bypass. Each input has setup and hold arcs and each output late and early
+clock-to-output arcs; a few outputs also have combinational arcs, such as
+``mbist_mode`` to ``prim_ready``. The check arcs include the level's 5% on-chip
+variation and the delay arcs do not, so a parent that derates the cell by 5%
+gets the level's own figures. The clock pins carry the level's insertion as
+minimum and maximum clock tree paths, so a parent must time the cell with a
+propagated clock, since an ideal clock removes that insertion from the arcs.
+The clock pins also carry a minimum period from the worst internal path. The
+views carry no power data. The area attribute is the cell area, not the
+outline.
+
+Each mode's SDC gives every port budget against the clock pin of one register
+of the level (``-reference_pin``), so it holds only with the level's own
+netlist, SPEF and propagated clocks. ``make check-views`` holds each level's
+LEF and Liberty to its routed layout and timing: every port on its side, layer
+and shape, and an input's setup and hold and an output's clock-to-output at
+each corner within 5 ps of the routed level's own timing.
+
+The banks have one typical timing view for every corner, so every figure of the
+top that rests on a bank path is an estimate, and the constraints derate the
+banks by 10% rather than 5%. Figures of the top that pass through a tile rest
+on the tile's abstract and are estimates for the same reason.

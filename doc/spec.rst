@@ -52,8 +52,8 @@ through a FIFO, and the AXI master writes them to memory.
 Synthesis at the slow corner therefore gives 8 x 14,699 + 23,894 = 141,486
 logic cells, of which 14,699 + 23,894 = 38,593 are unique, against the plan's
 209,000 and 41,000. The top's figure leaves out its eight tiles and sixteen
-banks, and also the port buffers, the clock tree and the hold buffers at the
-bank inputs that layout adds (see `Bank budgets`_). The routed
+banks, and also the port buffers, the clock tree and the hold cells that layout
+adds. The routed
 tile holds 17,323 placed cells by its sign-off run of commit 339298b, which
 passes every check. The tile's measured figures below come from that run.
 
@@ -726,9 +726,10 @@ The spine holds the top logic and all sixteen macros. Each tile's two banks
 stand against that tile's spine edge, near the middle of its column. The depth
 bank stands west of the middle in MY and the stream bank east of it in R0, so
 that the pins of both face the middle. The south tile's banks stand nearer the
-middle than the north tile's, so the four banks of a column never overlap. A
-strip 4 um wide at each bank's pin edge is kept free of other logic for the
-hold buffers on the bank inputs until hold repair.
+middle than the north tile's, so the four banks of a column never overlap. The
+outer bank's pins face the 12 um gap between the two banks of a side, which
+holds its input muxes and the wires that pass between the spine's halves; at
+8 um the routes in the gaps at the middle of the spine did not close.
 
 Placement puts ``top_stream_in`` in a fence at the west end of the spine and
 ``top_input`` in one at its middle, so that the broadcast and the credits
@@ -784,14 +785,14 @@ the west edge for the clock's way north and 350.784 - 12.096 - 301.248 =
 
 A north and a south stream bank are 33.6 um high each, 67.2 um together, more
 than the spine's height, so they cannot stand one above the other and are
-offset along x. With a gap of 12 um at the column's middle and 8 um between
+offset along x. With a gap of 12 um at the column's middle and 12 um between
 the south and the north tile's banks, the four banks of a column span
-2 x (6 + 8.36 + 8 + 8.36) = 61.44 um of the tile's 69.264 um.
+2 x (6 + 8.36 + 12 + 8.36) = 69.44 um, about the tile's 69.264 um, so they
+stand in the spine in front of their tiles.
 
 The spine's area is 350.784 x 60 = 21,047 um2, of which the macros take
 8 x 8.36 x (28 + 33.6) = 4,120 um2, which leaves 16,927 um2. The first placed
-top had 6,222 um2 of cells, 37% of that, and the hold buffers at the bank
-inputs come on top of it. At a spine of 50 um the top logic did not fit
+top had 6,222 um2 of cells, 37% of that. At a spine of 50 um the top logic did not fit
 beside the banks, and about 4,000 cells spilled into the margins.
 
 A tile has 610 signal pins on its spine edge: 259 for the broadcast and its
@@ -805,14 +806,22 @@ Clock tree
 
 The core clock enters at the southwest corner from the GPU's clock spine, runs
 north along the west margin to the spine and is spread along the spine by a
-balanced trunk to the eight tile clock pins, the sixteen macros and the
-spine's flops. The top balances each tile pin against the tile's own insertion
-as its timing views give it. Each column's two banks are clocked from the
-branch that feeds that column's tile pin and are balanced to within 20 ps of
-the tile's port registers, to keep the hold repair on the bank inputs small.
-The macros hang on this register tree rather than on a separate macro tree, so
-that their arrival follows the tile they serve. The fabric clock enters on the
-east edge and feeds only the east end of the spine.
+balanced trunk to the eight tile clock pins and the spine's flops. The top
+balances each tile pin against the tile's own insertion as its timing views
+give it, so that the tiles' registers arrive with the top's flops. The fabric
+clock enters on the east edge and feeds only the east end of the spine.
+
+The sixteen banks are clocked ahead of the registers on purpose. Each bank's
+two clock pins hang, through a buffer of their own, on the point of the
+register tree whose arrival comes nearest 60 ps before the mean arrival of the
+top's flops at the slow corner. The offset covers the macros' 50 ps of hold
+against the tile port registers and the collars that write into them, so that
+the bank inputs need no delay cells, and it is paid for from the write paths'
+setup slack, while the read paths gain it. The collars stay on the register
+tree. The offset scales less than the tree does across corners, so at the fast
+corner the banks lead by a smaller margin. The test_mode input, which every
+mode holds constant, has a buffer tree of its own, one buffer a tile column,
+since repair leaves a held net as it is.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -861,6 +870,20 @@ points of a rail are the points of its M9 straps under its pads, one every
 2 um along each strap, 5 x 8 = 40 a bump. That gives 640 feed points for VDD
 and 480 for VSS.
 
+The grid is sized from the currents that it carries at the slow corner's
+0.63 V. A bank is budgeted at 2 mW, 3.17 mA, on 8.36 x 28 or 8.36 x 33.6 um.
+The top's own cells draw 2.79 mW at the workload (r10), 1.46 mW of it in the
+clock tree, which is 8 uW or 12.6 uA per um of the spine's length, so a bank
+draws some fifty times the current of the spine logic on the same area. The
+straps over each bank are therefore wider than the spine's, which doubles the
+cuts onto each of its M4 supply pins. The current of a column's banks and
+logic goes along M8 to the nearest bump column of its net, up to 50 um for VDD
+and 75 um for VSS at the west end, so M8, which carries nothing else, is as
+wide as the layer allows at the spacing that the kit asks between wide straps.
+M7 keeps its pitch of 5.4 um, which leaves the top's signals 80% of the layer.
+*Power grid as built* gives every layer's widths, pitches, offsets and via
+cuts as the layouts hold them.
+
 The top grid is built as below. Widths, pitches and spacings are in um, and
 each pitch holds one VDD and one VSS strap, the spacing apart.
 
@@ -881,9 +904,9 @@ each pitch holds one VDD and one VSS strap, the spacing apart.
      - power only
    * - M8
      - horizontal
-     - 1.6
-     - 5.4
-     - 1.1
+     - 2.0
+     - 6.0
+     - 1.0
      - power only
    * - M7
      - vertical
@@ -900,7 +923,7 @@ each pitch holds one VDD and one VSS strap, the spacing apart.
      - the spine
    * - M5
      - vertical
-     - 0.12
+     - 0.12, and 0.216 over each macro
      - 5.4, and 2.7 over each macro
      - 0.072
      - the spine, and over each macro the straps that join its M4 supply
@@ -964,15 +987,22 @@ bumps, takes 2.25%, and the tile grid, which carries one tile's current over
 Static drop scales with current, and at a fixed supply the current scales with
 power. Sign-off analyses the workload at its own power, so the limits there
 are 2.25 / 1.25 = 1.8% for the top and 0.75 / 1.25 = 0.6% for the tile, 2.4%
-in all. The workload's activity comes from the testbench's workload run, with
-2 mW for each macro.
+in all. The workload's activity comes from the testbench's workload run.
 
-The tile's sign-off run measures 0.33% on its worse rail at the workload's
-power of 3.26 mW, inside the tile's 0.6%. *IR map of the tile* gives the drop
-of each rail at the workload's power and at 1.25 times peak power, with a map
-of the worst drop over the tile. It is generated from that run's node
-voltages. The top's map follows from the top's sign-off run, which has not
-yet been made.
+The requirements assume 2 mW for each SRAM
+macro, and the sign-off's limits add 2 mW to each macro's own Liberty power.
+The kit's SRAM views are placeholders that charge 1.345 pJ on every edge of
+both macro clocks, 5.78 mW a bank at the workload with leakage, so the
+sign-off counts each bank at 7.78 mW and the sixteen at 124.5 mW, against
+the 32 mW that the requirements assume (r10). The grid is sized from the
+requirements' currents. At the sign-off's bank currents the top's drop stays
+over its share, and ``signoff/pending`` lists that with its cause (r11).
+
+The drops of the two levels add at each tile position: the top's drop at the
+tile's supply pins and the tile's own worst drop. *IR map of the top* gives
+that sum for each of the eight positions and each rail, at 1.25 times peak
+power, against 3%, beside the map of each level. Both maps are generated from
+the closing sign-off run.
 
 Budgets
 -------
@@ -992,8 +1022,10 @@ The NoC is distant, so the AXI port gives half the fabric period to the wire
 outside and leaves 1,250 - 625 - 25 = 600 ps inside. Every port path is a port
 buffer and one register, or a register and the reset gate of the valid and
 ready outputs, so the inside budgets are ample. The minimum input delay is
-zero, so the input paths get hold buffers for the port registers' clock
-latency.
+zero, so the 512 registers behind ``prim_data`` get delay cells for their hold
+time, the hold uncertainty and their clock latency over the mean, about 25 ps
+each. An earlier clock there would move the same need to the path behind them
+and take them outside the sign-off's limit on port registers about the mean.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1019,11 +1051,8 @@ spine, up to 180 um from a tile pin. At the slow corner the register's
 clock-to-output of 110 ps and 180 um of repeated M5 at 0.8 ps/um (145 ps) come
 to 255 ps, so 400 ps leaves the spine 145 ps for the fan-out to eight tiles.
 
-The banks stand about 30 um from the tile's pins. A read word leaves the macro
-218 ps after its clock and reaches the tile pin by 300 ps. A write or a read
-request passes the bank wrapper's BIST mux (40 ps), 30 um of wire (25 ps) and
-up to five hold buffers (125 ps) before the macro's setup of 50 ps, 240 ps in
-all, which 300 ps covers.
+The banks stand about 30 um from the tile's pins, and their share is given
+under `Bank budgets`_.
 
 The routed tile meets these budgets. Its sign-off run gives a worst setup
 slack of +32.3 ps in func at the slow corner and a worst hold slack of
@@ -1042,16 +1071,18 @@ ones.
 
 The macro views ask for 50 ps of hold at every corner. With 8 ps of hold
 uncertainty a bank input needs 58 ps of hold, against a clock-to-output of 45
-to 54 ps for the launching flop at the fast corner. With 20 ps of skew between
-the tile's port registers and the bank, each input must be delayed by up to
-50 + 8 + 20 - 45 = 33 ps, about two buffers, or about 3,600 cells for the 1,776
-inputs. With the 80 ps of skew that the hierarchy's budget would allow it
-would be 93 ps, about five buffers an input and about 9,000 cells. The rows
-kept free at the bank pin edges hold these buffers, and the top's synthesis
-count leaves them out. These counts are estimates until the top's hold
-repair has run on the routed top. The macros have one typical timing view for
-every corner, so their timing takes twice the derate of the cells, 10% early
-and late, and every figure that rests on it is an estimate.
+to 54 ps for the launching flop at the fast corner, so a bank clocked with the
+tile's port registers needs up to 20 ps of delay on each of its 1,776 inputs,
+and more where the tree leaves it late. The banks are therefore clocked 60 ps
+ahead of the mean arrival of the flops at the slow corner (see `Clock tree`_),
+and no bank input is under the hold margin after the tree. A write or a read
+request has the bank wrapper's BIST mux (40 ps), 30 um of wire (25 ps), the
+macro's setup of 50 ps and the 60 ps of offset to cover, 175 ps of the 300 ps
+outside the tile. A read word leaves the macro 218 ps after its clock, 60 ps
+early, and reaches the tile pin well inside its 300 ps. The macros have one
+typical timing view for every corner, so their timing takes twice the derate of
+the cells, 10% early and late, and every figure that rests on it is an
+estimate.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
