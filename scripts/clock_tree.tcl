@@ -30,9 +30,11 @@ proc read_input {command path args} {
     $command {*}$args $path
 }
 
+# Registers alone: the banks, which a netlist without LEF does not mark as macros, are
+# clocked ahead on purpose and reported on their own.
 proc clock_sink {pin} {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [string match fakeregfile* [get_property $cell ref_name]]} {
         return 0
     }
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
