@@ -46,7 +46,9 @@ mkdir -p build/checks
 check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
 check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
 
-check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/final.def
+# The tile's utilization is the floorplan's, judged at placement: the routed tile's rows
+# are full of fillers.
+check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
 check floorplan-top check_floorplan python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
 check vt-share vt_share python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
 check scan-tile scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \

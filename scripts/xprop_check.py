@@ -32,11 +32,32 @@ HEADER = re.compile(r"^XPROP mode (\w+), reset released at ([\d.]+) ns, window (
 END = re.compile(r"^XPROP END (\d+)$")
 
 
+# Taps and fillers have no pins and no model. A routed netlist holds some 900,000 of them,
+# so they are left out of the copy that is simulated.
+PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
+
+
+def without_physical_cells(netlist, build):
+    copy = Path(build) / ("logic_" + Path(netlist).name)
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    dropped = 0
+    with open(netlist) as source, open(copy, "w") as target:
+        for line in source:
+            if PHYSICAL.match(line):
+                dropped += 1
+            else:
+                target.write(line)
+    print(f"read {netlist}: {dropped} tap and filler instances left out of {copy}")
+    return str(copy)
+
+
 def sources(args):
     if args.netlist:
         if not args.cell_models:
             raise FileNotFoundError("--cell-models is needed with --netlist")
-        return MACRO_MODELS + [CLOCK_GATE_MODEL, args.cell_models] + args.netlist + [HARNESS]
+        netlists = [without_physical_cells(name, Path(args.build) / f"netlist{index}")
+                    for index, name in enumerate(args.netlist)]
+        return MACRO_MODELS + [CLOCK_GATE_MODEL, args.cell_models] + netlists + [HARNESS]
     design = json.loads(Path("design.json").read_text())
     return MACRO_MODELS + [CLOCK_GATE_MODEL] + RTL_CELL_MODELS + design["files"] + [HARNESS]
 
