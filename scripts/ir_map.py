@@ -113,29 +113,21 @@ def read_tiles(path, master):
     return tiles
 
 
-def read_tile_power(path, names):
-    if not path.is_file():
-        raise Unreadable(f"{path}: missing")
-    power = {}
-    with path.open() as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != POWER_HEADER:
-            raise Unreadable(f"{path}:1: header is not {' '.join(POWER_HEADER)}")
-        for number, line in enumerate(handle, start=2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(POWER_HEADER):
-                raise Unreadable(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
-            name = fields[0].replace("\\", "")
-            if name not in names:
-                continue
-            try:
-                power[name] = float(fields[-1]) * 1000
-            except ValueError:
-                raise Unreadable(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
-    missing = sorted(set(names) - set(power))
-    if missing:
-        raise Unreadable(f"{path}: no power for {', '.join(missing)}")
-    return power
+# A hardened tile's power is not in the top's instance table: the top's power check adds
+# the tile's own run's figure to each placement and says so in a note of its report.
+TILE_POWER_NOTE = re.compile(r"^each (\S+) counts with the ([\d.]+) mW of its own run$")
+
+
+def read_tile_power(report, names, design):
+    try:
+        notes = json.loads(report.read_text())["checks"]["power"]["notes"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{report}: no notes of the power check ({error})")
+    for note in notes:
+        match = TILE_POWER_NOTE.match(str(note))
+        if match and match.group(1) == design:
+            return {name: float(match.group(2)) for name in names}
+    return {name: 0.0 for name in names}
 
 
 def check_tile_report(top_report, tile_report, design):
@@ -524,7 +516,7 @@ def main():
             failures.append(str(error))
         if positions is not None:
             try:
-                top_power = read_tile_power(run_dir / "power" / "instances.tsv", positions)
+                top_power = read_tile_power(run_dir / "report.json", positions, tile_design)
             except Unreadable as error:
                 failures.append(str(error))
             for rail in RAILS:
