@@ -14,7 +14,7 @@ in ``runs/``.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 350.784 x 219.240 um (1.600:1, run r08), whose
+The block is a rectangle of 350.784 x 219.240 um (1.600:1, run r13), whose
 origin is its southwest corner. It is placed as drawn, in orientation R0,
 because the bump array is anchored at its southwest corner by the package
 drawing, the setup unit abuts its west edge and the clock enters at its
@@ -31,8 +31,8 @@ Pins
 
 Every signal pin stands on the block's edge. Pins on the west and east edges
 use M4 and M6, and pins on the north and south edges use M5. The edges,
-layers and positions below are read from the placed top built from commit
-fcb772a. Positions are in um from the block's origin, along the edge.
+layers and positions below are read from the routed top of run r13 (commit
+8af0238). Positions are in um from the block's origin, along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -154,24 +154,20 @@ the timing views include it.
      - run
    * - core insertion through both levels
      - 600 ps
-     - at most 463.0 ps
-     - r08 (commit 2f33d1e)
+     - at most 419.4 ps
+     - r13 (commit 8af0238)
    * - core skew through both levels
      - 100 ps
-     - 46.0 ps
-     - r08 (commit 2f33d1e)
+     - 56.6 ps
+     - r13 (commit 8af0238)
    * - insertion inside the tile
      - 230 ps
      - 173 ps
      - r05
-   * - core insertion and skew with the banks clocked early
-     - 600 ps and 100 ps
-     - see runs/, closing run
-     - closing run
    * - bank clock ahead of the mean arrival at the registers
-     - none, set by the bank hold
-     - see runs/, closing run
-     - closing run
+     - 60 ps at the slow corner, by design
+     - 31.3 to 65.4 ps
+     - r13 (commit 8af0238)
 
 Resets and power-up
 -------------------
@@ -219,15 +215,14 @@ pads.
    * - mode
      - power
      - run
-   * - func, workload activity, slow corner
-     - 153.9 mW, with 2 mW assumed for each macro
-     - r08 (commit 2f33d1e)
-   * - func at 1.25 times the workload's power
-     - 192.4 mW, the same scaled
-     - r08 (commit 2f33d1e)
-   * - func, closing run
-     - see runs/, closing run
-     - closing run
+   * - func, workload activity, slow corner, as the sign-off counts it
+     - 153.5 mW: banks 124.5 mW (7.78 mW each), tiles 26.1 mW, the top's own
+       cells 2.8 mW
+     - r13 (commit 8af0238)
+   * - func, with each bank at the requirements' 2 mW
+     - about 60.9 mW, the same with the banks' placeholder clock energy left
+       out
+     - r10
    * - mbist
      - not analysed
      -
@@ -237,13 +232,14 @@ pads.
 
 Static IR drop is at most 3% per rail at 1.25 times the peak workload's power,
 shared as 2.25% for the top grid and 0.75% for the tile grid. *IR map of the
-tile* gives the tile's drop from the tile's sign-off run of commit 339298b,
-0.41% at 1.25 times its workload's power. *IR map of the top* gives the top's
-drop from run r07 (commit df3cc8d), 3.76% on VDD and 4.41% on VSS at 1.25
-times the workload's power, above the top's share. Run r08 measured 3.01% and
-3.53% at the workload's power. The top's drop on the grid as built for the
-closing run is in runs/, and it stays open in ``signoff/pending`` until it is
-within the share.
+tile* and *IR map of the top* give each level's drop from the closing run r13,
+and the top's map gives the sum of the top's and the tile's drop at each of the
+eight tile positions, at most 0.84% on VDD and 1.12% on VSS at 1.25 times peak
+power. The tile's own drop is 0.39% and 0.41%. The top's worst drop, at the
+banks, is 3.31% on VDD and 3.74% on VSS at 1.25 times peak with every bank
+counted at 7.78 mW, the kit's placeholder SRAM power with the 2 mW that the
+sign-off adds, which is above the top's share. It stays open in
+``signoff/pending``; runs r10 and r11 give the cause.
 
 Test
 ----
@@ -256,7 +252,7 @@ Scan
 ~~~~
 
 The block is fully scanned. The top has 12 chains on ``scan_in`` and
-``scan_out``, of 660 to 662 flops (run r04). Chain 11 begins and ends among
+``scan_out``, of 658 to 660 flops (run r13). Chain 11 begins and ends among
 the fabric flops, and where a chain passes from one clock domain to the other
 it does so through a ``DLLx1`` lockup latch. Each tile has 8 chains of 493 or 494 flops (run r02)
 on ``tile_scan_in`` and ``tile_scan_out``, where chain 8t + c is chain c of

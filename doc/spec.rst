@@ -841,8 +841,9 @@ the tree's imbalance.
 
 The routed tile's tree has 165 LVT clock buffers in six levels. Its sign-off
 run measures an insertion of 173 ps at the slow corner (126 ps typical,
-100 ps fast), inside the tile's 230 ps. The top's share is not yet measured
-on a routed top.
+100 ps fast), inside the tile's 230 ps. Through both levels the closing run r13 measures
+an insertion of at most 419.4 ps at the slow corner, inside the 600 ps, with
+the tiles' registers at 363 to 388 ps and the top's flops at 390 to 419 ps.
 
 Skew
 ~~~~
@@ -851,7 +852,10 @@ The requirements allow 100 ps of core skew through the hierarchy. The top
 holds its tile pins, macros and flops within 45 ps of the balanced target, and
 the tile holds its registers within 35 ps. The sum is 80 ps, with 20 ps of
 margin. The tile's sign-off run measures a skew of 14.2 ps, 7.4 ps among the
-port registers, and a clock slew of 27.6 ps.
+port registers, and a clock slew of 27.6 ps. Through both levels r13 measures
+a skew of 56.6 ps among all registers at the slow corner, with the banks 31 to
+65 ps ahead of the registers' mean by design, which the clock tree check
+reports on its own.
 
 Power grid
 ----------
@@ -1057,8 +1061,15 @@ under `Bank budgets`_.
 The routed tile meets these budgets. Its sign-off run gives a worst setup
 slack of +32.3 ps in func at the slow corner and a worst hold slack of
 +8.6 ps in func and in shift at the fast corner, on extracted parasitics with
-5% OCV. The share of the budgets that the top uses is not yet measured on a
-routed top.
+5% OCV.
+
+The tile's inputs are timed for hold against a minimum delay of zero from the
+mean clock arrival at its registers. Flat timing of both levels in r13 finds
+the earliest arrival at a tile input, at the fast corner, 12.5 ps after that
+mean (the scan inputs), 67.4 ps for the broadcast, 105.8 ps for
+``drain_free`` and 158.1 ps for the depth read data. Flat hold inside a tile
+reads 4 to 6 ps worse than the tile's own run, which the 12.5 ps covers, so the
+budget of zero holds, and flat timing meets hold in every mode at +3.3 ps.
 
 Bank budgets
 ~~~~~~~~~~~~

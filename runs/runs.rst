@@ -91,5 +91,48 @@ commit is the one whose files made the run.
      - 0
      - 6,463
 
-Runs of the testbench that decided something have records of their own:
+   * - r09
+     - top
+     - 6180b45
+     - routed, hold classes before and after the banks' scheduled clock
+     - +1.6 (extracted)
+     - 0
+     - +6.5 (fast corner)
+     - 0
+     - 66 router markers
+     - not read
+   * - r11
+     - top
+     - 0573ede
+     - routed, power and IR checks, grid variants compared
+     - not read
+     - not read
+     - not read
+     - 0
+     - 41 router markers
+     - not read
+   * - r12
+     - both
+     - e8dcb1c
+     - make signoff from a clean checkout
+     - +51.1 (top), +32.3 (tile)
+     - 0
+     - +4.8 (top), +8.6 (tile)
+     - 0
+     - 0
+     - 5,469 (top), 2,852 (tile)
+   * - r13
+     - both
+     - 8af0238
+     - make signoff from a clean checkout, release 1.0
+     - see r13
+     - 0
+     - see r13
+     - 0
+     - 0
+     - see r13
+
+r10 broke the power of a routed top down from its sign-off run (commit 0573ede)
+and is recorded without a row, since it reached no new stage. Runs of the
+testbench that decided something have records of their own:
 r06 (the output path's rate, commit 7d583ab).
