@@ -125,12 +125,12 @@ commit is the one whose files made the run.
      - both
      - 8af0238
      - make signoff from a clean checkout, release 1.0
-     - see r13
+     - +51.1 (top), +32.3 (tile)
      - 0
-     - see r13
+     - +4.8 (top), +8.6 (tile)
      - 0
      - 0
-     - see r13
+     - 5,469 (top), 2,852 (tile)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede)
 and is recorded without a row, since it reached no new stage. Runs of the
