@@ -57,6 +57,12 @@ The project's own checks:
    PASS ir_map top tile positions: VDD 0.835%, VSS 1.116% at 1.25 x (limit 3%)
    PASS grid_tables
 
+``make check-views`` on the same build held each level's LEF and Liberty to
+its routed layout and timing: every pin on its side, layer and shape, and the
+arcs of ``bcast_valid`` and ``batch_done`` (tile) and of ``prim_valid``,
+``prim_ready``, ``axi_awready`` and ``axi_awvalid`` (top) within 0.4 ps of the
+routed timing at SS, TT and FF.
+
 The top's IR drop is the one open item. It rests on the banks counted at
 7.78 mW each, the kit's placeholder SRAM power plus the 2 mW that the limits
 add, where the requirements assume 2 mW a macro (r10, r11). The top's
