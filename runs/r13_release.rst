@@ -60,7 +60,7 @@ The project's own checks:
 ``make check-views`` on the same build held each level's LEF and Liberty to
 its routed layout and timing: every pin on its side, layer and shape, and the
 arcs of ``bcast_valid`` and ``batch_done`` (tile) and of ``prim_valid``,
-``prim_ready``, ``axi_awready`` and ``axi_awvalid`` (top) within 0.4 ps of the
+``prim_ready``, ``axi_awready`` and ``axi_awvalid`` (top) within 0.5 ps of the
 routed timing at SS, TT and FF.
 
 The top's IR drop is the one open item. It rests on the banks counted at
