@@ -1108,10 +1108,12 @@ Scan chains
 
 The tile's 8 chains share its 3,946 flops, 493 or 494 a chain, and the
 longest may be at most 10% longer than the shortest. The top's 12 chains hold
-its own flops, 660 to 662 a chain, among them the CDC FIFO's 32 x 128 + 8 x 40
-= 4,416 storage bits. The two flops of each reset synchroniser stay out of the
-chains. At the shift period of 10 ns the longest chain shifts in 662 x 10 ns
-= 6.62 us.
+its own flops, 658 to 660 a chain in r13, among them the CDC FIFO's
+32 x 128 + 8 x 40 = 4,416 storage bits. A chain visits the flops behind one
+clock gate together, because a link between two gates' branches meets hold only
+with a delay cell. The two flops of each reset synchroniser stay out of the
+chains. At the shift period of 10 ns the longest chain shifts in 660 x 10 ns
+= 6.60 us.
 
 Verification
 ------------
