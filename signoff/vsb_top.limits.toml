@@ -71,8 +71,9 @@ ir_drop_pct = 1.8
 [power]
 # the specification's corner for every target
 corner = "SS"
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
+# No macro power is added to the banks. The kit's SRAM views already charge 5.78 mW a bank
+# at the core clock, more than the 2 mW a macro that the specification assumes, and a
+# configured macro power would only add to that.
 
 [routing]
 top_layer = "M7"
