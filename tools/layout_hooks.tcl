@@ -11,9 +11,12 @@ proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
 
-# setup repair on a routed layout by steps that change a few cells, each one timed
+# Setup repair by steps that change a few cells, each one timed, without the finish.
+# The finish aims every end at the margin kept for the wires to come. On the global
+# routes of r15, with every end met and 17 under that margin, it put in 10,044 buffers
+# and sized 14,025 cells, and detailed routing did not converge.
 proc repair_setup_by_few_cells {} {
-    repair_timing -setup -few_cells
+    repair_timing -setup -few_cells -skip_last_gasp
 }
 
 # Hold repair pads only the ends under the margin. Left to itself it also pads ends that
