@@ -182,8 +182,13 @@ if {$mode eq "shift"} {
     set_output_delay {*}$fabric -max 4000 [concat $axi_outputs $fabric_outputs]
     set_output_delay {*}$fabric -min 0 [concat $axi_outputs $fabric_outputs]
 } else {
+    # The top alone takes the mean clock arrival over its own registers. Across the tiles,
+    # whose registers the core clock reaches about 13 ps sooner at the fast corner, the mean
+    # and with it the inputs' hold budget come that much earlier, so in layout the core-side
+    # inputs are held 15 ps longer.
+    set core_hold [expr {$mode eq "layout" ? -15 : 0}]
     set_input_delay {*}$core -max 380 [concat $prim_inputs $core_inputs]
-    set_input_delay {*}$core -min 0 [concat $prim_inputs $core_inputs]
+    set_input_delay {*}$core -min $core_hold [concat $prim_inputs $core_inputs]
     set_output_delay {*}$core -max 380 [concat $prim_outputs $core_outputs]
     set_output_delay {*}$core -min 0 [concat $prim_outputs $core_outputs]
     set_input_delay {*}$fabric -max 625 $axi_inputs
