@@ -29,6 +29,12 @@ and placement and the tree came out worse before any routing:
    * - standard-cell area after that repair
      - 5,469 um2
      - 6,257 um2
+   * - overflow left by the incremental global route after that repair
+     - 207 tracks
+     - 11,811 tracks
+   * - setup and hold slack on the repaired global routes (flow's estimate)
+     - +15.0 ps and +5.3 ps
+     - -97.1 ps and +5.8 ps
    * - detailed routing
      - 0 markers
      - 1,558 markers after 7 minutes, stopped

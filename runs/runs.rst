@@ -131,8 +131,40 @@ commit is the one whose files made the run.
      - 0
      - 0
      - 5,469 (top), 2,852 (tile)
+   * - r15
+     - top
+     - 0b5617c and a grid script not committed
+     - global routes repaired, detailed routing stopped
+     - -97.1 (global routes)
+     - -533.7
+     - +5.8
+     - 28,348 at first, 11,811 after repair, rerouted
+     - 1,558 when stopped
+     - 6,257
+   * - r16
+     - top
+     - 4b3a287
+     - routed, GDS, sign-off power, IR, slack and electrical
+     - +38.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,494
+   * - r17
+     - top
+     - 62bfb03
+     - routed, GDS, flat timing and clock tree checks
+     - +45.6 (flow, extracted)
+     - 0
+     - +2.3 (flat, fast corner)
+     - 0
+     - 0
+     - 5,523
 
-r10 broke the power of a routed top down from its sign-off run (commit 0573ede)
-and is recorded without a row, since it reached no new stage. Runs of the
+r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
+and r14 ran the sign-off's power and IR checks on the layout of r13 with the
+banks at their own power (commit 0b5617c). Both are recorded without a row,
+since they reached no new stage. Runs of the
 testbench that decided something have records of their own:
 r06 (the output path's rate, commit 7d583ab).
