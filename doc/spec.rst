@@ -841,9 +841,9 @@ the tree's imbalance.
 
 The routed tile's tree has 165 LVT clock buffers in six levels. Its sign-off
 run measures an insertion of 173 ps at the slow corner (126 ps typical,
-100 ps fast), inside the tile's 230 ps. Through both levels the closing run r13 measures
-an insertion of at most 419.4 ps at the slow corner, inside the 600 ps, with
-the tiles' registers at 363 to 388 ps and the top's flops at 390 to 419 ps.
+100 ps fast), inside the tile's 230 ps. Through both levels the closing run r18 measures
+an insertion of at most 422.8 ps at the slow corner, inside the 600 ps, with
+the tiles' registers at 368 to 384 ps and the top's flops at 381 to 423 ps.
 
 Skew
 ~~~~
@@ -852,9 +852,9 @@ The requirements allow 100 ps of core skew through the hierarchy. The top
 holds its tile pins, macros and flops within 45 ps of the balanced target, and
 the tile holds its registers within 35 ps. The sum is 80 ps, with 20 ps of
 margin. The tile's sign-off run measures a skew of 14.2 ps, 7.4 ps among the
-port registers, and a clock slew of 27.6 ps. Through both levels r13 measures
-a skew of 56.6 ps among all registers at the slow corner, with the banks 31 to
-65 ps ahead of the registers' mean by design, which the clock tree check
+port registers, and a clock slew of 27.6 ps. Through both levels r18 measures
+a skew of 54.9 ps among all registers at the slow corner, with the banks 43 to
+55 ps ahead of the registers' mean by design, which the clock tree check
 reports on its own.
 
 Power grid
@@ -872,21 +872,35 @@ pad's 16 um. Each bump column therefore has five straps of 1.6 um on a 3.6 um
 pitch, which span 4 x 3.6 + 1.6 = 16 um, the pad's width. The sign-off feed
 points of a rail are the points of its M9 straps under its pads, one every
 2 um along each strap, 5 x 8 = 40 a bump. That gives 640 feed points for VDD
-and 480 for VSS.
+and 480 for VSS. The 34 um between two columns' pads hold eight more straps
+of 1.6 um on the same pitch, the nets alternating so that each pad has the
+other net's strap beside it, and the strips at the die's west and east edges
+hold four straps each of the net whose column is further away. These straps
+lie under no pad and feed nothing themselves. They carry the current north
+and south between the M8 straps on its way to the pads.
 
 The grid is sized from the currents that it carries at the slow corner's
-0.63 V. A bank is budgeted at 2 mW, 3.17 mA, on 8.36 x 28 or 8.36 x 33.6 um.
-The top's own cells draw 2.79 mW at the workload (r10), 1.46 mW of it in the
-clock tree, which is 8 uW or 12.6 uA per um of the spine's length, so a bank
-draws some fifty times the current of the spine logic on the same area. The
-straps over each bank are therefore wider than the spine's, which doubles the
-cuts onto each of its M4 supply pins. The current of a column's banks and
-logic goes along M8 to the nearest bump column of its net, up to 50 um for VDD
-and 75 um for VSS at the west end, so M8, which carries nothing else, is as
-wide as the layer allows at the spacing that the kit asks between wide straps.
-M7 keeps its pitch of 5.4 um, which leaves the top's signals 80% of the layer.
-*Power grid as built* gives every layer's widths, pitches, offsets and via
-cuts as the layouts hold them.
+0.63 V. The sign-off counts each bank at the kit SRAM view's own power,
+5.78 mW at the workload or 9.2 mA, on 8.36 x 28 um (depth bank) or
+8.36 x 33.6 um (stream bank), which is 2.9 times the 2 mW that the
+requirements assume for a macro, so a grid that meets the limit at the
+sign-off's bank power meets it with margin at 2 mW. The top's own cells draw
+2.79 mW at the workload (r10), 1.46 mW of it in the clock tree, which is 8 uW
+or 12.6 uA per um of the spine's length, so a bank draws 150 to 190 times the
+current of the spine logic on the same area. A bank's current enters the
+middle of each of its M4 supply pins, 18 a net on a depth bank and 44 on a
+stream bank. It rises through the M5 straps over the bank, which are nearly
+twice as wide as the spine's and stand in VDD and VSS pairs astride the
+macro's middle, to the spine's M6, and through the M7 straps over and beside
+the bank to M8, which takes it to the nearest bump column of its net, up to
+50 um away, and 59 um for VSS at the west end. M8 carries nothing else, so it
+is as wide as the layer allows at the spacing that the kit asks between wide
+straps. The banks west of the first VSS column draw their VSS from one side
+only, so over them each M6 stripe of the spine is doubled 2.7 um to the
+north. The same over every bank left the middle of the spine too crowded to
+route (r15). M7 keeps its pitch of 5.4 um, which leaves the top's signals 80%
+of the layer. *Power grid as built* gives every layer's widths, pitches,
+offsets and via cuts as the layouts hold them.
 
 The top grid is built as below. Widths, pitches and spacings are in um, and
 each pitch holds one VDD and one VSS strap, the spacing apart.
@@ -903,8 +917,9 @@ each pitch holds one VDD and one VSS strap, the spacing apart.
    * - M9
      - vertical
      - 1.6
-     - five straps 3.6 apart under each bump column
-     -
+     - 3.6, five straps under each bump column and eight between two
+       columns' pads
+     - 2.0
      - power only
    * - M8
      - horizontal
@@ -922,7 +937,7 @@ each pitch holds one VDD and one VSS strap, the spacing apart.
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 5.4, and 2.7 over the three banks west of the first VSS column
      - 0.096
      - the spine
    * - M5
@@ -931,7 +946,7 @@ each pitch holds one VDD and one VSS strap, the spacing apart.
      - 5.4, and 2.7 over each macro
      - 0.072
      - the spine, and over each macro the straps that join its M4 supply
-       pins
+       pins, a pair astride the macro's middle
    * - M1, M2
      - horizontal
      - 0.018
@@ -993,14 +1008,14 @@ power. Sign-off analyses the workload at its own power, so the limits there
 are 2.25 / 1.25 = 1.8% for the top and 0.75 / 1.25 = 0.6% for the tile, 2.4%
 in all. The workload's activity comes from the testbench's workload run.
 
-The requirements assume 2 mW for each SRAM
-macro, and the sign-off's limits add 2 mW to each macro's own Liberty power.
-The kit's SRAM views are placeholders that charge 1.345 pJ on every edge of
-both macro clocks, 5.78 mW a bank at the workload with leakage, so the
-sign-off counts each bank at 7.78 mW and the sixteen at 124.5 mW, against
-the 32 mW that the requirements assume (r10). The grid is sized from the
-requirements' currents. At the sign-off's bank currents the top's drop stays
-over its share, and ``signoff/pending`` lists that with its cause (r11).
+The requirements assume 2 mW for each SRAM macro. The kit's SRAM views are
+placeholders that charge 1.345 pJ on every edge of both macro clocks, which is
+5.78 mW a bank at the workload with leakage, and the sign-off counts each
+bank at that power, 92.5 mW for the sixteen against the 32 mW that the
+requirements assume (r10, r14). The sign-off cannot count less than a
+macro's Liberty power, so the top's grid is sized for the banks at 5.78 mW.
+At that power the top reads 1.64% on VDD and 1.58% on VSS (r18), and static
+drop falls in proportion where the banks draw less.
 
 The drops of the two levels add at each tile position: the top's drop at the
 tile's supply pins and the tile's own worst drop. *IR map of the top* gives
@@ -1030,6 +1045,13 @@ zero, so the 512 registers behind ``prim_data`` get delay cells for their hold
 time, the hold uncertainty and their clock latency over the mean, about 25 ps
 each. An earlier clock there would move the same need to the path behind them
 and take them outside the sign-off's limit on port registers about the mean.
+
+The top's own analysis takes the mean over its 7,508 registers, and flat
+timing across both levels over all 39,076. The core clock reaches the tiles'
+registers about 13 ps sooner than the top's at the fast corner, so across the
+hierarchy the mean, and with it the core-side inputs' hold budget, comes that
+much earlier. The layout constraints therefore hold the core-side inputs
+15 ps longer than the sign-off modes do (r16, r17).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1064,12 +1086,12 @@ slack of +32.3 ps in func at the slow corner and a worst hold slack of
 5% OCV.
 
 The tile's inputs are timed for hold against a minimum delay of zero from the
-mean clock arrival at its registers. Flat timing of both levels in r13 finds
-the earliest arrival at a tile input, at the fast corner, 12.5 ps after that
-mean (the scan inputs), 67.4 ps for the broadcast, 105.8 ps for
-``drain_free`` and 158.1 ps for the depth read data. Flat hold inside a tile
-reads 4 to 6 ps worse than the tile's own run, which the 12.5 ps covers, so the
-budget of zero holds, and flat timing meets hold in every mode at +3.3 ps.
+mean clock arrival at its registers. Flat timing of both levels in r18 finds
+the earliest arrival at a tile input, at the fast corner, 16.2 ps after that
+mean (the scan inputs), 80.5 ps for the broadcast, 121.8 ps for
+``drain_free`` and 169.8 ps for the depth read data. Flat hold inside a tile
+reads 4 to 6 ps worse than the tile's own run, which the 16.2 ps covers, so the
+budget of zero holds, and flat timing meets hold in every mode at +2.3 ps.
 
 Bank budgets
 ~~~~~~~~~~~~
@@ -1108,7 +1130,7 @@ Scan chains
 
 The tile's 8 chains share its 3,946 flops, 493 or 494 a chain, and the
 longest may be at most 10% longer than the shortest. The top's 12 chains hold
-its own flops, 658 to 660 a chain in r13, among them the CDC FIFO's
+its own flops, 658 to 660 a chain in r18, among them the CDC FIFO's
 32 x 128 + 8 x 40 = 4,416 storage bits. A chain visits the flops behind one
 clock gate together, because a link between two gates' branches meets hold only
 with a delay cell. The two flops of each reset synchroniser stay out of the
