@@ -14,7 +14,7 @@ in ``runs/``.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 350.784 x 219.240 um (1.600:1, run r13), whose
+The block is a rectangle of 350.784 x 219.240 um (1.600:1, run r18), whose
 origin is its southwest corner. It is placed as drawn, in orientation R0,
 because the bump array is anchored at its southwest corner by the package
 drawing, the setup unit abuts its west edge and the clock enters at its
@@ -31,8 +31,8 @@ Pins
 
 Every signal pin stands on the block's edge. Pins on the west and east edges
 use M4 and M6, and pins on the north and south edges use M5. The edges,
-layers and positions below are read from the routed top of run r13 (commit
-8af0238). Positions are in um from the block's origin, along the edge.
+layers and positions below are read from the routed top of run r18 (commit
+7fddc5e). Positions are in um from the block's origin, along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +154,20 @@ the timing views include it.
      - run
    * - core insertion through both levels
      - 600 ps
-     - at most 419.4 ps
-     - r13 (commit 8af0238)
+     - at most 422.8 ps
+     - r18 (commit 7fddc5e)
    * - core skew through both levels
      - 100 ps
-     - 56.6 ps
-     - r13 (commit 8af0238)
+     - 54.9 ps
+     - r18 (commit 7fddc5e)
    * - insertion inside the tile
      - 230 ps
      - 173 ps
      - r05
    * - bank clock ahead of the mean arrival at the registers
      - 60 ps at the slow corner, by design
-     - 31.3 to 65.4 ps
-     - r13 (commit 8af0238)
+     - 43.1 to 55.2 ps
+     - r18 (commit 7fddc5e)
 
 Resets and power-up
 -------------------
@@ -216,11 +216,11 @@ pads.
      - power
      - run
    * - func, workload activity, slow corner, as the sign-off counts it
-     - 153.5 mW: banks 124.5 mW (7.78 mW each), tiles 26.1 mW, the top's own
-       cells 2.8 mW
-     - r13 (commit 8af0238)
+     - 121.6 mW: banks 92.5 mW (5.78 mW each), tiles 26.1 mW, the top's own
+       cells 3.0 mW
+     - r18 (commit 7fddc5e)
    * - func, with each bank at the requirements' 2 mW
-     - about 60.9 mW, the same with the banks' placeholder clock energy left
+     - about 61 mW, the same with the banks' placeholder clock energy left
        out
      - r10
    * - mbist
@@ -232,14 +232,13 @@ pads.
 
 Static IR drop is at most 3% per rail at 1.25 times the peak workload's power,
 shared as 2.25% for the top grid and 0.75% for the tile grid. *IR map of the
-tile* and *IR map of the top* give each level's drop from the closing run r13,
+tile* and *IR map of the top* give each level's drop from the closing run r18,
 and the top's map gives the sum of the top's and the tile's drop at each of the
-eight tile positions, at most 0.84% on VDD and 1.12% on VSS at 1.25 times peak
+eight tile positions, at most 0.81% on VDD and 1.07% on VSS at 1.25 times peak
 power. The tile's own drop is 0.39% and 0.41%. The top's worst drop, at the
-banks, is 3.31% on VDD and 3.74% on VSS at 1.25 times peak with every bank
-counted at 7.78 mW, the kit's placeholder SRAM power with the 2 mW that the
-sign-off adds, which is above the top's share. It stays open in
-``signoff/pending``; runs r10 and r11 give the cause.
+depth banks, is 2.06% on VDD and 1.98% on VSS at 1.25 times peak, with every
+bank counted at the kit SRAM view's 5.78 mW, 2.9 times the 2 mW that the
+requirements assume for a macro.
 
 Test
 ----
@@ -252,7 +251,7 @@ Scan
 ~~~~
 
 The block is fully scanned. The top has 12 chains on ``scan_in`` and
-``scan_out``, of 658 to 660 flops (run r13). Chain 11 begins and ends among
+``scan_out``, of 658 to 660 flops (run r18). Chain 11 begins and ends among
 the fabric flops, and where a chain passes from one clock domain to the other
 it does so through a ``DLLx1`` lockup latch. Each tile has 8 chains of 493 or 494 flops (run r02)
 on ``tile_scan_in`` and ``tile_scan_out``, where chain 8t + c is chain c of
@@ -325,7 +324,8 @@ its size and MD5.
 The tile's LEF pins are on M3 and M5, 610 on the spine edge and 16 scan pins on
 the outer edge, and its supply pins are its M6 stripes across the whole tile.
 The top's pins are on the west, east, north and south edges, and its supply
-pins are its whole grid from M1 to M9, the M9 straps under the bumps included.
+pins are its whole grid from M1 to M9, the M9 straps under and between the bumps
+included.
 Every layer that a level uses is blocked over its outline, M1 to M6 for the
 tile and M1 to M9 for the top, so a parent routes over a tile only on M7 and
 above and cannot route over the top. The abstracts carry no antenna data.
