@@ -112,6 +112,9 @@ solver's worst drop at the banks' 5.78 mW; 11.34 mV is 1.8%.
    * - both, and M6 at 2.7 um over every bank
      - 10.66 mV
      - 9.73 mV
+   * - both, M6 at 2.7 um over every bank, and the bank's M5 at 1.35 um
+     - 10.41 mV
+     - 9.63 mV
    * - both, and M6 at 2.7 um over the depth banks
      - 10.47 mV
      - 9.72 mV
@@ -128,6 +131,14 @@ which removes 1 to 2.4 mV. The bank's M5 pair set astride the middle of the
 macro shortens the run along each M4 pin. That meets VDD. For VSS, M6 at half
 the spine's pitch over the banks is needed, and the west end, where the banks
 draw VSS from one side only, needs it most.
+
+Doubling the bank's M5 straps, and with them the cuts onto each M4 pin, gained
+0.1 to 0.25 mV for a third of M5 over the banks, where the routes between the
+spine's halves pass, and was left out. M8 is already 2 um wide at the 1 um
+spacing that the kit asks between wide straps, so its pitch cannot shrink.
+The banks were not moved: each depth bank faces its tile's depth pins west of
+the tile's middle, and ``g_bank[4]``'s depth bank already stands at the west
+end of its column.
 
 The first of these grids that was routed, with M6 at half pitch over every
 bank, is r15. The closing grid, with M6 at half pitch over the banks west of

@@ -24,7 +24,7 @@ solver of r14 on its grid.
      - this run
    * - flat hold slack across both levels, fast corner
      - -1.9 ps (``scan_in[0]``)
-     - +2.3 ps (a shift path inside the clock-crossing FIFO)
+     - +2.3 ps (a scan link inside the clock-crossing FIFO)
    * - earliest tile input after the registers' mean, fast corner
      - 13.5 ps
      - 16.2 ps

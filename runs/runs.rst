@@ -161,6 +161,16 @@ commit is the one whose files made the run.
      - 0
      - 0
      - 5,523
+   * - r18
+     - both
+     - 7fddc5e
+     - make signoff from a clean checkout, release 1.1
+     - +57.8 (top), +32.3 (tile)
+     - 0
+     - +1.8 (top), +8.6 (tile)
+     - 0
+     - 0
+     - 5,523 (top), 2,852 (tile)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the

@@ -21,16 +21,16 @@ vsb_top,bench_cycles,5546
 vsb_top,bench_prims_per_kcycle,1000
 vsb_top,bench_steady_end_ns,3740
 vsb_top,bench_steady_start_ns,328
-vsb_top,cell_area_um2,5469.4
+vsb_top,cell_area_um2,5522.89
 vsb_top,core_area_um2,76338.5
 vsb_top,die_area_um2,76905.9
 vsb_top,excepted_endpoints,1934
 vsb_top,exceptions,30
-vsb_top,hold_slack_ns,0.004797
+vsb_top,hold_slack_ns,0.001801
 vsb_top,max_delays_ns,0.952
 vsb_top,period_ns,0.952
-vsb_top,power_mw,153.524
-vsb_top,setup_slack_ns,0.051118
+vsb_top,power_mw,121.589
+vsb_top,setup_slack_ns,0.057776
 vsb_top,synth_cells,23693
 vsb_top,timed_endpoints,60804
-vsb_top,wire_length_um,576872
+vsb_top,wire_length_um,604801
