@@ -887,9 +887,9 @@ requirements assume for a macro, so a grid that meets the limit at the
 sign-off's bank power meets it with margin at 2 mW. The top's own cells draw
 2.79 mW at the workload (r10), 1.46 mW of it in the clock tree, which is 8 uW
 or 12.6 uA per um of the spine's length, so a bank draws 150 to 190 times the
-current of the spine logic on the same area. A bank's current enters the
-middle of each of its M4 supply pins, 18 a net on a depth bank and 44 on a
-stream bank. It rises through the M5 straps over the bank, which are nearly
+current of the spine logic on the same area. In the analysis a bank's
+current enters the middle of each of its M4 supply pins, 18 a net on a depth
+bank and 44 on a stream bank. It rises through the M5 straps over the bank, which are nearly
 twice as wide as the spine's and stand in VDD and VSS pairs astride the
 macro's middle, to the spine's M6, and through the M7 straps over and beside
 the bank to M8, which takes it to the nearest bump column of its net, up to
