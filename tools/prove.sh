@@ -13,11 +13,14 @@ kit=/opt/orfs/flow/platforms/asap7/lib/NLDM
 
 boxes=""
 clocks="'core_clk'"
+cell_libraries="--lib $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 if [ "$top" = vsb_top ]; then
+    # the reset synchronisers' bypass is built from kit cells in the RTL
+    cell_libraries="$cell_libraries --lib $(ls $kit/asap7sc7p5t_INVBUF_RVT_SS_*.lib*) --lib $(ls $kit/asap7sc7p5t_AO_RVT_SS_*.lib*)"
     boxes="--blackbox vsb_tile --blackbox fakeregfile_64x64 --blackbox fakeregfile_128x64 model/macros/fakeregfile_64x64.sv model/macros/fakeregfile_128x64.sv model/macros/vsb_macro_fault_pkg.sv"
     clocks="'core_clk', 'fabric_clk'"
 fi
-gatesyn ref --top "$top" --lib "$kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" $boxes \
+gatesyn ref --top "$top" $cell_libraries $boxes \
     --remove-port scan_out -o "$work/inputs/reference.v" --findings "$work/findings.txt" rtl/*.sv
 
 python3 - "$top" "$netlist" "$work/inputs/netlist.v" <<'END'

@@ -127,3 +127,30 @@ $(TOP)/vsb_top_TT.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl const
 	CORNER=TT $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_TT.log 2>&1
 $(TOP)/vsb_top_FF.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
 	CORNER=FF $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_FF.log 2>&1
+
+# release 1.2: the ECO on release 1.1's routed top, synthesis of the patched sources for
+# the sign-off's equivalence check, the proof of the ECO'd top against them, and its views
+# Synthesis and the proof read rtl/ and model/ from the patched copy, so they run there,
+# with the constraints and the tile's views linked in.
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef &: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/top/eco_burst.tcl flow/common/stream.py $(TOP_TAIL))
+	mkdir -p $(ECO)
+	START=$(TOP)/final.odb BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/eco_burst.tcl > $(ECO)/eco_burst.log 2>&1
+
+$(ECO)/synth.v: $(ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc)
+	mkdir -p $(ECO_SRC)/build
+	ln -sfn $(CURDIR)/constraints $(ECO_SRC)/constraints
+	ln -sfn $(CURDIR)/$(TILE) $(ECO_SRC)/$(TILE)
+	cd $(ECO_SRC) && THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl vsb_top $(CURDIR)/$(ECO) > $(CURDIR)/$(ECO)/synth.log 2>&1
+
+eco-proof: $(ECO)/proof.log
+$(ECO)/proof.log: $(ECO)/final.v $(ECO_SRC)/design.json $(call stamp,tools/prove.sh)
+	rm -rf $(ECO)/proof
+	cd $(ECO_SRC) && THREADS=$(THREADS) $(CURDIR)/tools/prove.sh vsb_top $(CURDIR)/$(ECO)/final.v $(CURDIR)/$(ECO)/proof > $(CURDIR)/$@.new 2>&1
+	mv $@.new $@
+
+$(ECO)/vsb_top.lef $(ECO)/vsb_top_SS.lib &: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=SS BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_SS.log 2>&1
+$(ECO)/vsb_top_TT.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=TT BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_TT.log 2>&1
+$(ECO)/vsb_top_FF.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+	CORNER=FF BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_FF.log 2>&1
