@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff all sim bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff all sim eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
@@ -14,13 +14,18 @@ all: tile-place
 # the second target that shares the stamp.
 STAMPS := build/stamps
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-STAMPED := $(sort $(shell find rtl constraints flow tools scripts tb model -type f 2>/dev/null))
+STAMPED := $(sort $(shell find rtl constraints flow tools scripts tb model eco -type f 2>/dev/null) design.json)
 STAMP_UPDATE := $(shell for f in $(STAMPED); do s=$(STAMPS)/$$f.md5; mkdir -p $$(dirname $$s); \
-	md5sum $$f > $$s.new; if cmp -s $$s.new $$s; then rm $$s.new; else mv $$s.new $$s; fi; done)
+	md5sum $$f > $$s.$$$$; if cmp -s $$s.$$$$ $$s; then rm $$s.$$$$; else mv $$s.$$$$ $$s; fi; done)
 $(STAMPS)/%.md5:
 	@mkdir -p $(@D)
 	@md5sum $* > $@
 .PRECIOUS: $(STAMPS)/%.md5
+
+# release 1.2: release 1.1's sources with the ECO's patches applied, built in a copy
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 include tools/tools.mk
 include tools/handoff.mk
@@ -140,5 +145,26 @@ ci:
 signoff: handoff $(CELL_MODELS)
 	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
 
+# the patched copy
+# The design file and the simulator's file list are rewritten to name the copy.
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(call stamp,design.json $(ECO_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	sed -i -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f
+
+# one bench run of release 1.2's sources
+eco-sim: $(ECO_SRC)/design.json
+	mkdir -p build/sim
+	$(SIMULATE) -f $(ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/eco_$(TEST).log
+	grep -q '^BENCH PASS' build/sim/eco_$(TEST).log
+
+# mutants of release 1.2's burst end, each against every bench run
+eco-mutants: $(ECO_SRC)/design.json
+	$(CHECK_SIMULATE) python3 scripts/eco_mutants.py --source $(ECO_SRC) --build $(ECO)/mutants
+
 clean:
-	rm -rf $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)
+	rm -rf $(ECO) $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)
