@@ -8,6 +8,6 @@ TOP_MODES := func shift mbist
 $(HANDOFF)/work/vsb_tile_%.sdc: $(TILE)/final.odb $(TILE)/final.spef $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc)
 	mkdir -p $(@D)
 	BUILD=$(TILE) THREADS=$(THREADS) LEVEL=vsb_tile MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
-$(HANDOFF)/work/vsb_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED) $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/vsb_top.sdc)
+$(HANDOFF)/work/vsb_top_%.sdc: $(ECO)/final.odb $(ECO)/final.spef $(TILE_ROUTED) $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/vsb_top.sdc)
 	mkdir -p $(@D)
-	BUILD=$(TOP) THREADS=$(THREADS) LEVEL=vsb_top MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
+	BUILD=$(ECO) THREADS=$(THREADS) LEVEL=vsb_top MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1

@@ -57,6 +57,11 @@ threads: ${THREADS:-4}
 report_json: 'report.json'
 END
 if [ "$top" = vsb_top ]; then
+    # Functional mode holds test_mode low too. The top's data registers have no reset, and
+    # the check may pick what each holds once the reset is seen, so this proof covers the
+    # states that follow a reset, not every register value.
+    sed -i "s/^constants: .*/constants: {scan_en: 0, test_mode: 0}/" "$work/job.yaml"
+    echo "unset_registers: chosen_after_reset" >> "$work/job.yaml"
     echo "control_rule: off" >> "$work/job.yaml"
     echo "reset: {core_rst_n: 0, fabric_rst_n: 0}" >> "$work/job.yaml"
     echo "reset_cycles: 4" >> "$work/job.yaml"
