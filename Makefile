@@ -58,7 +58,8 @@ views: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib $(TILE)/vsb_tile_TT.lib $(TI
 top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TOP)/placed_mbist.rpt
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode
-# Each file and the manifest name the run (RUN) and the commit that made them.
+# Each file and the manifest name the run (RUN) and the commit that made them. The top's
+# are release 1.2's, from the ECO'd top.
 RUN ?= local
 BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
@@ -67,12 +68,12 @@ $(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/fina
 	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TILE)/final.gds \
 		--lef $(TILE)/vsb_tile.lef --liberty '$(TILE)/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v \
 		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)'
-$(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/vsb_top.lef \
-		$(TOP)/vsb_top_SS.lib $(TOP)/vsb_top_TT.lib $(TOP)/vsb_top_FF.lib $(TILE_ROUTED) \
+$(HANDOFF)/vsb_top/MANIFEST.txt: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/vsb_top.lef \
+		$(ECO)/vsb_top_SS.lib $(ECO)/vsb_top_TT.lib $(ECO)/vsb_top_FF.lib $(TILE_ROUTED) \
 		$(TOP_MODES:%=$(HANDOFF)/work/vsb_top_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
-	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(TOP)/final.gds \
-		--lef $(TOP)/vsb_top.lef --liberty '$(TOP)/vsb_top_{corner}.lib' --netlist $(TOP)/final.v \
-		--spef $(TOP)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
+	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(ECO)/final.gds \
+		--lef $(ECO)/vsb_top.lef --liberty '$(ECO)/vsb_top_{corner}.lib' --netlist $(ECO)/final.v \
+		--spef $(ECO)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
 		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)'
 
 # the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
@@ -83,8 +84,8 @@ check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
 		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
 		--build build/checks/views_tile | tee build/checks/views_tile.log
-	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(TOP)/final.def \
-		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(TOP)/final.v --spef $(TOP)/final.spef \
+	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(ECO)/final.def \
+		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(ECO)/final.v --spef $(ECO)/final.spef \
 		--sdc constraints/vsb_top_views.sdc --libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
 		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
 		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
@@ -141,8 +142,9 @@ check-selftest: $(CELL_MODELS)
 ci:
 	bash scripts/ci.sh
 
-# every level from the RTL to GDS, then the sign-off command and the own checks
-signoff: handoff $(CELL_MODELS)
+# every level from the RTL to GDS and the ECO on the top, then the sign-off command and
+# the own checks
+signoff: handoff $(CELL_MODELS) $(ECO)/synth.v
 	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
 
 # the patched copy

@@ -55,6 +55,10 @@ step top-function "" verdict build/ci/top_function.log \
     signoff run signoff/vsb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step tile-function "" verdict build/ci/tile_function.log \
     signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+step eco-sources "" make eco-src
+step eco-function "" verdict build/ci/eco_function.log \
+    signoff run signoff/vsb_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+step eco-mutants "" make eco-mutants
 step depth4 prims_per_kcycle_depth4 make bench-depth4
 step tile-place "" make tile-place THREADS=8
 step tile-views "" make views THREADS=8

@@ -37,7 +37,7 @@ verdict() {
 }
 
 tile=build/vsb_tile
-top=build/vsb_top
+top=build/eco
 kit_lef=/opt/orfs/flow/platforms/asap7/lef
 mkdir -p build/checks
 
@@ -45,6 +45,13 @@ mkdir -p build/checks
 # only when the tile's GDS is the one that report was made from.
 check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
 check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
+check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record \
+    --out build/signoff/vsb_top_eco
+
+# Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
+# ECO'd top. The ECO's own proof and the mutants of its changed line come first.
+check eco-proof eco_proof make --no-print-directory eco-proof
+check eco-mutants eco_mutants env "$CHECK_SIMULATE" python3 scripts/eco_mutants.py --source $top/src --build $top/mutants
 
 # The tile's utilization is the floorplan's, judged at placement: the routed tile's rows
 # are full of fillers.
@@ -65,7 +72,7 @@ check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/
 
 run_name="make signoff, commit $(git rev-parse --short HEAD)"
 check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
-check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top --tile-run build/signoff/vsb_tile \
+check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top_eco --tile-run build/signoff/vsb_tile \
     --run "$run_name" --out build/checks/ir
 check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
     --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
