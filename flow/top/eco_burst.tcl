@@ -228,7 +228,7 @@ lappend touched $not_line_end
 # bit 3 keeps counting only while bits 3 to 0 are not all about to carry:
 # keep_top = keep & (not bit 3 | not bit 2 | not carry)
 set top_keep_master [[ord::get_db] findMaster OA31x2_ASAP7_75t_R]
-set top_keep [odb::dbNet_create $block u_writer.eco_keep_top]
+set top_keep [odb::dbNet_create $block u_writer.eco_keep_bit3]
 set top_keep_gate [odb::dbInst_create $block $top_keep_master u_writer.eco_keep_top]
 [$top_keep_gate findITerm A1] connect [lindex $counter_nets 3]
 [$top_keep_gate findITerm A2] connect [lindex $counter_nets 2]
