@@ -287,7 +287,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_layout_constraints
 write_spef $build/final.spef
 report_timing_summary
-foreach gate [list $new_end_gate $line_end_gate] {
+foreach gate [list $new_end_gate $line_end_gate $top_keep_gate] {
     report_checks -path_delay max -through [get_pins [$gate getName]/Y] -digits 1
     report_checks -path_delay min -through [get_pins [$gate getName]/Y] -digits 1
 }
