@@ -14,6 +14,12 @@ written from the design's own synthesis, layout and testbench runs, which
 showed each failing case, and not from a separate review. Each change is
 described in the specification.
 
+Rows R20 and R21 concern release 1.2, in which a write burst ends at every
+128-byte line, made as a functional ECO on the routed top of release 1.1. They
+were found by working the new burst rule through the AXI master's limit of
+outstanding bursts and through the sign-off's equivalence checks. The change
+is described in the specification's section Changes after release 1.1.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -22,7 +28,9 @@ size that the function does not need, with no target missed.
 
 Bench runs are named in code type, and the runs r01 to r06 are those of the
 runs table. Every bench run passes on the RTL of commit 7d583ab. A run marked
-as not yet made waits for the routed top.
+as not yet made waits for the routed top. The runs that cover R20 and R21 are
+made on release 1.2's patched RTL and ECO'd netlist, with the release 1.2
+bench (runs r19 and r20).
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +254,44 @@ as not yet made waits for the routed top.
        only behind the valid flags, so nothing visible changes.
      - the top's placement stage checks in every mode (r04), and every bench
        run
+   * - R20
+     - Release 1.2 ends a burst at every line end, so the 44-beat record of a
+       batch of small primitives leaves in six bursts of 7.3 beats on
+       average, where release 1.1 needed three. A burst holds one of the AXI
+       master's 8 places for L + d + 3 fabric cycles, for L beats and a
+       response d cycles after the earliest that AXI allows, so the output
+       rate is at most 8 L / (L + d + 3) beats a fabric cycle. The 0.90 beat
+       a cycle that the record needs is held only for d up to about 54
+       (about 112 in release 1.1), and at d = 80 a stream of such batches
+       falls to about 720 primitives per 1000 cycles. The bench's slave
+       answered in the first cycle allowed, so no bench run showed the loss.
+     - medium
+     - The limit stays at 8 bursts, so that the ECO changes the writer alone.
+       The interface states that the output rate is held while each
+       response comes within 50 fabric cycles of its burst's last beat, and
+       the integration notes give the bound. A limit of 16, which would
+       restore release 1.1's tolerance, is left as a larger change to the
+       AXI master.
+     - ``small`` in the release 1.2 bench with every response 50 fabric
+       cycles late, which reports ``prims_per_kcycle_response50`` and must
+       give at least 950 primitives per 1000 core cycles: 1000 on the patched
+       RTL, and the run passes on the ECO'd netlist in the sign-off's gate
+       simulation (r20)
+   * - R21
+     - The sign-off's equivalence checks pair the registers one to one, so
+       each register's next state must match for every register value,
+       reachable or not. With ``burst_count`` at 15 and ``page_beat[2:0]`` at
+       3, a netlist that kept release 1.1's term on the counter ends a burst
+       and pushes a header of length 15 where the patched RTL counts on, so
+       the check fails on a state that no run reaches.
+     - medium
+     - The ECO's cells give the patched RTL's next state for every register
+       value. The burst end is decoded from the record's last beat and
+       ``page_beat[2:0]`` alone, with no term on the burst counter, and the
+       4 KB decode of ``page_beat`` remains for the page step only.
+     - the ECO's sign-off configuration, ``signoff/vsb_top_eco.toml``, with
+       its equiv, rtl and frozen checks (r20), and the equivalence proof of
+       the ECO'd netlist against the patched RTL, ``make eco-proof``, which
+       covers the states after a reset (r20). The first ECO netlist, which
+       kept synthesis's bit 3 of ``burst_count`` as bit 3 or the carry, failed
+       equiv and rtl at that register (r19).

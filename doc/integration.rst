@@ -195,6 +195,24 @@ not return a response for a burst issued before the reset.
 ``mbist_mode`` changes only while both resets are asserted, and ``test_mode``
 only outside functional use.
 
+Write responses
+---------------
+
+The binner writes each record in INCR bursts of 1 to 8 beats that never cross
+a 128-byte boundary, and keeps at most 8 bursts waiting for their responses,
+as the interface specification's section Bursts gives. Its output keeps pace
+with one primitive a core cycle on batches of small primitives while the port
+that it writes to returns each response within 50 fabric cycles of the burst's
+last beat. The specification's section Output rate derives the bound from
+the limit of 8 bursts: about 54 cycles where the records start on 64-byte
+boundaries and about 50 where they start elsewhere in a line. A slower
+response holds the output back, and ``prim_ready`` then stalls the setup
+unit. With responses 80 cycles after the last beat, such batches pass at
+about 720 primitives per 1000 core cycles.
+
+Release 1.1, whose bursts held up to 16 beats, kept pace for responses up to
+about 112 fabric cycles after the last beat.
+
 Power
 -----
 
@@ -295,6 +313,16 @@ Each level is delivered with the views below, built by ``make handoff`` into
 kept in the repository. Every file except the GDS names the run and commit
 that made it in a comment line, and ``MANIFEST.txt`` lists every file with
 its size and MD5.
+
+Release 1.2's views of ``vsb_top`` are written from the ECO'd top, which is
+release 1.1's routed top with the writer's burst end changed by a functional
+ECO (see the specification's section Changes after release 1.1). Its
+outline, pins, power grid, clock tree and tiles are those of release 1.1, and
+the tile's views are release 1.1's. The figures in these notes are release
+1.1's, from the runs that they name. The ECO'd top of run r20 gives the same
+slack in every mode at every corner, the same clock insertion and skew, power
+within 0.02 mW and the same drop to 0.001 points, so they hold for release
+1.2 too.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,9 @@ record per batch through an AXI4 write master clocked by ``fabric_clk``.
 This document gives everything that is seen at the ports, with the packet
 and record formats and the outcome wherever two requests meet on one address
 or resource. The internal tile port list is at the end, because the tile is a
-hardened block with its own views.
+hardened block with its own views. It describes release 1.2, which differs
+from release 1.1 at the ports only in where a write burst ends (see
+`Bursts`_).
 
 Top ports
 ---------
@@ -76,7 +78,7 @@ last flop of each chain once the chains are stitched in layout.
      - out
      - 8
      - fabric
-     - beats minus one, 0 to 15
+     - beats minus one, 0 to 7 (0 to 15 in release 1.1)
    * - ``axi_awsize``
      - out
      - 3
@@ -314,21 +316,62 @@ starts at the beat after the last one.
 Bursts
 ~~~~~~
 
-A record is written in INCR bursts of 1 to 16 beats. A burst ends at its
-16th beat, at a 4 KB boundary (and so at the ring's end) or at the record's
-last beat, whichever comes first. Bursts are issued in address order, and the
-write data of a burst follows its address in order. Every burst's data is
-complete inside the binner before its address is issued, so the beats of a
-burst are offered in consecutive cycles and ``axi_wvalid`` stays high from the
-first beat to the last, except when the fabric reset cuts the burst. At most 8
-bursts wait for their responses at once. The interconnect is reset with
-``fabric_rst_n``, so no response to a burst issued before a fabric reset
-arrives after it.
+A record is written in INCR bursts of 1 to 8 beats, and no burst crosses a
+128-byte boundary. A burst ends at the beat whose address has bits 6:4 all
+ones or at the record's last beat, whichever comes first, so every burst
+starts at a 128-byte boundary or at the record's first beat. The ring's base
+is 4 KB aligned and its size is a whole number of pages, so the 4 KB
+boundaries and the ring's end are 128-byte boundaries too, and no burst
+crosses them. A record of 260 beats, the largest, is written in 33 or 34
+bursts.
+
+Bursts are issued in address order, and the write data of a burst follows its
+address in order. Every burst's data is complete inside the binner before its
+address is issued, so the beats of a burst are offered in consecutive cycles
+and ``axi_wvalid`` stays high from the first beat to the last, except when the
+fabric reset cuts the burst. At most 8 bursts wait for their responses at
+once. The interconnect is reset with ``fabric_rst_n``, so no response to a
+burst issued before a fabric reset arrives after it.
 
 A burst waits for its response from its address handshake to its response
 handshake. A response other than OKAY (EXOKAY included, since no exclusive
 access is made) sets ``status_axi_error`` within four fabric cycles and, if it
-is the first, ``status_axi_bresp``. The burst is not repeated and the records go on.
+is the first, ``status_axi_bresp``. The burst is not repeated and the records
+go on.
+
+The output keeps pace with one primitive a core cycle on batches of small
+primitives (64 primitives with a record of 44 beats) while the response to
+every burst comes within 50 fabric cycles of the burst's last beat, that is,
+while ``axi_bvalid`` for the burst rises no more than 50 cycles after the
+cycle that follows the last beat's handshake. A later response holds the
+burst in the limit of 8 for longer, which slows the output and, through it,
+the input stream. The bound is derived in *Specification of the
+visibility-stream binner*, section Output rate.
+
+Release 1.1 differed at the ports only in its bursts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - last beat of a burst
+     - its 16th beat, the last beat before a 4 KB boundary or the record's
+       last beat
+     - the last beat before a 128-byte boundary or the record's last beat
+   * - beats in a burst
+     - 1 to 16
+     - 1 to 8
+   * - bursts in a record of 260 beats
+     - 17 or 18
+     - 33 or 34
+   * - bursts waiting for their responses
+     - at most 8, up to 128 beats
+     - at most 8, up to 64 beats
+   * - latest response at which small primitives keep one a core cycle
+     - about 112 fabric cycles
+     - 50 fabric cycles
 
 Resets
 ------

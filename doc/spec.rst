@@ -435,13 +435,17 @@ Writer
 The writer holds the ring: a valid flag, the base in 4 KB pages, the size in
 pages and the write pointer in pages and beats. A ring pulse from
 ``top_input`` sets the ring and moves the write pointer to its base. The
-writer passes each beat of a record to the CDC FIFO and closes a burst at its
-sixteenth beat, at a 4 KB boundary or at the record's last beat. Bursts
-therefore follow one another in address order without alignment to 256 bytes.
-The ring's end is a 4 KB boundary, so no burst crosses it, and a record that
-reaches the end continues at the base. The burst's header (address and length)
-is pushed one cycle after its last beat, at the edge at which the CDC FIFO
-commits the burst's beats.
+writer passes each beat of a record to the CDC FIFO and closes a burst at the
+last beat of a 128-byte line (``page_beat[2:0]`` all ones) or at the record's
+last beat. A burst therefore starts at a line start or at the record's first
+beat and holds 1 to 8 beats. ``burst_count`` counts the beats of the open
+burst and gives the header's length, and the burst end does not read it. The
+ring's end is a 4 KB boundary and therefore a line end, so no burst crosses
+it, and a record that reaches the end continues at the base. The burst's
+header (address and length) is pushed one cycle after its last beat, at the
+edge at which the CDC FIFO commits the burst's beats. Release 1.1 closed a
+burst at its sixteenth beat, at a 4 KB boundary or at the record's last beat
+(see `Changes after release 1.1`_).
 
 With no ring set, a record's beats are taken and dropped. The writer reports a
 record as formed once the header of its last burst has been pushed, or once
@@ -525,6 +529,53 @@ within about three fabric cycles of its header's push, and the core regains
 a burst's space a few core cycles after the burst's last beat is accepted.
 A tile can finish one more batch while the previous one drains, so a longer
 drain stalls the tiles only when it outlasts a whole batch.
+
+Slow write responses bound the rate through the AXI master's limit of 8
+bursts waiting for their responses. A burst whose header is taken in fabric
+cycle 0 has its address accepted and its first beat fetched in cycle 1, its L
+beats on AXI in cycles 2 to L + 1, and its response at the earliest in cycle
+L + 2. With the response d cycles later than that, the count of waiting
+bursts falls at the end of cycle L + d + 2, and the freed place takes the next
+header in cycle L + d + 3. With AXI otherwise always ready, the 8 places carry
+at most 8 L / (L + d + 3) beats a fabric cycle, where L is the bursts' mean
+length. The record of 44 beats needs 44 / 48.7 = 0.903 beat a cycle, which
+holds while d is at most L (8 / 0.903 - 1) - 3 = 7.86 L - 3.
+
+Because release 1.2 ends a burst at every line end, a record of 44 beats is
+six bursts when it starts in the first five beats of a line and seven when it
+starts in the last three. The small run's records are 4 or 44 beats long from
+a page-aligned base, so every one starts on a 64-byte boundary and a 44-beat
+record is six bursts. Records that start elsewhere in a line alternate six
+and seven bursts, because each moves the start by half a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, records of 44 beats
+     - bursts a record
+     - mean burst L
+     - largest d
+   * - 1.1
+     - 3 (16, 16 and 12 beats)
+     - 14.7
+     - about 112
+   * - 1.2, starting on 64-byte boundaries
+     - 6
+     - 7.3
+     - about 54
+   * - 1.2, starting elsewhere
+     - 6.5 on average
+     - 6.8
+     - about 50
+
+In release 1.1 a 4 KB boundary inside a record also cut a burst, which lowers
+its figure over a long stream of records to about 108. In release 1.2 every
+page end is a line end and cuts no extra burst. The interface states the
+rate for responses within 50 fabric cycles, the lower of release 1.2's two
+figures. Past the bound the rate falls as the expression gives. At d = 80
+with six bursts a record the output carries 8 x 7.3 / 90.3 = 0.65 beat a
+cycle, so the small batches pass at 0.65 / 0.903 of one primitive a cycle,
+about 720 per 1000 core cycles.
 
 Clocks and modes
 ----------------
@@ -1185,3 +1236,98 @@ below as measured on the RTL of commit 7d583ab.
    * - random
      - Random traffic mixes every packet kind, and one tile finishes two
        batches before another finishes one.
+
+Changes after release 1.1
+-------------------------
+
+Release 1.2 ends every write burst at the end of a 128-byte line, so that no
+burst crosses one, and changes nothing else at the ports (*Interface of the
+visibility-stream binner*, section Bursts). The tiles, the banks, the power
+grid, the clock tree and the pins of release 1.1 are signed off and the change
+needs none of them, so it is made as a functional ECO on the routed top. The
+RTL and scripts of release 1.1 stay as they are, and the RTL change is a patch
+that is applied to a copy of them.
+
+Only ``top_writer`` changes:
+
+* A burst ends at the record's last beat or at the last beat of a line
+  (``page_beat[2:0]`` all ones), and at nothing else. No term on the value of
+  ``burst_count`` remains in the burst end. The ECO'd netlist must give the
+  patched RTL's next state for every register value, reachable or not,
+  because the sign-off's equivalence checks compare register by register, and
+  a leftover term would end a burst from a counter value that the patched
+  RTL never reaches.
+* The 4 KB decode of ``page_beat`` (all ones) stays, for the page step of the
+  write pointer.
+* ``burst_count`` keeps its four bits and every register keeps its name, so
+  the scan chains of release 1.1 stay as stitched. The counter and
+  ``hdr_len`` now reach at most 7.
+
+The AXI master keeps its limit of 8 bursts waiting for their responses, so
+that the change stays inside the writer. The limit bounds the response time
+for which the output rate is held (see `Output rate`_). A limit of 16 would
+hold it for responses up to about 120 fabric cycles on records of six
+bursts, above release 1.1's figure, but adds 35 registers to the AXI master
+(32 bits of stored burst lengths, one bit on each of its two length-queue
+pointers and one on the count of waiting bursts), with new clock tree sinks
+and scan cells. That is left as a larger change than this ECO.
+
+The ECO script (``flow/top/eco_burst.tcl``) runs on release 1.1's routed
+database, which make still builds from the frozen scripts. It finds the cells
+to change by query, from the writer's registers, and checks their function
+from their pins before it changes anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1 cell
+     - found as
+     - release 1.2
+   * - OR4 decode of ``burst_count`` = 15
+     - the one gate that reads all four counter bits
+     - removed
+   * - OA332 burst-end gate, low when a pushed beat ends a burst
+     - the decode's only load; its three OR groups share the inverted push
+     - AO21 on the same site: inverted push, or inverted record end with no
+       line end
+   * - none
+     - inputs are the inverted outputs of ``page_beat[2:0]``
+     - OR3 line-end decode on the decode's site
+   * - AO32 that sets ``burst_count[3]``
+     - the driver of bit 3's data pin
+     - keeps its site; its keep term now comes from a new OA31
+   * - none
+     - inputs are the keep term, bits 3 and 2 and the inverted carry from bits
+       0 and 1
+     - OA31 on the nearest fill run, whose fill cells give way
+
+The fifth row is not in the RTL change. Synthesis of release 1.1 set bit 3 as
+bit 3 or the carry into it, not bit 3 exclusive-or the carry, because at a
+count of 15 the old burst end cleared the counter anyway. The patched RTL lets
+15 count on to 0 when no line ends, so bit 3 must fall there, and the OA31
+takes the keep term away from bit 3's gate exactly when bits 3 to 0 are all
+ones and a beat is pushed. No reachable state has a count above 7, but the
+register-by-register comparison covers every value (R21 of the design review).
+A proof with registers paired one to one found the difference on the first
+ECO netlist.
+
+The new gates go onto the removed gates' sites or onto fill sites, so no other
+cell moves. The nets whose pins change keep their wires, and the incremental
+global route and the detailed router mend them round the changed pins, on M1
+to M4. The script then fills the rest of the freed sites, extracts, and writes
+the database, DEF, netlist, SPEF and GDS, from which the hand-off views of
+release 1.2 are written.
+
+The ECO'd top (run r20) adds three cells and removes two, moves none, and
+changes 17 nets, on M1 to M4. Its paths through the new gates keep at least
+202 ps of setup slack at the slow corner and 62 ps of hold slack at the fast
+one, and the top's slack, clock figures, power (121.6 mW) and static drop
+(1.64% on VDD and 1.58% on VSS) are those of release 1.1.
+
+The release 1.2 bench also makes the small run with every response 50 fabric
+cycles later than the earliest that AXI allows. It reports
+``prims_per_kcycle_response50``, which must be at least 950 on the patched
+RTL and on the ECO'd netlist. The ECO has a sign-off configuration of its own
+with the same limits as release 1.1, whose frozen check holds what the ECO
+leaves alone to release 1.1's database. The ECO'd netlist is also proved
+equal to the patched RTL by the project's own equivalence proof.
