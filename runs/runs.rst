@@ -171,6 +171,27 @@ commit is the one whose files made the run.
      - 0
      - 0
      - 5,523 (top), 2,852 (tile)
+   * - r19
+     - top
+     - 5cbc7d9 to e2374dc
+     - release 1.2's ECO on r18's routed top, sign-off of the ECO'd top
+     - +57.8
+     - 0
+     - +1.8
+     - 0 (incremental)
+     - 0
+     - 5,523
+   * - r20
+     - both
+     - e7a6913
+     - make signoff from a clean checkout, release 1.2 (release 1.1's top
+       and the ECO'd top)
+     - +57.8 (both tops), +32.3 (tile)
+     - 0
+     - +1.8 (both tops), +8.6 (tile)
+     - 0
+     - 0
+     - 5,523 (both tops), 2,852 (tile)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the

@@ -34,3 +34,22 @@ vsb_top,setup_slack_ns,0.057776
 vsb_top,synth_cells,23693
 vsb_top,timed_endpoints,60804
 vsb_top,wire_length_um,604801
+vsb_top-eco,bench_bin_tests_per_kcycle,1000
+vsb_top-eco,bench_cycles,5514
+vsb_top-eco,bench_prims_per_kcycle,1000
+vsb_top-eco,bench_prims_per_kcycle_response50,1000
+vsb_top-eco,bench_steady_end_ns,3740
+vsb_top-eco,bench_steady_start_ns,328
+vsb_top-eco,cell_area_um2,5523.04
+vsb_top-eco,core_area_um2,76338.5
+vsb_top-eco,die_area_um2,76905.9
+vsb_top-eco,excepted_endpoints,1934
+vsb_top-eco,exceptions,30
+vsb_top-eco,hold_slack_ns,0.001801
+vsb_top-eco,max_delays_ns,0.952
+vsb_top-eco,period_ns,0.952
+vsb_top-eco,power_mw,121.603
+vsb_top-eco,setup_slack_ns,0.057776
+vsb_top-eco,synth_cells,23700
+vsb_top-eco,timed_endpoints,60804
+vsb_top-eco,wire_length_um,604814
