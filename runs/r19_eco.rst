@@ -1,5 +1,5 @@
 r19: the burst-end ECO on release 1.1's routed top
-=================================================
+==================================================
 
 Release 1.2 ends every write burst at a 128-byte line end or at the record's
 last beat. The change was made as a functional ECO on release 1.1's routed top
