@@ -4,11 +4,18 @@ if {$top ni {vsb_tile vsb_top} || $out eq ""} {
 }
 file mkdir $out
 set platform /opt/orfs/flow/platforms/asap7
+set grade [expr {[info exists ::env(VSB_GRADE)] && $::env(VSB_GRADE) ne "" ? $::env(VSB_GRADE) : 1050}]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/vsb_tile"}]
 
 # slow corner, low and regular Vt
-# SLVT is left out. The specification caps it at 28% of cells, and the tile meets its
-# period at placement without it.
-foreach vt {L R} {
+# At 1.05 GHz SLVT is left out. The specification caps it at 28% of cells, and the tile
+# meets its period at placement without it.
+set vts {L R}
+if {$grade eq "1150"} {
+    set vts {L R SL}
+}
+foreach vt $vts {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_SS_*.lib*]
     }
@@ -29,9 +36,9 @@ if {$top eq "vsb_top"} {
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
     read_lef $platform/lef/fakeregfile_64x64.lef
     read_lef $platform/lef/fakeregfile_128x64.lef
-    if {[file exists build/vsb_tile/vsb_tile_SS.lib]} {
-        read_liberty build/vsb_tile/vsb_tile_SS.lib
-        read_lef build/vsb_tile/vsb_tile.lef
+    if {[file exists $tile_build/vsb_tile_SS.lib]} {
+        read_liberty $tile_build/vsb_tile_SS.lib
+        read_lef $tile_build/vsb_tile.lef
     }
     read_rtl -blackbox vsb_tile
 }
@@ -40,7 +47,7 @@ if {$top eq "vsb_top"} {
 if {$queue_depth ne ""} {
     read_rtl -define VSB_QUEUE_DEPTH=$queue_depth
 }
-read_rtl -top $top [glob rtl/*.sv]
+read_rtl -top $top [glob $rtl_dir/*.sv]
 
 # registers as written
 # The sign-off rtl check pairs every register of the source with a flop, so none is

@@ -6,25 +6,28 @@ SIMULATE = poppy sim
 PROVE = eqcheck --config
 
 # synthesis of either level; QUEUE_DEPTH empty keeps the package's value
-# each level's synthesis waits on its own RTL only
+# Each level's synthesis waits on its own RTL only. A grade's copy of the sources is
+# made first, and synthesis reads RTL_DIR.
 RTL_vsb_tile := rtl/vsb_pkg.sv rtl/vsb_clock_gate.sv $(wildcard rtl/tile_*.sv) rtl/vsb_tile.sv
 RTL_vsb_top := $(wildcard rtl/*.sv)
-.SECONDEXPANSION:
-build/%/synth.v: $$(call stamp,tools/synth.tcl constraints/%.sdc $$(RTL_$$*))
+SDC_COMMON := constraints/vsb_grade.tcl
+$(TILE)/synth.v: $(call stamp,tools/synth.tcl constraints/vsb_tile.sdc $(SDC_COMMON) $(RTL_vsb_tile) $(SOURCE_PATCHES)) | $(GRADE_SOURCES)
 	mkdir -p $(@D)
-	$(SYNTHESIZE) $* $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
+	$(SYNTHESIZE) vsb_tile $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
+$(TOP)/synth.v: $(call stamp,tools/synth.tcl constraints/vsb_top.sdc $(SDC_COMMON) $(RTL_vsb_top) $(SOURCE_PATCHES)) | $(GRADE_SOURCES)
+	mkdir -p $(@D)
+	$(SYNTHESIZE) vsb_top $(@D) $(QUEUE_DEPTH) > $(@D)/synth.log 2>&1
 
 # tile layout through placement, one session a stage
-TILE := build/vsb_tile
 TILE_LAYOUT = BUILD=$(TILE) THREADS=$(THREADS) $(LAYOUT)
-TILE_COMMON := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
+TILE_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/setup.tcl
 
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(call stamp,flow/tile/floorplan.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1
 $(TILE)/scan_swap.odb: $(TILE)/floorplan.odb $(call stamp,flow/tile/scan_swap.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/scan_swap.tcl > $(TILE)/scan_swap.log 2>&1
-$(TILE)/pins.odb: $(TILE)/scan_swap.odb $(call stamp,flow/tile/pins.tcl $(TILE_COMMON))
-	$(TILE_LAYOUT) flow/tile/pins.tcl > $(TILE)/pins.log 2>&1
+$(TILE)/pins.odb: $(TILE)/scan_swap.odb $(TILE_PIN_SOURCE) $(call stamp,flow/tile/pins.tcl flow/common/copy_pins.tcl $(TILE_COMMON))
+	PIN_SOURCE=$(TILE_PIN_SOURCE) $(TILE_LAYOUT) flow/tile/pins.tcl > $(TILE)/pins.log 2>&1
 $(TILE)/taps.odb: $(TILE)/pins.odb $(call stamp,flow/tile/taps.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/taps.tcl > $(TILE)/taps.log 2>&1
 $(TILE)/grid.odb: $(TILE)/taps.odb $(call stamp,flow/tile/grid.tcl $(TILE_COMMON))
@@ -37,13 +40,13 @@ $(TILE)/placed.odb: $(TILE)/scan_stitch.odb $(call stamp,flow/tile/place_repair.
 	$(TILE_LAYOUT) flow/tile/place_repair.tcl > $(TILE)/place_repair.log 2>&1
 
 # reports of a stage in one mode, e.g. build/vsb_tile/placed_func.rpt
-$(TILE)/%_func.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl)
+$(TILE)/%_func.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl $(SDC_COMMON))
 	STAGE=$* VSB_MODE=func $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
-$(TILE)/%_shift.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl)
+$(TILE)/%_shift.rpt: $(TILE)/%.odb $(call stamp,flow/tile/report.tcl flow/tile/settings.tcl flow/common/reports.tcl $(SDC_COMMON))
 	STAGE=$* VSB_MODE=shift $(TILE_LAYOUT) flow/tile/report.tcl > $@ 2>&1
 
 # tile layout from the clock tree to the stream, one session a stage
-TILE_TAIL := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/tile/settings.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc
+TILE_TAIL := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/tile/settings.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc
 
 $(TILE)/cts.odb: $(TILE)/placed.odb $(call stamp,flow/tile/cts.tcl $(TILE_TAIL))
 	$(TILE_LAYOUT) flow/tile/cts.tcl > $(TILE)/cts.log 2>&1
@@ -55,11 +58,11 @@ $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/fi
 	$(TILE_LAYOUT) flow/tile/finish.tcl > $(TILE)/finish.log 2>&1
 
 # timing views of the routed tile for the top, one corner a session
-$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+$(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib &: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc constraints/vsb_tile.sdc $(SDC_COMMON))
 	STAGE=final CORNER=SS $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_SS.log 2>&1
-$(TILE)/vsb_tile_FF.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+$(TILE)/vsb_tile_FF.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc constraints/vsb_tile.sdc $(SDC_COMMON))
 	STAGE=final CORNER=FF $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_FF.log 2>&1
-$(TILE)/vsb_tile_TT.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc)
+$(TILE)/vsb_tile_TT.lib: $(TILE)/final.odb $(call stamp,flow/tile/abstract.tcl constraints/vsb_tile_views.sdc constraints/vsb_tile.sdc $(SDC_COMMON))
 	STAGE=final CORNER=TT $(TILE_LAYOUT) flow/tile/abstract.tcl > $(TILE)/abstract_TT.log 2>&1
 
 # equivalence of the placed tile with the RTL, scan held off
@@ -67,9 +70,8 @@ $(TILE)/placed_proof.log: $(TILE)/placed.odb $(call stamp,tools/prove.sh $(wildc
 	THREADS=$(THREADS) tools/prove.sh vsb_tile $(TILE)/placed.v $(TILE)/proof > $@ 2>&1
 
 # top layout through placement, on the tile's views
-TOP := build/vsb_top
 TOP_LAYOUT = BUILD=$(TOP) THREADS=$(THREADS) $(LAYOUT)
-TOP_COMMON := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
+TOP_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
 TILE_VIEWS := $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib
 
 $(TOP)/synth.v: $(TILE_VIEWS)
@@ -77,8 +79,8 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE_VIEWS) $(call stamp,rtl/vsb_top.sv f
 	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1
 $(TOP)/scan_swap.odb: $(TOP)/floorplan.odb $(call stamp,flow/top/scan_swap.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/scan_swap.tcl > $(TOP)/scan_swap.log 2>&1
-$(TOP)/pins.odb: $(TOP)/scan_swap.odb $(call stamp,flow/top/pins.tcl $(TOP_COMMON))
-	$(TOP_LAYOUT) flow/top/pins.tcl > $(TOP)/pins.log 2>&1
+$(TOP)/pins.odb: $(TOP)/scan_swap.odb $(TOP_PIN_SOURCE) $(call stamp,flow/top/pins.tcl flow/common/copy_pins.tcl $(TOP_COMMON))
+	PIN_SOURCE=$(TOP_PIN_SOURCE) $(TOP_LAYOUT) flow/top/pins.tcl > $(TOP)/pins.log 2>&1
 $(TOP)/taps.odb: $(TOP)/pins.odb $(call stamp,flow/top/taps.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/taps.tcl > $(TOP)/taps.log 2>&1
 $(TOP)/grid.odb: $(TOP)/taps.odb $(call stamp,flow/top/grid.tcl $(TOP_COMMON))
@@ -90,11 +92,11 @@ $(TOP)/scan_stitch.odb: $(TOP)/global_place.odb $(call stamp,flow/top/scan_stitc
 $(TOP)/placed.odb: $(TOP)/scan_stitch.odb $(call stamp,flow/top/place_repair.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc)
 	$(TOP_LAYOUT) flow/top/place_repair.tcl > $(TOP)/place_repair.log 2>&1
 
-$(TOP)/%_func.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
+$(TOP)/%_func.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl $(SDC_COMMON))
 	STAGE=$* VSB_MODE=func $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
-$(TOP)/%_shift.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
+$(TOP)/%_shift.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl $(SDC_COMMON))
 	STAGE=$* VSB_MODE=shift $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
-$(TOP)/%_mbist.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl)
+$(TOP)/%_mbist.rpt: $(TOP)/%.odb $(call stamp,flow/top/report.tcl flow/top/settings.tcl flow/common/reports.tcl $(SDC_COMMON))
 	STAGE=$* VSB_MODE=mbist $(TOP_LAYOUT) flow/top/report.tcl > $@ 2>&1
 
 # own checks: simulator command for the harnesses, timer for the timing scripts, and
@@ -108,7 +110,7 @@ $(CELL_MODELS):
 	gatesyn models $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib $(firstword $(sort $(wildcard $(KIT_NLDM)/asap7sc7p5t_$(family)_$(vt)VT_TT_*.lib*))))) -o $@ > $(@D)/cell_models.log 2>&1
 
 # top layout from the clock tree to the stream, one session a stage, on the routed tile
-TOP_TAIL := flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
+TOP_TAIL := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
 TILE_ROUTED := $(TILE_VIEWS) $(TILE)/vsb_tile_FF.lib
 
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TILE_ROUTED) $(call stamp,flow/top/cts.tcl flow/top/test_mode_tree.tcl flow/top/bank_clocks.tcl $(TOP_TAIL))
@@ -121,13 +123,14 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.s
 	$(TOP_LAYOUT) flow/top/finish.tcl > $(TOP)/finish.log 2>&1
 
 # hand-off views of the routed top, one corner a session
-$(TOP)/vsb_top.lef $(TOP)/vsb_top_SS.lib &: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(TOP)/vsb_top.lef $(TOP)/vsb_top_SS.lib &: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=SS $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_SS.log 2>&1
-$(TOP)/vsb_top_TT.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(TOP)/vsb_top_TT.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=TT $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_TT.log 2>&1
-$(TOP)/vsb_top_FF.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(TOP)/vsb_top_FF.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=FF $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_FF.log 2>&1
 
+ifeq ($(GRADE),1050)
 # release 1.2: the ECO on release 1.1's routed top, synthesis of the patched sources for
 # the sign-off's equivalence check, the proof of the ECO'd top against them, and its views
 # Synthesis and the proof read rtl/ and model/ from the patched copy, so they run there,
@@ -136,7 +139,7 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.s
 	mkdir -p $(ECO)
 	START=$(TOP)/final.odb BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/eco_burst.tcl > $(ECO)/eco_burst.log 2>&1
 
-$(ECO)/synth.v: $(ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc)
+$(ECO)/synth.v: $(ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc $(SDC_COMMON))
 	mkdir -p $(ECO_SRC)/build
 	ln -sfn $(CURDIR)/constraints $(ECO_SRC)/constraints
 	ln -sfn $(CURDIR)/$(TILE) $(ECO_SRC)/$(TILE)
@@ -148,9 +151,10 @@ $(ECO)/proof.log: $(ECO)/final.v $(ECO_SRC)/design.json $(call stamp,tools/prove
 	cd $(ECO_SRC) && THREADS=$(THREADS) $(CURDIR)/tools/prove.sh vsb_top $(CURDIR)/$(ECO)/final.v $(CURDIR)/$(ECO)/proof > $(CURDIR)/$@.new 2>&1
 	mv $@.new $@
 
-$(ECO)/vsb_top.lef $(ECO)/vsb_top_SS.lib &: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(ECO)/vsb_top.lef $(ECO)/vsb_top_SS.lib &: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=SS BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_SS.log 2>&1
-$(ECO)/vsb_top_TT.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(ECO)/vsb_top_TT.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=TT BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_TT.log 2>&1
-$(ECO)/vsb_top_FF.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc)
+$(ECO)/vsb_top_FF.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=FF BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_FF.log 2>&1
+endif
