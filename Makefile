@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff all sim eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff all sim grade-handoff grade-src grade-sim late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
@@ -27,11 +27,38 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# speed grade
+# GRADE=1050 builds release 1.2 under build/. GRADE=1150 builds the 1.15 GHz grade under
+# build/1150 from a copy of release 1.2's sources with the grade's bench patch.
+GRADE ?= 1050
+export VSB_GRADE := $(GRADE)
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_RUNS := +test=late_start
+ifeq ($(GRADE),1050)
+GRADE_BUILD := build
+RTL_DIR := rtl
+GRADE_SOURCES :=
+SOURCE_PATCHES :=
+TILE_PIN_SOURCE :=
+TOP_PIN_SOURCE :=
+else
+GRADE_BUILD := build/$(GRADE)
+GRADE_SRC := $(GRADE_BUILD)/src
+RTL_DIR := $(GRADE_SRC)/rtl
+GRADE_SOURCES := $(GRADE_SRC)/design.json
+SOURCE_PATCHES := $(ECO_PATCHES)
+TILE_PIN_SOURCE := build/vsb_tile/pins.def
+TOP_PIN_SOURCE := build/vsb_top/pins.def
+endif
+TILE := $(GRADE_BUILD)/vsb_tile
+TOP := $(GRADE_BUILD)/vsb_top
+TOP_FINAL := $(if $(filter 1050,$(GRADE)),$(ECO),$(TOP))
+export TILE_BUILD := $(TILE)
+export RTL_DIR
+
 include tools/tools.mk
 include tools/handoff.mk
 
-TILE := build/vsb_tile
-TOP := build/vsb_top
 KIT := /opt/orfs/flow/platforms/asap7
 
 # one bench run in the project's simulator
@@ -59,7 +86,7 @@ top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TO
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode
 # Each file and the manifest name the run (RUN) and the commit that made them. The top's
-# are release 1.2's, from the ECO'd top.
+# views of the 1.05 GHz grade are release 1.2's, from the ECO'd top.
 RUN ?= local
 BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
@@ -68,12 +95,12 @@ $(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/fina
 	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TILE)/final.gds \
 		--lef $(TILE)/vsb_tile.lef --liberty '$(TILE)/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v \
 		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)'
-$(HANDOFF)/vsb_top/MANIFEST.txt: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/vsb_top.lef \
-		$(ECO)/vsb_top_SS.lib $(ECO)/vsb_top_TT.lib $(ECO)/vsb_top_FF.lib $(TILE_ROUTED) \
+$(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v $(TOP_FINAL)/final.spef $(TOP_FINAL)/vsb_top.lef \
+		$(TOP_FINAL)/vsb_top_SS.lib $(TOP_FINAL)/vsb_top_TT.lib $(TOP_FINAL)/vsb_top_FF.lib $(TILE_ROUTED) \
 		$(TOP_MODES:%=$(HANDOFF)/work/vsb_top_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
-	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(ECO)/final.gds \
-		--lef $(ECO)/vsb_top.lef --liberty '$(ECO)/vsb_top_{corner}.lib' --netlist $(ECO)/final.v \
-		--spef $(ECO)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
+	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(TOP_FINAL)/final.gds \
+		--lef $(TOP_FINAL)/vsb_top.lef --liberty '$(TOP_FINAL)/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v \
+		--spef $(TOP_FINAL)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
 		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)'
 
 # the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
@@ -84,8 +111,8 @@ check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
 		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
 		--build build/checks/views_tile | tee build/checks/views_tile.log
-	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(ECO)/final.def \
-		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(ECO)/final.v --spef $(ECO)/final.spef \
+	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(TOP_FINAL)/final.def \
+		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v --spef $(TOP_FINAL)/final.spef \
 		--sdc constraints/vsb_top_views.sdc --libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
 		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
 		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
@@ -142,9 +169,11 @@ check-selftest: $(CELL_MODELS)
 ci:
 	bash scripts/ci.sh
 
-# every level from the RTL to GDS and the ECO on the top, then the sign-off command and
-# the own checks
-signoff: handoff $(CELL_MODELS) $(ECO)/synth.v
+# every level of both grades from the RTL to GDS and the ECO on the 1.05 GHz grade's top,
+# then the sign-off command and the own checks
+# The 1.15 GHz grade copies its pins from the 1.05 GHz grade's layouts, and with -j2 the
+# two grades build side by side.
+signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
 	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
 
 # the patched copy
@@ -157,6 +186,35 @@ $(ECO_SRC)/design.json: $(call stamp,design.json $(ECO_PATCHES) $(wildcard rtl/*
 	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	sed -i -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f
+
+# hand-off views of the 1.15 GHz grade
+grade-handoff: $(TILE)/pins.odb $(TOP)/pins.odb
+	$(MAKE) --no-print-directory GRADE=1150 handoff
+
+# the speed grade's copy of release 1.2's sources, with its added bench run
+grade-src: $(GRADE_SOURCES)
+ifneq ($(GRADE),1050)
+$(GRADE_SRC)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(ECO_PATCHES) $(GRADE_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	python3 scripts/grade_sources.py --grade $(GRADE) --out $(GRADE_SRC) $(ECO_PATCHES:%=--patch %) $(GRADE_PATCHES:%=--patch %) $(GRADE_RUNS:%=--run %)
+endif
+
+# bench runs of the grade's sources
+# grade-sim runs one at the grade's core period. late-start is the grade's added run at
+# the response bound that the grade states, late-start-bad the same run with responses
+# past it, which must fail, and late-start-1050 the run at the 1.05 GHz grade's period
+# and bound.
+GRADE_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_periods" { gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) if ($$i == "$(GRADE)") print $$(i + 1) / 1000 }' constraints/vsb_grade.tcl)
+grade-sim: $(GRADE_SOURCES)
+	mkdir -p build/sim
+	$(SIMULATE) -f $(GRADE_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) +period_ns=$(GRADE_PERIOD_NS) | tee build/sim/grade$(GRADE)_$(TEST).log
+	grep -q '^BENCH PASS' build/sim/grade$(GRADE)_$(TEST).log
+late-start:
+	$(MAKE) --no-print-directory GRADE=1150 grade-sim TEST=late_start PLUSARGS=+response_delay=44
+late-start-bad:
+	! $(MAKE) --no-print-directory GRADE=1150 grade-sim TEST=late_start PLUSARGS=+response_delay=50
+	grep -q "BENCH FAIL: late_start: .* responses 50 cycles late, fewer than 950" build/sim/grade1150_late_start.log
+late-start-1050:
+	$(MAKE) --no-print-directory GRADE=1150 grade-sim TEST=late_start PLUSARGS=+response_delay=50 GRADE_PERIOD_NS=0.952
 
 # one bench run of release 1.2's sources
 eco-sim: $(ECO_SRC)/design.json

@@ -5,10 +5,11 @@ if {$mode ni {func shift layout}} {
 }
 
 # core clock
+source constraints/vsb_grade.tcl
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 952
+    set period $core_grade_period
 }
 create_clock -name core_clk -period $period -waveform [list 0 [expr {$period / 2}]] [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -46,7 +47,8 @@ set outside [at_mean_arrival core_clk]
 # The broadcast register and the credit counters stand in the middle of the spine, up to
 # 180 um from a tile pin. At the slow corner its clock-to-output (110 ps) and 180 um of
 # repeated M5 (0.8 ps/um, 145 ps) come to 255 ps, so 400 ps leaves the spine 145 ps for
-# the fan-out to eight tiles, and the tile 952 - 30 - 400 = 522 ps to its first register.
+# the fan-out to eight tiles, and the tile one period less 430 ps to its first register
+# (522 ps at 1.05 GHz, 439 ps at 1.15 GHz).
 set spine_inputs [get_ports {bcast_valid bcast_data* drain_free core_rst_n tile_id* test_mode scan_en scan_in*}]
 set spine_outputs [get_ports {bcast_credit batch_done occ_mask* scan_out*}]
 

@@ -5,10 +5,11 @@ if {$mode ni {func shift mbist layout}} {
 }
 
 # core clock
+source constraints/vsb_grade.tcl
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 952
+    set core_period $core_grade_period
 }
 create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -76,9 +77,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # resets
 # The reset ports are asynchronous and reach only the clear pins of the reset synchronisers,
 # which resolve the release. Their arrival is bounded to one core period and removal is not checked.
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -async_pins]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -async_pins]
-set_max_delay 952 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports fabric_rst_n] -to [all_registers -async_pins]
 
 # reset bypass
@@ -109,25 +110,25 @@ if {$mode ne "shift"} {
 # output fifo, core to fabric
 # The header write pointer crosses in Gray code through a two-flop synchroniser, so only its skew
 # between bits matters. One core period bounds it, and hold is left to the synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *header_write_gray*] -to [get_cells *u_header_write_sync.sample*]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_cells *header_write_gray*] -to [get_cells *u_header_write_sync.sample*]
 set_false_path -hold -from [get_cells *header_write_gray*] -to [get_cells *u_header_write_sync.sample*]
 # Beat words are read in the fabric domain only after the synchronised header pointer shows their
 # burst, two fabric clocks after they were written, so their paths need only a bound of one core period.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *g_beat*word*] -to [get_clocks fabric_clk]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_cells *g_beat*word*] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_cells *g_beat*word*] -to [get_clocks fabric_clk]
 # Header words are read like beat words, behind the synchronised header pointer.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *g_header*word*] -to [get_clocks fabric_clk]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_cells *g_header*word*] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_cells *g_header*word*] -to [get_clocks fabric_clk]
 # The core reset state reaches the fabric side through a two-flop synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *u_core_state_sync.sample*]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *u_core_state_sync.sample*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_core_state_sync.sample*]
 
 # output fifo, fabric to core
 # The header completion pointer crosses in Gray code through a two-flop synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_cells *header_done_gray*] -to [get_cells *u_header_done_sync.sample*]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_cells *header_done_gray*] -to [get_cells *u_header_done_sync.sample*]
 set_false_path -hold -from [get_cells *header_done_gray*] -to [get_cells *u_header_done_sync.sample*]
 # The fabric reset state reaches the core side through a two-flop synchroniser.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_cells *u_fabric_state_sync.sample*]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_cells *u_fabric_state_sync.sample*]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_cells *u_fabric_state_sync.sample*]
 
 # scan enable during layout
@@ -143,7 +144,7 @@ if {$mode eq "layout"} {
 # period bounds it. In shift the clocks run in phase and the path stays timed.
 set lockups [get_cells -quiet *_lockup]
 if {$mode ne "shift" && [llength $lockups]} {
-    set_max_delay 952 -ignore_clock_latency -from $lockups
+    set_max_delay $core_grade_period -ignore_clock_latency -from $lockups
     set_false_path -hold -from $lockups
 }
 

@@ -74,6 +74,23 @@ step scan-shift scan_shift make check-scan
 step xprop xprop_check make check-xprop
 step own-checks-fail "" make check-selftest
 
+# the 1.15 GHz grade
+step grade-sources "" make GRADE=1150 grade-src
+step grade-function "" verdict build/ci/grade_function.log \
+    signoff run signoff/vsb_top_1150.toml --only lock,design,bench --out build/signoff/ci_top_1150
+step grade-late-start-bad "" make late-start-bad
+step grade-late-start-1050 late_start_1050 make late-start-1050
+step grade-tile-place "" make GRADE=1150 tile-place THREADS=8
+step grade-tile-views "" make GRADE=1150 views THREADS=8
+step grade-tile-equivalence "" make GRADE=1150 equiv-tile
+step grade-top-synthesis "" make GRADE=1150 build/1150/vsb_top/synth.v
+step grade-tile-early "" verdict build/ci/grade_tile_early.log \
+    signoff run signoff/vsb_tile_1150.toml --early build/1150/vsb_tile/placed.def --out build/signoff/ci_tile_1150_early
+step grade-top-early "" verdict build/ci/grade_top_early.log \
+    signoff run signoff/vsb_top_1150.toml --early build/1150/vsb_top/synth.v --out build/signoff/ci_top_1150_early
+step grade-floorplan check_floorplan_1150 make GRADE=1150 check-floorplan
+step grade-vt-share vt_share_1150 make GRADE=1150 check-vt
+
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi

@@ -52,7 +52,7 @@ if {[catch {
     set top_spef [setting TOP_SPEF]
     set tile_spef [setting TILE_SPEF]
     set sdc [setting SDC constraints/vsb_top.sdc]
-    set report [setting REPORT build/checks/clock_tree_$corner.txt]
+    set report [setting REPORT [setting REPORT_DIR build/checks]/clock_tree_$corner.txt]
     set ::env(VSB_MODE) [setting MODE func]
 
     # libraries of the corner

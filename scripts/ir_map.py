@@ -19,6 +19,11 @@ LEVELS = {
     "tile": {"design": "vsb_tile", "share_pct": 0.75, "bin": 1.0},
     "top": {"design": "vsb_top", "share_pct": 2.25, "bin": 4.0},
 }
+# the 1.15 GHz grade splits the limit as 0.6% for the tile and 2.4% for the top
+GRADE_SHARES = {
+    "1050": {"tile": 0.75, "top": 2.25},
+    "1150": {"tile": 0.6, "top": 2.4},
+}
 LIMIT_PCT = 3.0
 TILES = 8
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -444,7 +449,10 @@ def main():
     parser.add_argument("--run", required=True, help="the run as the table names it")
     parser.add_argument("--out", type=Path, default=Path("doc/ir"))
     parser.add_argument("--tile-run", type=Path, help="output folder of the tile's sign-off run, for the top")
+    parser.add_argument("--grade", choices=sorted(GRADE_SHARES), default="1050", help="speed grade, for the shares")
     arguments = parser.parse_args()
+    for name, share in GRADE_SHARES[arguments.grade].items():
+        LEVELS[name]["share_pct"] = share
 
     level = arguments.level
     run_dir = arguments.run_dir

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# runs the sign-off command on both levels and the project's own checks on the
-# built layouts, goes on after a failure, and ends with the count
+# runs the sign-off command on both levels of both speed grades and the project's own
+# checks on the built layouts, goes on after a failure, and ends with the count
 set -uo pipefail
 passed=0
 failed=0
@@ -36,46 +36,104 @@ verdict() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
-tile=build/vsb_tile
-top=build/eco
 kit_lef=/opt/orfs/flow/platforms/asap7/lef
 mkdir -p build/checks
 
-# The tile goes first: the top's run reads the tile's report, and counts the tile's power
-# only when the tile's GDS is the one that report was made from.
-check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
-check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
-check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record \
-    --out build/signoff/vsb_top_eco
+# the 1.05 GHz grade, release 1.2
+grade_1050() {
+    export VSB_GRADE=1050
+    tile=build/vsb_tile
+    top=build/eco
 
-# Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
-# ECO'd top. The ECO's own proof and the mutants of its changed line come first.
-check eco-proof eco_proof make --no-print-directory eco-proof
-check eco-mutants eco_mutants env "$CHECK_SIMULATE" python3 scripts/eco_mutants.py --source $top/src --build $top/mutants
+    # The tile goes first: the top's run reads the tile's report, and counts the tile's power
+    # only when the tile's GDS is the one that report was made from.
+    check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
+    check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
+    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record \
+        --out build/signoff/vsb_top_eco
 
-# The tile's utilization is the floorplan's, judged at placement: the routed tile's rows
-# are full of fillers.
-check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
-check floorplan-top check_floorplan python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
-check vt-share vt_share python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
-check scan-tile scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
-    --cell-models "$CELL_MODELS"
-check scan-top scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top --def $top/final.def \
-    --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
-    --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
-check xprop-netlist xprop_check env "$CHECK_SIMULATE" python3 scripts/xprop_check.py --netlist $top/final.v \
-    --netlist $tile/final.v --cell-models "$CELL_MODELS"
-check clock-tree clock_tree env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v TOP_SPEF=$top/final.spef \
-    TILE_SPEF=$tile/final.spef $CHECK_TIMER scripts/clock_tree.tcl
-check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
-    --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER"
+    # Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
+    # ECO'd top. The ECO's own proof and the mutants of its changed line come first.
+    check eco-proof eco_proof make --no-print-directory eco-proof
+    check eco-mutants eco_mutants env "$CHECK_SIMULATE" python3 scripts/eco_mutants.py --source $top/src --build $top/mutants
 
-run_name="make signoff, commit $(git rev-parse --short HEAD)"
-check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
-check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top_eco --tile-run build/signoff/vsb_tile \
-    --run "$run_name" --out build/checks/ir
-check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
-    --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
+    # The tile's utilization is the floorplan's, judged at placement: the routed tile's rows
+    # are full of fillers.
+    check floorplan-tile check_floorplan python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
+    check floorplan-top check_floorplan python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
+    check vt-share vt_share python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+    check scan-tile scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
+        --cell-models "$CELL_MODELS"
+    check scan-top scan_shift env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top --def $top/final.def \
+        --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
+        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
+    check xprop-netlist xprop_check env "$CHECK_SIMULATE" python3 scripts/xprop_check.py --netlist $top/final.v \
+        --netlist $tile/final.v --cell-models "$CELL_MODELS"
+    check clock-tree clock_tree env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v TOP_SPEF=$top/final.spef \
+        TILE_SPEF=$tile/final.spef $CHECK_TIMER scripts/clock_tree.tcl
+    check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
+        --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER"
+
+    run_name="make signoff, commit $(git rev-parse --short HEAD)"
+    check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
+    check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top_eco --tile-run build/signoff/vsb_tile \
+        --run "$run_name" --out build/checks/ir
+    check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
+        --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
+}
+
+# the 1.15 GHz grade
+# Its own checks read the grade's builds, and keys and outputs carry the grade's suffix.
+grade_1150() {
+    export VSB_GRADE=1150
+    local tile=build/1150/vsb_tile
+    local top=build/1150/vsb_top
+    local run_name="make signoff, commit $(git rev-parse --short HEAD)"
+    mkdir -p build/checks/clock_tree_1150
+    check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --record \
+        --out build/signoff/vsb_tile_1150
+    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --record \
+        --out build/signoff/vsb_top_1150
+    check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
+    check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
+    check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+    check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
+        --cell-models "$CELL_MODELS"
+    check scan-top-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top --def $top/final.def \
+        --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
+        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
+    check xprop-netlist-1150 xprop_check_1150 env "$CHECK_SIMULATE" python3 scripts/xprop_check.py --netlist $top/final.v \
+        --netlist $tile/final.v --cell-models "$CELL_MODELS"
+    check clock-tree-1150 clock_tree_1150 env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v TOP_SPEF=$top/final.spef \
+        TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150 $CHECK_TIMER scripts/clock_tree.tcl
+    check flat-timing-1150 flat_timing_1150 python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
+        --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER" --build build/checks/flat_timing_1150
+    check ir-map-tile-1150 ir_map_1150 python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150 --grade 1150 --run "$run_name" \
+        --out build/checks/ir_1150
+    check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150 --grade 1150 \
+        --tile-run build/signoff/vsb_tile_1150 --run "$run_name" --out build/checks/ir_1150
+    check grid-tables-1150 grid_tables_1150 python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
+        --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid_1150.rst
+}
+
+# The grades run side by side, each in its own order, and their counts are added.
+summary() {
+    echo "$passed $failed ${failures[*]}" > "$1"
+}
+( grade_1050 > build/checks/signoff_1050.log 2>&1; summary build/checks/signoff_1050.count ) &
+( grade_1150 > build/checks/signoff_1150.log 2>&1; summary build/checks/signoff_1150.count ) &
+wait
+cat build/checks/signoff_1050.log build/checks/signoff_1150.log
+for grade in 1050 1150; do
+    if ! read -r grade_passed grade_failed grade_failures < build/checks/signoff_$grade.count; then
+        grade_passed=0
+        grade_failed=1
+        grade_failures="grade-$grade"
+    fi
+    passed=$((passed + grade_passed))
+    failed=$((failed + grade_failed))
+    failures+=($grade_failures)
+done
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

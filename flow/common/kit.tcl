@@ -1,6 +1,17 @@
 set platform /opt/orfs/flow/platforms/asap7
 source tools/layout_hooks.tcl
-set kit_vts {L R}
+
+# threshold voltages
+# The 1.15 GHz grade may also use SLVT, within the specification's 28% share of cells.
+set grade [expr {[info exists ::env(VSB_GRADE)] && $::env(VSB_GRADE) ne "" ? $::env(VSB_GRADE) : 1050}]
+if {$grade eq "1150"} {
+    set kit_vts {L R SL}
+} else {
+    set kit_vts {L R}
+}
+
+# the routed tile that the top places
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/vsb_tile"}]
 
 # The kit's fractional-drive cells crowd the pin tracks. Flops keep to DFFHQN and its
 # SDFH twin. Latches and clock gates come only from the wrappers and the scan script.

@@ -29,6 +29,13 @@ set core_side [expr {sqrt(($cell_area + $scan_growth) / 0.58)}]
 # top's M6 tracks both as placed and mirrored about x.
 set rows [expr {round($core_side / 0.27)}]
 set sites [expr {2 * round($core_side / 0.108)}]
+
+# The 1.15 GHz grade takes the 1.05 GHz grade's core, 248 rows of 1242 sites, so that it
+# is a drop-in for that tile.
+if {$grade eq "1150"} {
+    set rows 248
+    set sites 1242
+}
 set margin 1.08
 set core_width [expr {$sites * 0.054}]
 set core_height [expr {$rows * 0.27}]

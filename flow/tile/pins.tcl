@@ -1,5 +1,13 @@
 source flow/tile/setup.tcl
+source flow/common/copy_pins.tcl
 open_stage scan_swap
+
+# The 1.15 GHz grade keeps the 1.05 GHz grade's pins, so that it is a drop-in for that tile.
+if {$grade eq "1150"} {
+    copy_pins $::env(PIN_SOURCE)
+    save_stage pins
+    exit
+}
 
 proc port_names {patterns} {
     set names {}

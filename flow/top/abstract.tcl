@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 # one corner a session, so that no view takes another corner's clock-to-output
 set corner $::env(CORNER)
 set bank_masters {fakeregfile_64x64 fakeregfile_128x64}
-read_kit_liberty $corner [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] build/vsb_tile/vsb_tile_$corner.lib]
+read_kit_liberty $corner [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] $tile_build/vsb_tile_$corner.lib]
 open_stage final
 set_kit_rc
 source constraints/vsb_top_views.sdc

@@ -10,7 +10,7 @@ foreach corner {SS FF} {
     foreach bank $bank_masters {
         read_liberty -corner $corner [file join $platform lib NLDM $bank.lib]
     }
-    read_liberty -corner $corner build/vsb_tile/vsb_tile_$corner.lib
+    read_liberty -corner $corner $tile_build/vsb_tile_$corner.lib
 }
 
 # layout constraints

@@ -300,9 +300,9 @@ exec klayout -zz -r flow/common/stream.py \
     -rd technology=$platform/KLayout/asap7.lyt \
     -rd lef_files=[join [list $platform/lef/asap7_tech_1x_201209.lef \
         {*}[lmap vt $kit_vts { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }] \
-        {*}[lmap bank $bank_masters { file join $platform lef $bank.lef }] [file normalize build/vsb_tile/vsb_tile.lef]]] \
+        {*}[lmap bank $bank_masters { file join $platform lef $bank.lef }] [file normalize $tile_build/vsb_tile.lef]]] \
     -rd cell_gds=[join [concat [lmap vt $kit_vts { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }] \
-        build/vsb_tile/final.gds]] \
+        $tile_build/final.gds]] \
     -rd black_boxes=$bank_masters \
     >@ stdout 2>@ stderr
 

@@ -1,5 +1,13 @@
 source flow/top/setup.tcl
+source flow/common/copy_pins.tcl
 open_stage scan_swap
+
+# The 1.15 GHz grade keeps release 1.2's pins, so that it is a drop-in for that top.
+if {$grade eq "1150"} {
+    copy_pins $::env(PIN_SOURCE)
+    save_stage pins
+    exit
+}
 
 proc port_names {patterns} {
     set names {}

@@ -3,6 +3,15 @@ open_stage scan_stitch
 source flow/top/settings.tcl
 read_checked_constraints layout
 
+# static test inputs
+# At 1.15 GHz the paths from scan_en into the tiles miss the core period by over a tenth of
+# it, and repair then takes the clock as out of reach and stops early. The grade takes the
+# later stages' setup exceptions on scan_en and mbist_mode from placement on.
+if {$grade eq "1150"} {
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports mbist_mode]
+}
+
 # port buffers
 # Every switching port gets a buffer of its own.
 buffer_ports

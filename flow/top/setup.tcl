@@ -4,9 +4,9 @@ source flow/common/scan.tcl
 
 set bank_masters {fakeregfile_64x64 fakeregfile_128x64}
 set bank_lefs [lmap bank $bank_masters { file join $platform lef $bank.lef }]
-set tile_lef build/vsb_tile/vsb_tile.lef
+set tile_lef $tile_build/vsb_tile.lef
 
-read_kit_liberty SS [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] build/vsb_tile/vsb_tile_SS.lib]
+read_kit_liberty SS [concat [lmap bank $bank_masters { file join $platform lib NLDM $bank.lib }] $tile_build/vsb_tile_SS.lib]
 
 proc microns {dbu} {
     ord::dbu_to_microns $dbu
