@@ -142,6 +142,8 @@ check-selftest: $(CELL_MODELS)
 	mkdir -p build/checks
 	! python3 scripts/check_floorplan.py vsb_top tests/cases/floorplan_bad/vsb_top.def --lef tests/cases/floorplan_bad/vsb_tile.lef > build/checks/floorplan_bad.log 2>&1
 	grep -q '^FAIL' build/checks/floorplan_bad.log
+	! python3 scripts/check_floorplan.py vsb_top tests/cases/floorplan_bad/vsb_top.def --lef tests/cases/floorplan_bad/vsb_tile.lef --same-blocks tests/cases/floorplan_moved/reference.def > build/checks/floorplan_moved.log 2>&1
+	grep -q "FAIL  same blocks: 10 tiles and banks against 10 in tests/cases/floorplan_moved/reference.def, differing \['g_tile" build/checks/floorplan_moved.log
 	! python3 scripts/vt_share.py slvt_heavy=tests/cases/vt_share/slvt_heavy.v > build/checks/vt_bad.log 2>&1
 	grep -q 'FAIL vt_share slvt_heavy: SLVT 57.1%' build/checks/vt_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --netlist tests/cases/scan_shift/broken_link.v --cell-models $(CELL_MODELS) --label broken_link > build/checks/scan_bad.log 2>&1

@@ -304,11 +304,31 @@ def check_top(report, design, sizes):
     check_chains(report, design, "vsb_top", "", r"sync\.sample")
 
 
+# A speed grade is a drop-in: every tile and bank stands where the reference top has it.
+def check_same_blocks(report, design, reference_path):
+    try:
+        reference = Design(reference_path)
+    except (OSError, AttributeError, ValueError) as error:
+        report.check("same blocks", False, f"{reference_path} is no placed DEF ({error})")
+        return
+
+    def blocks(of):
+        return {name: place for name, place in of.components.items()
+                if place[0] == "vsb_tile" or place[0].startswith("fakeregfile_")}
+
+    ours = blocks(design)
+    theirs = blocks(reference)
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    report.check("same blocks", bool(theirs) and not moved,
+                 f"{len(ours)} tiles and banks against {len(theirs)} in {reference_path}, differing {moved[:4]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for block sizes")
+    parser.add_argument("--same-blocks", help="a DEF whose tiles and banks the top must keep in place")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + args.lef
@@ -333,6 +353,8 @@ def main():
         check_tile(report, design, sizes)
     else:
         check_top(report, design, sizes)
+        if args.same_blocks:
+            check_same_blocks(report, design, args.same_blocks)
     print(f"{report.failures} failed" if report.failures else "all passed")
     sys.exit(1 if report.failures else 0)
 

@@ -140,9 +140,10 @@ def check_tile_report(top_report, tile_report, design):
         inputs = json.loads(top_report.read_text())["inputs"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unreadable(f"{top_report}: no inputs ({error})")
-    read = [digest for name, digest in inputs.items() if name.endswith(f"{design}/report.json")]
+    read = [digest for name, digest in inputs.items() if name.endswith(f"{tile_report.parent.name}/report.json")]
     if not read:
-        raise Unreadable(f"{top_report}: names no report of {design} among its inputs, so the tile run it read is unknown")
+        raise Unreadable(f"{top_report}: names no report of {design} in {tile_report.parent.name} among its inputs, "
+                         f"so the tile run it read is unknown")
     if not tile_report.is_file():
         raise Unreadable(f"{tile_report}: missing")
     if hashlib.sha256(tile_report.read_bytes()).hexdigest() not in read:

@@ -95,7 +95,8 @@ grade_1150() {
     check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --record \
         --out build/signoff/vsb_top_1150
     check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
-    check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef
+    check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef \
+        --same-blocks build/eco/final.def
     check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
     check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
         --cell-models "$CELL_MODELS"
