@@ -16,6 +16,25 @@ vsb_tile,setup_slack_ns,0.03234
 vsb_tile,synth_cells,14699
 vsb_tile,timed_endpoints,16400
 vsb_tile,wire_length_um,74375.7
+vsb_tile_1150,bench_bin_tests_per_kcycle,1000
+vsb_tile_1150,bench_cycles,5547
+vsb_tile_1150,bench_prims_per_kcycle,1000
+vsb_tile_1150,bench_prims_per_kcycle_response44,978
+vsb_tile_1150,bench_prims_per_kcycle_response50,983
+vsb_tile_1150,bench_steady_end_ns,3415
+vsb_tile_1150,bench_steady_start_ns,301
+vsb_tile_1150,cell_area_um2,2841.09
+vsb_tile_1150,core_area_um2,4490.87
+vsb_tile_1150,die_area_um2,4789.74
+vsb_tile_1150,excepted_endpoints,0
+vsb_tile_1150,exceptions,4
+vsb_tile_1150,hold_slack_ns,0.009034
+vsb_tile_1150,period_ns,0.869
+vsb_tile_1150,power_mw,3.65825
+vsb_tile_1150,setup_slack_ns,0.027634
+vsb_tile_1150,synth_cells,14682
+vsb_tile_1150,timed_endpoints,16400
+vsb_tile_1150,wire_length_um,76455.9
 vsb_top,bench_bin_tests_per_kcycle,1000
 vsb_top,bench_cycles,5546
 vsb_top,bench_prims_per_kcycle,1000
@@ -53,3 +72,23 @@ vsb_top-eco,setup_slack_ns,0.057776
 vsb_top-eco,synth_cells,23700
 vsb_top-eco,timed_endpoints,60804
 vsb_top-eco,wire_length_um,604814
+vsb_top_1150,bench_bin_tests_per_kcycle,1000
+vsb_top_1150,bench_cycles,5547
+vsb_top_1150,bench_prims_per_kcycle,1000
+vsb_top_1150,bench_prims_per_kcycle_response44,978
+vsb_top_1150,bench_prims_per_kcycle_response50,983
+vsb_top_1150,bench_steady_end_ns,3415
+vsb_top_1150,bench_steady_start_ns,301
+vsb_top_1150,cell_area_um2,5455.57
+vsb_top_1150,core_area_um2,76338.5
+vsb_top_1150,die_area_um2,76905.9
+vsb_top_1150,excepted_endpoints,1934
+vsb_top_1150,exceptions,30
+vsb_top_1150,hold_slack_ns,0.002458
+vsb_top_1150,max_delays_ns,0.869
+vsb_top_1150,period_ns,0.869
+vsb_top_1150,power_mw,133.558
+vsb_top_1150,setup_slack_ns,0.023803
+vsb_top_1150,synth_cells,23630
+vsb_top_1150,timed_endpoints,60804
+vsb_top_1150,wire_length_um,578725
