@@ -20,6 +20,15 @@ were found by working the new burst rule through the AXI master's limit of
 outstanding bursts and through the sign-off's equivalence checks. The change
 is described in the specification's section Changes after release 1.1.
 
+Rows R22 and R23 concern the speed grade at 1.15 GHz, built from release
+1.2's sources at a core period of 0.869 ns. They come from a review of the
+grade's plan that recomputed its budgets at the new period and found the
+tile's inside budgets, the banks' paths and minimum period, the depth loops,
+the credit loop, the crossings at the new clock ratio, insertion, skew, bank
+power and the IR split sound. That review numbered them R16 and R17, which
+this table already uses, so they take the next free numbers. The grade is
+described in the specification's section Speed grade at 1.15 GHz.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -30,7 +39,9 @@ Bench runs are named in code type, and the runs r01 to r06 are those of the
 runs table. Every bench run passes on the RTL of commit 7d583ab. A run marked
 as not yet made waits for the routed top. The runs that cover R20 and R21 are
 made on release 1.2's patched RTL and ECO'd netlist, with the release 1.2
-bench (runs r19 and r20).
+bench (runs r19 and r20). The runs that cover R22 and R23 are made on the
+grade's copy of release 1.2's sources, and its bench runs at 0.869 ns unless
+a row says otherwise, in the simulator with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +306,48 @@ bench (runs r19 and r20).
        covers the states after a reset (r20). The first ECO netlist, which
        kept synthesis's bit 3 of ``burst_count`` as bit 3 or the carry, failed
        equiv and rtl at that register (r19).
+   * - R22
+     - At 0.869 ns a batch of 64 small primitives lasts 44.5 fabric cycles,
+       so its 44-beat record must leave at 0.989 beat a fabric cycle. A record
+       that starts in the last three beats of a line has bursts of 6.77 beats
+       on average, and with responses 50 cycles late the 8 bursts in flight
+       carry 8 x 6.77 / 59.77 = 0.906 beat a cycle, about 916 primitives per
+       1000 core cycles against the 950 required. The small run starts every
+       record on a 64-byte boundary and gives 983 at 50 cycles, so no run
+       reached the case.
+     - high
+     - The grade states a response bound of 44 fabric cycles after a burst's
+       last beat, one less than the 45 that the expression gives for late
+       starts, in the interface and the integration notes. The 1.05 GHz grade
+       keeps 50. The grade's bench gains ``late_start``, whose records also
+       start at beats 5, 6 and 7 of a line and whose slave answers every
+       burst a fixed number of fabric cycles after its last beat.
+       ``vsb_top_1150`` carries the goal
+       ``bench_prims_per_kcycle_response44`` of at least 950.
+     - ``late_start`` with responses 44 cycles late (``make late-start``)
+       reports ``FIGURE prims_per_kcycle_response44`` 978 (1000, 978, 978 and
+       978 for records starting at beats 0, 5, 6 and 7). The same run at
+       0.952 ns with 50 cycles (``make late-start-1050``) gives 1000 at every
+       start, so release 1.2's bound holds for late starts. The bad input, 50
+       cycles at 0.869 ns (``make late-start-bad``), fails at 913. Over 128
+       batches the rate is 1000 up to 42 cycles and 978 at 44, so the
+       expression undercounts a burst's time in its place by about two fabric
+       cycles, and the rate first falls below 950 at 47 cycles. The small
+       run's 983 at 50 cycles is a short-run figure, because its phases of
+       four batches end before the output path fills. The same records over
+       a long run settle at 957, above 950 with little margin.
+   * - R23
+     - The floorplan check holds the placed tile to 58% plus or minus 3%, and
+       the grade keeps the tile's outline. The 1.05 GHz grade's placed tile
+       reads 60.9% (r20), which leaves about 6 um2 of cell area in the band.
+       Synthesis at 0.869 ns and placement repair that size up and buffer the
+       walker's 849 ps paths would take the tile out of the band.
+     - medium
+     - The grade keeps the check and its band. Closure prefers swaps to
+       SLVT, which keep each cell's footprint, to upsizing and buffering.
+       ``scripts/vt_share.py`` measures the SLVT share at each stage against
+       the cap of 28% of cells at each level.
+     - The floorplan check on the grade's placed tile, in CI and in
+       ``make signoff``: 60.5% in r23. SLVT cells are 15.1% of the tile's
+       cells after synthesis, 17.0% of the placed tile's and 4.6% of the
+       placed top's, and 14.6% and 1.4% once routed (r22, r23).

@@ -11,6 +11,11 @@ These notes give what the chip needs to place, clock, power, time and test the
 block. Each figure names the run that measured it, and the runs are recorded
 in ``runs/``.
 
+The block comes in two speed grades, with core clocks of 1.05 GHz and
+1.15 GHz, and one grade can take the other's place in the chip's floorplan.
+These notes describe the 1.05 GHz grade, which is release 1.2, and
+`Speed grade at 1.15 GHz`_ gives what differs in the other.
+
 Outline and orientation
 -----------------------
 
@@ -205,7 +210,10 @@ with one primitive a core cycle on batches of small primitives while the port
 that it writes to returns each response within 50 fabric cycles of the burst's
 last beat. The specification's section Output rate derives the bound from
 the limit of 8 bursts: about 54 cycles where the records start on 64-byte
-boundaries and about 50 where they start elsewhere in a line. A slower
+boundaries and about 50 where they start elsewhere in a line. At the
+1.15 GHz grade's core clock a batch lasts 44.5 fabric cycles and the two
+figures fall to about 49 and 45, so that grade holds at least 950 primitives
+per 1000 core cycles for responses within 44 fabric cycles. A slower
 response holds the output back, and ``prim_ready`` then stalls the setup
 unit. With responses 80 cycles after the last beat, such batches pass at
 about 720 primitives per 1000 core cycles.
@@ -296,11 +304,11 @@ The memory BIST runs March C+ on all sixteen macros at core speed:
 
 1. Assert both resets, set ``mbist_mode`` high and keep ``test_mode`` and
    ``scan_en`` low.
-2. Release the core reset with ``core_clk`` running at up to 1.05 GHz. The
-   input stream stays stalled.
+2. Release the core reset with ``core_clk`` running at up to the grade's
+   core clock, 1.05 GHz or 1.15 GHz. The input stream stays stalled.
 3. Wait for ``mbist_done``, which rises after the number of core cycles that
    the interface specification's section Memory BIST gives, about 2.6 us at
-   1.05 GHz, and stays high until the core reset.
+   1.05 GHz and 2.3 us at 1.15 GHz, and stays high until the core reset.
 4. Read ``mbist_fail``, which is high if any read did not match. It is sticky
    and never rises later than ``mbist_done``.
 5. Assert both resets and take ``mbist_mode`` low before functional use.
@@ -385,3 +393,57 @@ The banks have one typical timing view for every corner, so every figure of the
 top that rests on a bank path is an estimate, and the constraints derate the
 banks by 10% rather than 5%. Figures of the top that pass through a tile rest
 on the tile's abstract and are estimates for the same reason.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The 1.15 GHz grade runs ``core_clk`` at 0.869 ns in func and mbist. It is a
+drop-in for the 1.05 GHz grade. Its outline of 350.784 x 219.240 um, its pins
+with their edges, layers, shapes and order, its tile placements, its bump map
+and its power grid's layers are those of release 1.2, so the chip's
+floorplan, bumps and routing to the block need no change. The ports and
+their rules are those of the interface specification, whose section Bursts
+gives the grade's response bound. The rules in these notes hold for the
+grade except the items below, and their measured figures are the 1.05 GHz
+grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.05 GHz grade
+     - 1.15 GHz grade
+   * - ``core_clk`` in func and mbist
+     - 0.952 ns (1.05 GHz)
+     - 0.869 ns (1.15 GHz)
+   * - reset ports to their synchronisers
+     - within 0.952 ns
+     - within 0.869 ns
+   * - latest write response after a burst's last beat, for the stated rate
+       on small primitives
+     - 50 fabric cycles (62.5 ns)
+     - 44 fabric cycles (55 ns)
+   * - static IR drop at 1.25 x peak power, top and tile
+     - 2.25% and 0.75%
+     - 2.4% and 0.6%
+   * - power, func, workload activity, slow corner
+     - 121.6 mW (r18)
+     - 133.6 mW (r23)
+   * - hand-off views
+     - ``build/handoff/``
+     - ``build/1150/handoff/``
+   * - sign-off configurations
+     - ``vsb_tile``, ``vsb_top``, ``vsb_top-eco``
+     - ``vsb_tile_1150``, ``vsb_top_1150``
+
+``fabric_clk`` stays at 800 MHz and the shift clocks at 100 MHz, and every
+port keeps the outside delays, drivers and loads given under `Pins`_. The
+insertion and skew limits are the same, and the grade's timing views give its
+own tree's latency. The banks draw more power in the grade because the kit's
+bank views charge their power at the core clock, and the grade's top grid
+takes 2.4% of the 3% to carry it, which leaves 0.6% to the tile grid.
+
+``make GRADE=1150 handoff`` builds the grade's views into
+``build/1150/handoff/vsb_tile/`` and ``build/1150/handoff/vsb_top/``, the
+same set of views as in `Hand-off views`_. The grade's top views are written
+from its own routed top, which holds eight copies of the grade's tile.

@@ -9,7 +9,10 @@ and record formats and the outcome wherever two requests meet on one address
 or resource. The internal tile port list is at the end, because the tile is a
 hardened block with its own views. It describes release 1.2, which differs
 from release 1.1 at the ports only in where a write burst ends (see
-`Bursts`_).
+`Bursts`_). The binner is built in two speed grades, with core clocks of
+1.05 GHz (release 1.2) and 1.15 GHz. Both have the same ports and rules, and
+they differ only in the core clock and in the response bound given under
+`Bursts`_.
 
 Top ports
 ---------
@@ -32,7 +35,8 @@ last flop of each chain once the chains are stitched in layout.
      - in
      - 1
      -
-     - core clock, 1.05 GHz (period 0.952 ns)
+     - core clock, 1.05 GHz (period 0.952 ns), or 1.15 GHz (0.869 ns) in
+       the 1.15 GHz grade
    * - ``core_rst_n``
      - in
      - 1
@@ -339,14 +343,30 @@ access is made) sets ``status_axi_error`` within four fabric cycles and, if it
 is the first, ``status_axi_bresp``. The burst is not repeated and the records
 go on.
 
-The output keeps pace with one primitive a core cycle on batches of small
-primitives (64 primitives with a record of 44 beats) while the response to
-every burst comes within 50 fabric cycles of the burst's last beat, that is,
-while ``axi_bvalid`` for the burst rises no more than 50 cycles after the
-cycle that follows the last beat's handshake. A later response holds the
-burst in the limit of 8 for longer, which slows the output and, through it,
-the input stream. The bound is derived in *Specification of the
-visibility-stream binner*, section Output rate.
+On batches of small primitives (64 primitives with a record of 44 beats,
+starting anywhere in a line) the binner takes one primitive a core cycle in
+the 1.05 GHz grade, and at least 950 per 1000 core cycles in the 1.15 GHz
+grade, while the response to every burst comes within the grade's bound of
+the burst's last beat. That is, ``axi_bvalid`` for the burst rises no more
+than that many fabric cycles after the cycle that follows the last beat's
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core clock
+     - response bound after a burst's last beat
+   * - 1.05 GHz
+     - 0.952 ns
+     - 50 fabric cycles (62.5 ns)
+   * - 1.15 GHz
+     - 0.869 ns
+     - 44 fabric cycles (55 ns)
+
+A later response holds the burst in the limit of 8 for longer, which slows
+the output and, through it, the input stream. The bound is derived in
+*Specification of the visibility-stream binner*, section Output rate.
 
 Release 1.1 differed at the ports only in its bursts:
 

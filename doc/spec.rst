@@ -7,7 +7,9 @@ each one against a coarse depth buffer in every 128 x 128-pixel bin that its
 bounding box touches, and writes one visibility bit per primitive and bin to
 memory through an AXI4 write master. It is built on ASAP7 for a core clock of
 1.05 GHz, as a top level that holds eight copies of one hardened tile
-(``vsb_tile``) and sixteen SRAM macros.
+(``vsb_tile``) and sixteen SRAM macros. A second speed grade of the same
+design runs the core clock at 1.15 GHz (see `Speed grade at 1.15 GHz`_).
+Figures that name no grade are the 1.05 GHz grade's.
 
 Ports, packet and record formats, the binning rules and the outcome of
 requests that meet are given in *Interface of the visibility-stream binner*
@@ -577,6 +579,101 @@ with six bursts a record the output carries 8 x 7.3 / 90.3 = 0.65 beat a
 cycle, so the small batches pass at 0.65 / 0.903 of one primitive a cycle,
 about 720 per 1000 core cycles.
 
+At the 1.15 GHz grade's period of 0.869 ns a batch of 64 primitives lasts
+55.6 ns, which is 44.5 fabric cycles, so a record of 44 beats needs
+44 / 44.5 = 0.989 beat a fabric cycle. That holds while d is at most
+L (8 / 0.989 - 1) - 3 = 7.09 L - 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - records of 44 beats at 0.869 ns
+     - bursts a record
+     - mean burst L
+     - largest d
+   * - starting on 64-byte boundaries
+     - 6
+     - 7.33
+     - about 49
+   * - starting in the last three beats of a line
+     - 6.5 on average
+     - 6.77
+     - about 45
+
+The 1.15 GHz grade therefore states a response bound of 44 fabric cycles
+(55 ns), one cycle inside the lower figure, and the 1.05 GHz grade keeps its
+bound of 50 (*Interface of the visibility-stream binner*, section Bursts).
+The bench's ``late_start`` run (see `Verification`_) measures the rate with
+records that start at beats 0, 5, 6 and 7 of a line. The figures below come
+from that run in the simulator with seed 1, on the grade's sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - response delay, fabric cycles
+     - primitives per 1000 core cycles, lowest start
+     - by start beat 0, 5, 6 and 7
+     - check of at least 950
+   * - 0.869 ns
+     - 44
+     - 978
+     - 1000, 978, 978, 978
+     - passes
+   * - 0.869 ns
+     - 50
+     - 913
+     -
+     - fails
+   * - 0.869 ns
+     - 52
+     - 884
+     -
+     - fails
+   * - 0.952 ns
+     - 50
+     - 1000
+     - 1000 at every start
+     - passes
+
+The second row is the run's bad input, and it must fail. The last row shows
+that the 1.05 GHz grade's bound of 50 cycles holds for records that start
+anywhere in a line. Over 128 batches of late-start records at 0.869 ns the
+rate falls with the response delay as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response delay, fabric cycles
+     - 42
+     - 43
+     - 44
+     - 45
+     - 46
+     - 47
+   * - primitives per 1000 core cycles
+     - 1000
+     - 989
+     - 978
+     - 968
+     - 957
+     - 947
+
+Full rate ends between 42 and 43 cycles, against the 45 that the expression
+gives, so the expression undercounts the time that a burst holds its place by
+about two fabric cycles. The rate first falls below 950 at 47 cycles, so the
+bound of 44 leaves about three cycles of margin.
+
+The small run's records all start on 64-byte boundaries. At 0.869 ns with
+responses 50 cycles late it reports 983, but its phases of four batches end
+before the output path fills, so that is a short-run figure. The same records
+over a long run settle at 957, above 950 with little margin, and the grade's
+bound does not rest on them. At 0.833 ns (1.2 GHz) the small run with
+responses 50 cycles late gives 901 and fails its check of 950. Keeping the
+50-cycle bound at 1.15 GHz, or a grade at 1.2 GHz, would need a larger limit
+of bursts in flight, which changes the function and the interface. The grade
+is therefore set at 1.15 GHz with a bound of 44 cycles, which needs neither.
+
 Clocks and modes
 ----------------
 
@@ -622,8 +719,9 @@ are asserted.
 
 The two clocks are asynchronous in func and mbist. Every crossing is
 constrained by ``set_max_delay -ignore_clock_latency`` of one core period
-(0.952 ns) with ``set_false_path -hold``, written for that crossing alone and
-applied in every mode. For a Gray pointer the bound keeps the skew between its
+(0.952 ns, or 0.869 ns in the 1.15 GHz grade) with
+``set_false_path -hold``, written for that crossing alone and applied in
+every mode. For a Gray pointer the bound keeps the skew between its
 bits below one period of either clock, so the receiving side sees at most one
 bit in change. A storage word is read only after the pointer that shows it has
 passed a two-flop synchroniser, at least two fabric cycles (2.5 ns) after the
@@ -1057,7 +1155,8 @@ bumps, takes 2.25%, and the tile grid, which carries one tile's current over
 Static drop scales with current, and at a fixed supply the current scales with
 power. Sign-off analyses the workload at its own power, so the limits there
 are 2.25 / 1.25 = 1.8% for the top and 0.75 / 1.25 = 0.6% for the tile, 2.4%
-in all. The workload's activity comes from the testbench's workload run.
+in all. The workload's activity comes from the testbench's workload run. The
+1.15 GHz grade shares the 3% differently (see `Speed grade at 1.15 GHz`_).
 
 The requirements assume 2 mW for each SRAM macro. The kit's SRAM views are
 placeholders that charge 1.345 pJ on every edge of both macro clocks, which is
@@ -1108,20 +1207,24 @@ Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 The tile's ports fall into two groups, and each takes a share of the core
-period outside the tile.
+period outside the tile. The shares are the same in both speed grades, so
+the inside budgets follow the core period.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - outside the tile
-     - inside the tile, after uncertainty
+     - inside the tile, after uncertainty, 1.05 GHz
+     - inside the tile, after uncertainty, 1.15 GHz
    * - broadcast, credit, batch handshake, reset, tile number, test controls
      - 400 ps
      - 952 - 30 - 400 = 522 ps
+     - 869 - 30 - 400 = 439 ps
    * - depth and stream bank ports
      - 300 ps
      - 952 - 30 - 300 = 622 ps
+     - 869 - 30 - 300 = 539 ps
 
 The broadcast register and the credit counters stand in the middle of the
 spine, up to 180 um from a tile pin. At the slow corner the register's
@@ -1131,10 +1234,10 @@ to 255 ps, so 400 ps leaves the spine 145 ps for the fan-out to eight tiles.
 The banks stand about 30 um from the tile's pins, and their share is given
 under `Bank budgets`_.
 
-The routed tile meets these budgets. Its sign-off run gives a worst setup
-slack of +32.3 ps in func at the slow corner and a worst hold slack of
-+8.6 ps in func and in shift at the fast corner, on extracted parasitics with
-5% OCV.
+The 1.05 GHz grade's routed tile meets these budgets. Its sign-off run gives
+a worst setup slack of +32.3 ps in func at the slow corner and a worst hold
+slack of +8.6 ps in func and in shift at the fast corner, on extracted
+parasitics with 5% OCV.
 
 The tile's inputs are timed for hold against a minimum delay of zero from the
 mean clock arrival at its registers. Flat timing of both levels in r18 finds
@@ -1173,8 +1276,53 @@ Threshold voltage
 
 SLVT cells are at most 28% of the cells at each level, for the standby budget.
 The levels are counted apart, so neither can borrow the other's share.
-Synthesis maps to LVT and RVT cells, and SLVT enters only where the layout's
-repair chooses it. The placed tile and the placed top hold no SLVT cell.
+
+In the 1.05 GHz grade synthesis maps to LVT and RVT cells, and the layout
+uses no SLVT cell. The placed tile and the placed top hold none.
+
+In the 1.15 GHz grade synthesis maps to LVT, RVT and SLVT cells at the slow
+corner. Placement, clock tree and routing repair may swap a cell to its SLVT
+version, which keeps the cell's footprint, so the swaps leave the tile's
+placed utilization where the floorplan put it. Closure prefers these swaps to
+upsizing and buffering, because the tile's outline is fixed and its placed
+utilization must stay within the floorplan check's 58% plus or minus 3%
+(R23 of the design review). ``scripts/vt_share.py`` counts the SLVT share of
+each level and fails a level above 28%. CI runs it on the placed tile, and
+``make signoff`` on both routed levels.
+
+No step brings cells with spare slack back to RVT or LVT. A recovery on the
+routed tile that trades spare slack for RVT and LVT cells of the same
+footprint gains nothing that does not cost slack, and the repair after it
+takes the swaps back, so the flow has no such step (r22). The shares below
+are from run r23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage, 1.15 GHz grade
+     - SLVT share of cells
+     - limit
+   * - tile, synthesis (14,682 cells)
+     - 2,218 cells, 15.1%
+     - 28%
+   * - tile, placed (utilization 60.5%)
+     - 17.0%
+     - 28%
+   * - top, placed
+     - 4.6%
+     - 28%
+   * - tile, clock tree, global route
+     - 15.4%, 14.8%
+     - 28%
+   * - top, clock tree, global route
+     - 1.0%, 1.4%
+     - 28%
+   * - tile, routed, at sign-off
+     - 14.6%
+     - 28%
+   * - top, routed, at sign-off
+     - 1.4%
+     - 28%
 
 Scan chains
 ~~~~~~~~~~~
@@ -1236,6 +1384,19 @@ below as measured on the RTL of commit 7d583ab.
    * - random
      - Random traffic mixes every packet kind, and one tile finishes two
        batches before another finishes one.
+   * - late_start
+     - In the 1.15 GHz grade's bench only. Four phases start records at beats
+       0, 5, 6 and 7 of a 128-byte line. Each phase sets the ring again and
+       sends an opening record of the start beat plus 8 beats, which moves the
+       next record to the start beat, then 48 batches of 64 small primitives
+       whose 44-beat records start alternately at the start beat and four
+       beats later. The slave answers every burst exactly
+       N fabric cycles after its last beat (``+response_delay=N``, 44 by
+       default), and a monitor checks every response's delay. The run reports
+       ``prims_per_kcycle_response<N>``, the lowest rate of the four phases,
+       each over its last 16 batches, because from an empty output path a
+       shortfall of a few percent takes over 20 batches to hold back the
+       input. It fails below 950.
 
 Changes after release 1.1
 -------------------------
@@ -1331,3 +1492,213 @@ RTL and on the ECO'd netlist. The ECO has a sign-off configuration of its own
 with the same limits as release 1.1, whose frozen check holds what the ECO
 leaves alone to release 1.1's database. The ECO'd netlist is also proved
 equal to the patched RTL by the project's own equivalence proof.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The 1.15 GHz grade is the same binner with its core clock at 1.15 GHz in func
+and mbist, for a higher-performance part. Its function, ports and interface
+rules are those of release 1.2, except that its write responses are bounded
+at 44 fabric cycles (see `Response bound`_). The 1.05 GHz grade is release
+1.2, and ``make signoff`` builds and signs off both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core clock, func and mbist
+     - sign-off configurations
+     - builds
+   * - 1.05 GHz, release 1.2
+     - 0.952 ns
+     - ``vsb_tile``, ``vsb_top``, ``vsb_top-eco``
+     - ``build/``
+   * - 1.15 GHz
+     - 0.869 ns
+     - ``vsb_tile_1150``, ``vsb_top_1150``
+     - ``build/1150/``
+
+The module names, clocks, modes and port names are the same in both grades.
+The grade's clocks are given below, and its modes are those of
+`Clocks and modes`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func and mbist
+     - shift
+     - uncertainty, setup and hold
+   * - ``core_clk``
+     - 0.869 ns (1.15 GHz)
+     - 10 ns
+     - 30 ps and 8 ps
+   * - ``fabric_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns, in phase with ``core_clk``
+     - 25 ps and 8 ps (30 ps and 8 ps in shift)
+
+The core period of each grade is set in one place,
+``constraints/vsb_grade.tcl``, and the ``VSB_GRADE`` variable selects the
+grade (1050 by default). The constraints of both levels take the core clock's
+period from it, and so do the one-period bounds on the reset ports and on
+every crossing, which are 0.869 ns in the grade. ``make GRADE=1150`` builds
+the grade.
+
+Sources and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built from release 1.2's sources, and its RTL is release 1.2's
+with no change. ``scripts/grade_sources.py`` copies the frozen RTL, testbench
+and model into ``build/1150/src``, applies release 1.2's patches from
+``eco/`` (the burst end and the release 1.2 bench) and then the grade's bench
+patch from ``grade/``, and writes design files whose core period is 0.869 ns
+and which list the added run. Both levels are synthesized, placed and routed
+at the grade's period.
+
+The grade is a drop-in for the 1.05 GHz grade in the GPU floorplan. The tile
+keeps release 1.1's outline of 69.264 x 69.152 um, with its core of 248 rows
+of 1,242 sites, and the top keeps release 1.2's outline of
+350.784 x 219.240 um. Both levels copy their pin shapes from the 1.05 GHz
+grade's layouts (``flow/common/copy_pins.tcl``). The macros and the tiles are
+placed by the same scripts, which give the same places, and the bump map and
+the power grid are unchanged. The ``[frozen]`` table of ``vsb_tile_1150``
+holds the tile's ports, pins, pin order and outline to the 1.05 GHz grade's
+tile, and that of ``vsb_top_1150`` holds the top's to release 1.2's ECO'd
+top.
+
+Timing at 0.869 ns
+~~~~~~~~~~~~~~~~~~
+
+The top's outside delays and the tile's outside shares are those of
+`Budgets`_, so every inside budget on the core clock loses the 83 ps by
+which the period shrinks. The tile keeps 439 ps for its broadcast and control
+ports and 539 ps for its bank ports (see `Tile port budgets`_), and the
+primitive port keeps 869 - 380 - 30 = 459 ps inside the top. The one-cycle
+depth loop and the six-cycle read-to-write loop keep their cycle counts, the
+banks keep their clock offset, and all are timed at 0.869 ns. The caps of
+600 ps on insertion and 100 ps on skew through both levels are unchanged.
+Closure uses SLVT cells within their cap, as `Threshold voltage`_ gives.
+
+Every exception of the constraints was read against the new period. The
+crossing and reset bounds are one core period, 0.869 ns, from the same
+setting as the clock. In the layout's own mode ``scan_en`` and
+``mbist_mode`` are left free so that repair buffers them, and from the clock
+tree on the flow drops their setup checks, which no sign-off mode makes at
+the core period (func and mbist hold them by case analysis, and shift times
+them at 10 ns). The grade drops them from placement on as well, because the
+path from ``scan_en`` into the tiles misses 0.869 ns by more than a tenth of
+the period and the placement repair then stops early (r22).
+
+Power and IR drop at 1.15 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's bank views charge their power at the core clock, so the workload's
+power rises with the clock, by about 9.5% (1.15 / 1.05). In the 1.05 GHz grade
+the workload draws 121.6 mW (r18), of which the banks draw 92.5 mW, the tiles
+26.1 mW and the top's own cells 3.0 mW, and the top's drop there is 1.64% on
+VDD. Scaled to the grade that drop is about 1.80%, the whole of the 1.8% that
+the 1.05 GHz split gives the top. The tile's own drop is at most 0.41%
+at 1.25 times peak power (r18), against its share of 0.75%. The grade
+therefore shares the 3% as 2.4% for the top grid and 0.6% for the tile grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static IR drop per rail
+     - top
+     - tile
+     - total
+   * - at 1.25 x peak power, 1.05 GHz grade
+     - 2.25%
+     - 0.75%
+     - 3%
+   * - at the workload's power, 1.05 GHz grade (the limits)
+     - 1.8%
+     - 0.6%
+     - 2.4%
+   * - at 1.25 x peak power, 1.15 GHz grade
+     - 2.4%
+     - 0.6%
+     - 3%
+   * - at the workload's power, 1.15 GHz grade (the limits)
+     - 1.92%
+     - 0.48%
+     - 2.4%
+
+Response bound
+~~~~~~~~~~~~~~
+
+The grade holds batches of small primitives to at least 950 primitives per
+1000 core cycles while every write response comes within 44 fabric cycles
+(55 ns) of its burst's last beat, against 50 cycles in the 1.05 GHz grade.
+`Output rate`_ derives the bound and gives the ``late_start`` run's figures.
+
+Bench runs of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench run of the grade runs at its core period of 0.869 ns, so the
+throughput figures are measured at the grade's clock ratio. The eleven runs
+of release 1.2 pass there, with ``bin_tests_per_kcycle`` 1000 in the workload
+run and ``prims_per_kcycle`` 1000 in the small run. The added ``late_start``
+run takes about 12,800 core cycles, against 60,100 for the other eleven. On
+release 1.1's writer it fails at once on the line rule, with a burst of
+``axi_awlen`` 15 where at most 7 is allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - run
+   * - ``make late-start``
+     - ``late_start`` at 0.869 ns, responses 44 fabric cycles late
+   * - ``make late-start-bad``
+     - the same with responses 50 cycles late, which must fail
+   * - ``make late-start-1050``
+     - ``late_start`` at 0.952 ns, responses 50 cycles late
+   * - ``make GRADE=1150 grade-sim TEST=name``
+     - any bench run at 0.869 ns on the grade's sources
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the grade's sign-off run
+r23 (commit 210fb56), with 5% OCV on extracted parasitics. The SLVT shares are given
+under `Threshold voltage`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.15 GHz grade
+   * - worst setup slack, slow corner, tile
+     - at least 0 ps
+     - +27.6 ps
+   * - worst setup slack, slow corner, top
+     - at least 0 ps
+     - +23.8 ps
+   * - worst hold slack, fast corner, tile
+     - at least 0 ps
+     - +9.0 ps
+   * - worst hold slack, fast corner, top
+     - at least 0 ps
+     - +2.5 ps
+   * - core insertion through both levels, slow corner
+     - 600 ps
+     - 413.0 ps (445.1 ps late)
+   * - core skew through both levels, slow corner
+     - 100 ps
+     - 65.8 ps
+   * - static IR drop at the workload's power, top, VDD and VSS
+     - 1.92%
+     - 1.79% and 1.73%
+   * - static IR drop at the workload's power, tile, VDD and VSS
+     - 0.48%
+     - 0.478% and 0.352%
+   * - placed tile utilization
+     - 58% plus or minus 3%
+     - 60.5%
+   * - workload power, func, slow corner
+     -
+     - 133.6 mW: banks 101.0 (6.31 mW each), tiles 29.3 (3.66 mW each), the top's own cells 3.3
