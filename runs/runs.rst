@@ -192,10 +192,61 @@ commit is the one whose files made the run.
      - 0
      - 0
      - 5,523 (both tops), 2,852 (tile)
+   * - r22
+     - tile, 1.15 GHz
+     - dc2beaf
+     - synthesis at 0.869 ns, LVT and RVT against LVT, RVT and SLVT
+     - ideal -51.5 against -36.6
+     - not read
+     - not read
+     - none
+     - none
+     - 2,365.7 against 2,318.6
+   * - r22
+     - tile, 1.15 GHz
+     - dc2beaf
+     - routed and extracted, sign-off without record
+     - +27.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,841
+   * - r22
+     - top, 1.15 GHz
+     - dc2beaf
+     - placed, repair stopped by scan_en into the tiles
+     - -63.6
+     - -1,546.7
+     - +17.0
+     - not read
+     - not routed
+     - not read
+   * - r22
+     - top, 1.15 GHz
+     - dc2beaf
+     - placed, setup exceptions on scan_en and mbist_mode
+     - +76.5
+     - 0
+     - +16.9
+     - not read
+     - not routed
+     - not read
+   * - r22
+     - top, 1.15 GHz
+     - dc2beaf
+     - routed and extracted, sign-off without record
+     - +23.8
+     - 0
+     - +2.5
+     - 1 track on one edge, global
+     - 0
+     - 5,456
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
 banks at their own power (commit 0b5617c). Both are recorded without a row,
 since they reached no new stage. Runs of the
 testbench that decided something have records of their own:
-r06 (the output path's rate, commit 7d583ab).
+r06 (the output path's rate, commit 7d583ab) and r21 (the 1.15 GHz grade's
+added run, commit dc2beaf).
