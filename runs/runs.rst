@@ -242,6 +242,18 @@ commit is the one whose files made the run.
      - 1 track on one edge, global
      - 0
      - 5,456
+   * - r23
+     - both grades
+     - 210fb56
+     - make signoff from a clean checkout, release 1.3 (the sign-off
+       command and own checks run a second time on the same build after
+       one run was killed for want of memory)
+     - +57.8 and +32.3 (1.05 GHz top and tile), +23.8 and +27.6 (1.15 GHz)
+     - 0
+     - +1.8 and +8.6 (1.05 GHz), +2.5 and +9.0 (1.15 GHz)
+     - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz top)
+     - 0
+     - 5,523 and 2,852 (1.05 GHz), 5,456 and 2,841 (1.15 GHz)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
