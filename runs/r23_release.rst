@@ -187,6 +187,24 @@ Before and after
      - 121.6 mW
      - 133.6 mW
 
-Unchecked: ``--release`` on the 1.05 GHz
+Second run
+----------
+
+The second ``make -j2 signoff`` in the same checkout (about two hours, every
+build up to date) passed in one piece:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vsb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vsb_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS vsb_tile_1150: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vsb_top_1150: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS ir_map top VDD: worst 2.056% at 1.25 x (share 2.25%)        (1.05 GHz)
+   PASS ir_map top VDD tile positions: worst 0.810% at 1.25 x (limit 3%)   (1.05 GHz)
+   29 passed, 0 failed
+
+The rows that it recorded in ``runs/signoff.csv`` are the same as the first
+run's. Unchecked: ``--release`` on the 1.05 GHz
 grade's configurations (made in r20 on the same bytes), and the drop in the
 shift and mbist modes, which have no workload.
