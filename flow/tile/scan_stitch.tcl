@@ -1,5 +1,7 @@
 source flow/tile/setup.tcl
-open_stage global_place
+
+# The 1.15 GHz grade's spare islands enter between global placement and stitching.
+open_stage [expr {$grade eq "1150" ? "spares" : "global_place"}]
 
 set index 0
 set lengths {}

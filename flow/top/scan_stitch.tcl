@@ -1,5 +1,7 @@
 source flow/top/setup.tcl
-open_stage global_place
+
+# The 1.15 GHz grade's spare islands enter between global placement and stitching.
+open_stage [expr {$grade eq "1150" ? "spares" : "global_place"}]
 
 # domains
 # Chain 11 is the fabric clock's, whose ports the constraints time on that clock. It takes
