@@ -14,7 +14,7 @@ all: tile-place
 # the second target that shares the stamp.
 STAMPS := build/stamps
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-STAMPED := $(sort $(shell find rtl constraints flow tools scripts tb model eco -type f 2>/dev/null) design.json)
+STAMPED := $(sort $(shell find rtl constraints flow tools scripts tb model eco grade designs -type f 2>/dev/null) design.json)
 STAMP_UPDATE := $(shell for f in $(STAMPED); do s=$(STAMPS)/$$f.md5; mkdir -p $$(dirname $$s); \
 	md5sum $$f > $$s.$$$$; if cmp -s $$s.$$$$ $$s; then rm $$s.$$$$; else mv $$s.$$$$ $$s; fi; done)
 $(STAMPS)/%.md5:
@@ -41,6 +41,7 @@ GRADE_SOURCES :=
 SOURCE_PATCHES :=
 TILE_PIN_SOURCE :=
 TOP_PIN_SOURCE :=
+SCAN_START := global_place
 else
 GRADE_BUILD := build/$(GRADE)
 GRADE_SRC := $(GRADE_BUILD)/src
@@ -49,6 +50,8 @@ GRADE_SOURCES := $(GRADE_SRC)/design.json
 SOURCE_PATCHES := $(ECO_PATCHES)
 TILE_PIN_SOURCE := build/vsb_tile/pins.def
 TOP_PIN_SOURCE := build/vsb_top/pins.def
+# spare islands enter between global placement and scan stitching
+SCAN_START := spares
 endif
 TILE := $(GRADE_BUILD)/vsb_tile
 TOP := $(GRADE_BUILD)/vsb_top
@@ -89,34 +92,51 @@ top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TO
 # views of the 1.05 GHz grade are release 1.2's, from the ECO'd top.
 RUN ?= local
 BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+# The 1.15 GHz grade also hands off a table of its spare cells at each level.
+SPARE_TABLE = $(if $(filter 1050,$(GRADE)),,$(HANDOFF)/work/$(1)_spares.rst)
 handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 $(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_ROUTED) $(TILE)/vsb_tile_TT.lib \
-		$(TILE_MODES:%=$(HANDOFF)/work/vsb_tile_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
+		$(TILE_MODES:%=$(HANDOFF)/work/vsb_tile_%.sdc) $(call SPARE_TABLE,vsb_tile) \
+		$(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
 	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TILE)/final.gds \
 		--lef $(TILE)/vsb_tile.lef --liberty '$(TILE)/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v \
-		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)'
+		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)' \
+		$(addprefix --extra ,$(call SPARE_TABLE,vsb_tile))
 $(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v $(TOP_FINAL)/final.spef $(TOP_FINAL)/vsb_top.lef \
 		$(TOP_FINAL)/vsb_top_SS.lib $(TOP_FINAL)/vsb_top_TT.lib $(TOP_FINAL)/vsb_top_FF.lib $(TILE_ROUTED) \
-		$(TOP_MODES:%=$(HANDOFF)/work/vsb_top_%.sdc) $(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
+		$(TOP_MODES:%=$(HANDOFF)/work/vsb_top_%.sdc) $(call SPARE_TABLE,vsb_top) \
+		$(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
 	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(TOP_FINAL)/final.gds \
 		--lef $(TOP_FINAL)/vsb_top.lef --liberty '$(TOP_FINAL)/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v \
 		--spef $(TOP_FINAL)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
-		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)'
+		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' $(addprefix --extra ,$(call SPARE_TABLE,vsb_top))
+$(HANDOFF)/work/vsb_tile_spares.rst: $(TILE)/final.def $(call stamp,scripts/spare_table.py)
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt --out $@
+$(HANDOFF)/work/vsb_top_spares.rst: $(TOP)/final.def $(call stamp,scripts/spare_table.py)
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py $(TOP)/final.def $(TOP)/spares.txt --out $@
 
 # the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
 VIEWS_CHECK = python3 scripts/check_views.py --corners 'SS TT FF' --tolerance 5 --sta "$(CHECK_TIMER)"
+# Each grade's check writes a folder of its own, so that both can run at once.
+VIEWS_OUT := build/checks$(if $(filter 1050,$(GRADE)),,/$(GRADE))
 check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
-	mkdir -p build/checks
+	mkdir -p $(VIEWS_OUT)
 	set -o pipefail; $(VIEWS_CHECK) --level vsb_tile --lef $(HANDOFF)/vsb_tile/vsb_tile.lef --def $(TILE)/final.def \
 		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
 		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
-		--build build/checks/views_tile | tee build/checks/views_tile.log
+		--build $(VIEWS_OUT)/views_tile | tee $(VIEWS_OUT)/views_tile.log
 	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(TOP_FINAL)/final.def \
 		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v --spef $(TOP_FINAL)/final.spef \
 		--sdc constraints/vsb_top_views.sdc --libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
 		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
 		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
-		--build build/checks/views_top | tee build/checks/views_top.log
+		--build $(VIEWS_OUT)/views_top | tee $(VIEWS_OUT)/views_top.log
+	$(if $(call SPARE_TABLE,vsb_tile),set -o pipefail; python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt \
+		--check $(HANDOFF)/vsb_tile/vsb_tile_spares.rst | tee $(VIEWS_OUT)/spares_tile.log)
+	$(if $(call SPARE_TABLE,vsb_top),set -o pipefail; python3 scripts/spare_table.py $(TOP)/final.def $(TOP)/spares.txt \
+		--check $(HANDOFF)/vsb_top/vsb_top_spares.rst | tee $(VIEWS_OUT)/spares_top.log)
 
 # equivalence of the placed tile with the RTL
 equiv-tile: $(TILE)/placed_proof.log
@@ -128,8 +148,9 @@ early: $(TILE)/placed.odb $(TOP)/synth.v
 
 # the project's own checks on what is built
 checks: check-floorplan check-vt check-scan check-xprop
+FLOORPLAN_ARGS := $(if $(filter 1150,$(GRADE)),--spares $(TILE)/spares.txt)
 check-floorplan: $(TILE)/placed.odb
-	python3 scripts/check_floorplan.py vsb_tile $(TILE)/placed.def
+	python3 scripts/check_floorplan.py vsb_tile $(TILE)/placed.def $(FLOORPLAN_ARGS)
 check-vt: $(TILE)/placed.odb
 	python3 scripts/vt_share.py vsb_tile=$(TILE)/placed.def
 check-scan: $(TILE)/placed.odb $(CELL_MODELS)
@@ -144,6 +165,17 @@ check-selftest: $(CELL_MODELS)
 	grep -q '^FAIL' build/checks/floorplan_bad.log
 	! python3 scripts/check_floorplan.py vsb_top tests/cases/floorplan_bad/vsb_top.def --lef tests/cases/floorplan_bad/vsb_tile.lef --same-blocks tests/cases/floorplan_moved/reference.def > build/checks/floorplan_moved.log 2>&1
 	grep -q "FAIL  same blocks: 10 tiles and banks against 10 in tests/cases/floorplan_moved/reference.def, differing \['g_tile" build/checks/floorplan_moved.log
+	python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/good.def --spares tests/cases/floorplan_spares/spares.txt > build/checks/spares_good.log 2>&1
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/moved_island.def --spares tests/cases/floorplan_spares/spares.txt > build/checks/spares_moved.log 2>&1
+	grep -q "FAIL  spare places: worst distance 19.9 um (spare_05) of 8 islands placed, limit 5.0 um; farther \['spare_05 19.9 um'\]" build/checks/spares_moved.log
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/floating_input.def --spares tests/cases/floorplan_spares/spares.txt > build/checks/spares_floating.log 2>&1
+	grep -q "FAIL  spare ties: 192 gate inputs and flop D pins on their island's tie; floating \['spare_02_nand2_1 B'\]" build/checks/spares_floating.log
+	python3 scripts/spare_table.py tests/cases/floorplan_spares/good.def tests/cases/floorplan_spares/spares.txt --check tests/cases/spare_table/good.rst > build/checks/spare_table_good.log 2>&1
+	! python3 scripts/spare_table.py tests/cases/floorplan_spares/good.def tests/cases/floorplan_spares/spares.txt --check tests/cases/spare_table/moved_row.rst > build/checks/spare_table_bad.log 2>&1
+	grep -q 'FAIL spare_table tests/cases/spare_table/moved_row.rst against tests/cases/floorplan_spares/good.def: spare_04_xor2_0 x 9.612 in the table, 9.396 in the layout' build/checks/spare_table_bad.log
+	cp tests/cases/strip_spares/spare_in_use.v build/checks/spare_in_use.v
+	! python3 scripts/strip_spares.py build/checks/spare_in_use.v > build/checks/strip_spares_bad.log 2>&1
+	grep -q 'strip_spares: FAIL build/checks/spare_in_use.v: spare spare_00_nand2_0 Y reaches data_reg D' build/checks/strip_spares_bad.log
 	! python3 scripts/vt_share.py slvt_heavy=tests/cases/vt_share/slvt_heavy.v > build/checks/vt_bad.log 2>&1
 	grep -q 'FAIL vt_share slvt_heavy: SLVT 57.1%' build/checks/vt_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --netlist tests/cases/scan_shift/broken_link.v --cell-models $(CELL_MODELS) --label broken_link > build/checks/scan_bad.log 2>&1

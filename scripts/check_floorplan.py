@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -20,9 +21,31 @@ BANK_GAP = 12.0
 BANK_SNAP = 0.048
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 LEVELS = {
-    "vsb_tile": {"chains": 8, "top_layer": "M6", "settings": "flow/tile/settings.tcl"},
-    "vsb_top": {"chains": 12, "top_layer": "M7", "settings": "flow/top/settings.tcl"},
+    "vsb_tile": {"chains": 8, "top_layer": "M6", "settings": "flow/tile/settings.tcl", "islands": 8},
+    "vsb_top": {"chains": 12, "top_layer": "M7", "settings": "flow/top/settings.tcl", "islands": 16},
 }
+
+# spare islands of the 1.15 GHz grade
+SPARE_CELLS = {
+    "sdfh_0": "SDFHx1_ASAP7_75t_R",
+    "sdfh_1": "SDFHx1_ASAP7_75t_R",
+    "nand2_0": "NAND2xp5_ASAP7_75t_R",
+    "nand2_1": "NAND2xp5_ASAP7_75t_R",
+    "nor2_0": "NOR2xp33_ASAP7_75t_R",
+    "nor2_1": "NOR2xp33_ASAP7_75t_R",
+    "aoi22_0": "AOI22xp5_ASAP7_75t_R",
+    "oai22_0": "OAI22xp5_ASAP7_75t_R",
+    "xor2_0": "XOR2xp5_ASAP7_75t_R",
+    "xnor2_0": "XNOR2xp5_ASAP7_75t_R",
+    "inv_0": "INVx2_ASAP7_75t_R",
+    "inv_1": "INVx2_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+}
+# the tie on each kind's inputs
+SPARE_TIES = {"nand2": "tiehi", "aoi22": "tiehi", "xnor2": "tiehi",
+              "nor2": "tielo", "oai22": "tielo", "xor2": "tielo", "inv": "tielo", "sdfh": "tielo"}
+SPARE_DISTANCE = 5.0
 
 
 class Design:
@@ -34,14 +57,23 @@ class Design:
         self.die = [value / self.units for value in die]
         self.rows = [(float(x) / self.units, float(y) / self.units, int(count) * int(step) / self.units)
                      for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)]
+        design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+        self.name = design.group(1) if design else ""
+        components = self.section(text, "COMPONENTS")
         self.components = {}
-        for name, master, _, x, y, orient in re.findall(
-                r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", self.section(text, "COMPONENTS"), re.M):
+        self.status = {}
+        for name, master, status, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
             self.components[name] = (master, int(x) / self.units, int(y) / self.units, orient)
-        self.unplaced = len(re.findall(r"^\s*- \S+ \S+(?: \+ SOURCE \w+)? ;", self.section(text, "COMPONENTS"), re.M))
+            self.status[name] = status
+        self.spares = dict(re.findall(r"^\s*- (spare_\S*) (\S+)", components, re.M))
+        self.unplaced = len(re.findall(r"^\s*- \S+ \S+(?: \+ SOURCE \w+)? ;", components, re.M))
         self.pins = {}
+        self.pin_directions = {}
         for block in re.split(r"\n\s*- ", self.section(text, "PINS"))[1:]:
             name = block.split()[0]
+            direction = re.search(r"\+ DIRECTION (\w+)", block)
+            self.pin_directions[name] = direction.group(1) if direction else ""
             layer = re.search(r"LAYER (\S+)", block)
             place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
             special = "+ SPECIAL" in block
@@ -83,6 +115,62 @@ def read_sizes(paths):
         for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def read_pins(paths):
+    """Signal pin directions of every macro, as {macro: {pin: direction}}."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    pins[macro].pop(pin, None)
+                elif words[0] == "END" and words[1] == pin:
+                    pin = None
+    return pins
+
+
+def read_plan(path):
+    """Islands of a spare plan in file order, {island: (x, y, clock, group)}, and its unreadable lines."""
+    islands = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"(spare_\d+) (-?\d+\.?\d*) (-?\d+\.?\d*) (\w+) (\S+)", " ".join(line.split()))
+            if not match:
+                faults.append(f"line {number} unparsed: {line.strip()!r}")
+                continue
+            island, x, y, clock, group = match.groups()
+            if island in islands:
+                faults.append(f"line {number} repeats {island}")
+            islands[island] = (float(x), float(y), clock, group)
+    return islands, faults
+
+
+def spare_cells(design):
+    """Spare cells by island and suffix, {island: {suffix: instance}}, and those named after no island."""
+    islands = {}
+    strays = []
+    for name in design.spares:
+        match = re.fullmatch(r"(spare_\d+)_(\w+)", name)
+        if match:
+            islands.setdefault(match.group(1), {})[match.group(2)] = name
+        else:
+            strays.append(name)
+    return islands, strays
 
 
 class Report:
@@ -152,6 +240,45 @@ def trace_chain(design, port):
         else:
             return flops, [pin for pin in item if pin != port]
     return flops, []
+
+
+def master_of(design, name):
+    return design.spares.get(name) or design.components.get(name, ("",))[0]
+
+
+def drivers(design, pins, net):
+    found = []
+    for component, pin in design.nets.get(net, []):
+        if component == "PIN":
+            if design.pin_directions.get(pin) == "INPUT":
+                found.append((component, pin))
+        elif pins.get(master_of(design, component), {}).get(pin) == "OUTPUT":
+            found.append((component, pin))
+    return found
+
+
+def trace_source(design, pins, net):
+    """The input port that drives a net through buffers and inverters and the cells passed, else None and where the trace stops."""
+    passed = []
+    for _ in range(64):
+        if net is None:
+            return None, passed, "an unconnected pin"
+        found = drivers(design, pins, net)
+        if len(found) != 1:
+            return None, passed, f"{net} with {len(found)} drivers"
+        component, pin = found[0]
+        if component == "PIN":
+            return pin, passed, None
+        master = master_of(design, component)
+        if not re.match(r"(BUF|HB|INV|CKINV)", master):
+            return None, passed, f"{component} ({master})"
+        passed.append(master)
+        net = design.net_of.get((component, "A"))
+    return None, passed, "a path of 64 cells"
+
+
+def inverted(passed):
+    return sum(master.startswith(("INV", "CKINV")) for master in passed) % 2 == 1
 
 
 def check_settings(report, level):
@@ -323,13 +450,128 @@ def check_same_blocks(report, design, reference_path):
                  f"{len(ours)} tiles and banks against {len(theirs)} in {reference_path}, differing {moved[:4]}")
 
 
+def check_spares(report, design, sizes, pins, level, plan_path):
+    expected = LEVELS[level]["islands"]
+    try:
+        plan, faults = read_plan(plan_path)
+    except OSError as error:
+        plan, faults = {}, [f"cannot read: {error}"]
+    report.check("spare plan", not faults and len(plan) == expected,
+                 f"{len(plan)} islands in {plan_path}, {expected} for {level}; {faults[:3] or 'every line read'}")
+
+    islands, strays = spare_cells(design)
+    empty = [island for island in plan if island not in islands]
+    unplanned = sorted(set(islands) - set(plan)) + strays
+    report.check("spare islands", len(islands) == expected and not empty and not unplanned,
+                 f"{len(islands)} in the layout, {len(plan)} planned; without cells {empty[:4]}, not in the plan {unplanned[:4]}")
+
+    # contents
+    differing = []
+    for island, members in sorted(islands.items()):
+        for suffix, master in SPARE_CELLS.items():
+            if suffix not in members:
+                differing.append(f"{island}_{suffix} missing")
+            elif design.spares[members[suffix]] != master:
+                differing.append(f"{members[suffix]} is {design.spares[members[suffix]]}")
+        differing += [f"{members[suffix]} not in the table" for suffix in sorted(set(members) - set(SPARE_CELLS))]
+    report.check("spare cells", bool(islands) and not differing,
+                 f"{len(SPARE_CELLS)} cells in each of {len(islands)} islands as in the table of spare cells; differing {differing[:4]}")
+
+    # places
+    distances = {}
+    for island, members in islands.items():
+        placed = [name for name in members.values() if name in design.components and design.components[name][0] in sizes]
+        if island in plan and placed:
+            boxes = [box_of(design, sizes, name) for name in placed]
+            x = sum(box[0] + box[2] for box in boxes) / (2 * len(boxes))
+            y = sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))
+            distances[island] = math.hypot(x - plan[island][0], y - plan[island][1])
+    far = [f"{island} {distances[island]:.1f} um" for island in sorted(distances) if distances[island] > SPARE_DISTANCE]
+    worst = max(sorted(distances), key=distances.get) if distances else None
+    report.check("spare places", bool(distances) and not far and len(distances) == len(plan) == len(islands),
+                 (f"worst distance {distances[worst]:.1f} um ({worst}) of {len(distances)} islands placed, "
+                  f"limit {SPARE_DISTANCE:.1f} um; farther {far[:4]}") if worst else "no island placed")
+
+    loose = [f"{name} {design.status.get(name, 'no placement read')}" for name in sorted(design.spares) if design.status.get(name) != "FIXED"]
+    report.check("spare status", bool(design.spares) and not loose,
+                 f"{len(design.spares) - len(loose)} of {len(design.spares)} spare cells FIXED; others {loose[:4]}")
+
+    # ties and open outputs
+    floating = []
+    wrong = []
+    connected = []
+    held = gates = 0
+    for island, members in sorted(islands.items()):
+        for suffix, name in sorted(members.items()):
+            kind = re.sub(r"_\d+$", "", suffix)
+            if kind not in SPARE_TIES:
+                continue
+            directions = pins.get(design.spares[name])
+            if directions is None:
+                wrong.append(f"{name} has no LEF")
+                continue
+            tie = f"{island}_{SPARE_TIES[kind]}"
+            for pin in ["D"] if kind == "sdfh" else [pin for pin, direction in directions.items() if direction == "INPUT"]:
+                held += 1
+                net = design.net_of.get((name, pin))
+                if net is None:
+                    floating.append(f"{name} {pin}")
+                elif [component for component, _ in drivers(design, pins, net)] != [tie]:
+                    wrong.append(f"{name} {pin} on {net}")
+            if kind != "sdfh":
+                gates += 1
+                connected += [f"{name} {pin} on {design.net_of[(name, pin)]}" for pin, direction in directions.items()
+                              if direction == "OUTPUT" and (name, pin) in design.net_of]
+    report.check("spare ties", held > 0 and not floating and not wrong,
+                 f"{held} gate inputs and flop D pins on their island's tie; floating {floating[:4]}, elsewhere {wrong[:4]}")
+    report.check("spare outputs", gates > 0 and not connected, f"{gates} gates, outputs connected {connected[:4]}")
+
+    # flops
+    chains = {}
+    for index in range(LEVELS[level]["chains"]):
+        flops, _ = trace_chain(design, f"scan_in[{index}]")
+        for flop in flops:
+            chains[flop] = chains.get(flop, 0) + 1
+    flops = [(island, name) for island, members in sorted(islands.items()) for suffix, name in sorted(members.items())
+             if suffix.startswith("sdfh")]
+    unchained = []
+    clocked = {}
+    depths = []
+    misclocked = []
+    for island, name in flops:
+        unchained += [f"{name} {pin} unconnected" for pin in ("SI", "QN") if (name, pin) not in design.net_of]
+        if chains.get(name, 0) != 1:
+            unchained.append(f"{name} on {chains.get(name, 0)} chains")
+        source, passed, stop = trace_source(design, pins, design.net_of.get((name, "SE")))
+        if source != "scan_en" or inverted(passed):
+            unchained.append(f"{name} SE from {source or stop}{' inverted' if inverted(passed) else ''}")
+        planned = plan.get(island, (0, 0, "-"))[2]
+        source, passed, stop = trace_source(design, pins, design.net_of.get((name, "CLK")))
+        if source != planned or inverted(passed):
+            misclocked.append(f"{name} CLK from {source or stop}{' inverted' if inverted(passed) else ''}, planned {planned}")
+        else:
+            clocked[source] = clocked.get(source, 0) + 1
+            depths.append(len(passed))
+    report.check("spare scan", bool(flops) and not unchained,
+                 f"{len(flops)} flops, each on one chain with SE on scan_en; faults {unchained[:4]}")
+    depth = f"{min(depths)} to {max(depths)}" if depths and min(depths) < max(depths) else str(max(depths, default=0))
+    report.check("spare clocks", bool(flops) and not misclocked,
+                 f"{len(flops)} flops, {', '.join(f'{count} on {port}' for port, count in sorted(clocked.items())) or 'none'} "
+                 f"through {depth} buffers and inverters; wrong {misclocked[:4]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for block sizes")
     parser.add_argument("--same-blocks", help="a DEF whose tiles and banks the top must keep in place")
+    parser.add_argument("--spares", metavar="PLAN", help="the spare stage's plan of islands, to check the spare cells against")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check the spare cells alone, as on a routed DEF whose rows hold fillers")
     args = parser.parse_args()
+    if args.spares_only and not args.spares:
+        sys.exit("FAIL  inputs: --spares-only without --spares")
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + args.lef
     if args.level == "vsb_top" and not args.lef:
@@ -347,14 +589,17 @@ def main():
         sys.exit(f"FAIL  masters: no LEF for {unknown[:4]}")
 
     report = Report()
-    check_common(report, design, args.level)
-    check_settings(report, args.level)
-    if args.level == "vsb_tile":
-        check_tile(report, design, sizes)
-    else:
-        check_top(report, design, sizes)
-        if args.same_blocks:
-            check_same_blocks(report, design, args.same_blocks)
+    if not args.spares_only:
+        check_common(report, design, args.level)
+        check_settings(report, args.level)
+        if args.level == "vsb_tile":
+            check_tile(report, design, sizes)
+        else:
+            check_top(report, design, sizes)
+            if args.same_blocks:
+                check_same_blocks(report, design, args.same_blocks)
+    if args.spares:
+        check_spares(report, design, sizes, read_pins(lefs), args.level, args.spares)
     print(f"{report.failures} failed" if report.failures else "all passed")
     sys.exit(1 if report.failures else 0)
 

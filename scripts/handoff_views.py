@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--run", default=os.environ.get("RUN") or "local")
     parser.add_argument("--sta", default="sta -no_init -exit", help="timer command that runs a Tcl script")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--extra", action="append", default=[], help="a generated file handed off as it is")
     args = parser.parse_args()
 
     level = args.level
@@ -131,6 +132,9 @@ def main():
                                logs / f"{level}_{mode}_readback.log")
             notes.append(f"{sdc.name} reads back alone with no complaint: " + ", ".join(figures))
             print(f"read back {sdc}: " + ", ".join(figures))
+
+        for extra in args.extra:
+            shutil.copyfile(source(extra), out / Path(extra).name)
 
         rows = []
         for path in sorted(out.iterdir()):
