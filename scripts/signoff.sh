@@ -47,9 +47,9 @@ grade_1050() {
 
     # The tile goes first: the top's run reads the tile's report, and counts the tile's power
     # only when the tile's GDS is the one that report was made from.
-    check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --out build/signoff/vsb_tile
-    check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --out build/signoff/vsb_top
-    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record \
+    check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --release --out build/signoff/vsb_tile
+    check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --release --out build/signoff/vsb_top
+    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record --release \
         --out build/signoff/vsb_top_eco
 
     # Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
@@ -78,6 +78,7 @@ grade_1050() {
     check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
     check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top_eco --tile-run build/signoff/vsb_tile \
         --run "$run_name" --out build/checks/ir
+    check views views_check make --no-print-directory GRADE=1050 check-views
     check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
         --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
 }
@@ -90,13 +91,16 @@ grade_1150() {
     local top=build/1150/vsb_top
     local run_name="make signoff, commit $(git rev-parse --short HEAD)"
     mkdir -p build/checks/clock_tree_1150
-    check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --record \
+    check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --record --release \
         --out build/signoff/vsb_tile_1150
-    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --record \
+    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --record --release \
         --out build/signoff/vsb_top_1150
-    check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def
+    check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def --spares $tile/spares.txt
     check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef \
-        --same-blocks build/eco/final.def
+        --same-blocks build/eco/final.def --spares $top/spares.txt
+    # The spare islands are judged again on the routed tile, after the tree and the repairs.
+    check spares-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/final.def --spares $tile/spares.txt \
+        --spares-only
     check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
     check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
         --cell-models "$CELL_MODELS"
@@ -113,6 +117,7 @@ grade_1150() {
         --out build/checks/ir_1150
     check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150 --grade 1150 \
         --tile-run build/signoff/vsb_tile_1150 --run "$run_name" --out build/checks/ir_1150
+    check views-1150 views_check_1150 make --no-print-directory GRADE=1150 check-views
     check grid-tables-1150 grid_tables_1150 python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
         --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid_1150.rst
 }
@@ -121,6 +126,7 @@ grade_1150() {
 summary() {
     echo "$passed $failed ${failures[*]}" > "$1"
 }
+rm -f build/checks/signoff_1050.count build/checks/signoff_1150.count
 ( grade_1050 > build/checks/signoff_1050.log 2>&1; summary build/checks/signoff_1050.count ) &
 ( grade_1150 > build/checks/signoff_1150.log 2>&1; summary build/checks/signoff_1150.count ) &
 wait
