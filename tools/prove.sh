@@ -35,6 +35,8 @@ text = text[:start] + head + text[end + 1:]
 text = re.sub(r"\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
 open(target, "w").write(text)
 END
+# Spare cells come off the copy too, once seen to reach nothing that the proof looks at.
+python3 "$(dirname "$(realpath "$0")")/../scripts/strip_spares.py" "$work/inputs/netlist.v"
 
 libraries=$(ls $kit/asap7sc7p5t_AO_*VT_SS_*.lib.gz $kit/asap7sc7p5t_INVBUF_*VT_SS_*.lib.gz \
     $kit/asap7sc7p5t_OA_*VT_SS_*.lib.gz $kit/asap7sc7p5t_SEQ_*VT_SS_*.lib \

@@ -34,7 +34,9 @@ $(TILE)/grid.odb: $(TILE)/taps.odb $(call stamp,flow/tile/grid.tcl $(TILE_COMMON
 	$(TILE_LAYOUT) flow/tile/grid.tcl > $(TILE)/grid.log 2>&1
 $(TILE)/global_place.odb: $(TILE)/grid.odb $(call stamp,flow/tile/global_place.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/global_place.tcl > $(TILE)/global_place.log 2>&1
-$(TILE)/scan_stitch.odb: $(TILE)/global_place.odb $(call stamp,flow/tile/scan_stitch.tcl $(TILE_COMMON))
+$(TILE)/spares.odb: $(TILE)/global_place.odb $(call stamp,flow/tile/spares.tcl flow/common/spares.tcl $(TILE_COMMON))
+	$(TILE_LAYOUT) flow/tile/spares.tcl > $(TILE)/spares.log 2>&1
+$(TILE)/scan_stitch.odb: $(TILE)/$(SCAN_START).odb $(call stamp,flow/tile/scan_stitch.tcl $(TILE_COMMON))
 	$(TILE_LAYOUT) flow/tile/scan_stitch.tcl > $(TILE)/scan_stitch.log 2>&1
 $(TILE)/placed.odb: $(TILE)/scan_stitch.odb $(call stamp,flow/tile/place_repair.tcl flow/tile/settings.tcl $(TILE_COMMON) constraints/vsb_tile.sdc)
 	$(TILE_LAYOUT) flow/tile/place_repair.tcl > $(TILE)/place_repair.log 2>&1
@@ -87,7 +89,9 @@ $(TOP)/grid.odb: $(TOP)/taps.odb $(call stamp,flow/top/grid.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/grid.tcl > $(TOP)/grid.log 2>&1
 $(TOP)/global_place.odb: $(TOP)/grid.odb $(call stamp,flow/top/global_place.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc rtl/vsb_top.sv)
 	$(TOP_LAYOUT) flow/top/global_place.tcl > $(TOP)/global_place.log 2>&1
-$(TOP)/scan_stitch.odb: $(TOP)/global_place.odb $(call stamp,flow/top/scan_stitch.tcl $(TOP_COMMON))
+$(TOP)/spares.odb: $(TOP)/global_place.odb $(call stamp,flow/top/spares.tcl flow/common/spares.tcl $(TOP_COMMON))
+	$(TOP_LAYOUT) flow/top/spares.tcl > $(TOP)/spares.log 2>&1
+$(TOP)/scan_stitch.odb: $(TOP)/$(SCAN_START).odb $(call stamp,flow/top/scan_stitch.tcl $(TOP_COMMON))
 	$(TOP_LAYOUT) flow/top/scan_stitch.tcl > $(TOP)/scan_stitch.log 2>&1
 $(TOP)/placed.odb: $(TOP)/scan_stitch.odb $(call stamp,flow/top/place_repair.tcl flow/top/settings.tcl $(TOP_COMMON) constraints/vsb_top.sdc)
 	$(TOP_LAYOUT) flow/top/place_repair.tcl > $(TOP)/place_repair.log 2>&1
