@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff all sim grade-handoff grade-src grade-sim late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
@@ -209,6 +209,17 @@ ci:
 # two grades build side by side.
 signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
 	CHECK_SIMULATE="$(subst ',,$(CHECK_SIMULATE))" CHECK_TIMER="$(CHECK_TIMER)" CELL_MODELS=$(CELL_MODELS) bash scripts/signoff.sh
+
+# The sign-off command's record, runs/signoff.csv: the main figures of every configuration,
+# which make signoff's release runs compare with. A release run may not write it, so after a
+# change that moves the figures this writes it on the built layouts, one configuration at a
+# time and each level's tile before its top, whose run reads the tile's report; commit the file.
+RECORD_CONFIGS := vsb_tile vsb_top vsb_top_eco vsb_tile_1150 vsb_top_1150
+record: handoff grade-handoff $(ECO)/synth.v
+	set -e; for name in $(RECORD_CONFIGS); do \
+		signoff run signoff/$$name.toml --record --out build/signoff/$$name 2>&1 | tee build/signoff_record_$$name.log; \
+		tail -n 1 build/signoff_record_$$name.log | grep -q '^SIGNOFF PASS'; \
+	done
 
 # the patched copy
 # The design file and the simulator's file list are rewritten to name the copy.

@@ -28,7 +28,10 @@ check() {
     fi
 }
 
-# sign-off verdicts are read from the last line: PASS signs off, OPEN leaves pending rows
+# sign-off verdicts are read from the last line: PASS signs off, OPEN leaves pending rows.
+# Every run is a release run, which compares its figures with the committed
+# runs/signoff.csv; the record is written beforehand by 'signoff run ... --record' in a
+# run of its own and committed, since a release run may not write it.
 verdict() {
     local log=$1
     shift
@@ -47,9 +50,9 @@ grade_1050() {
 
     # The tile goes first: the top's run reads the tile's report, and counts the tile's power
     # only when the tile's GDS is the one that report was made from.
-    check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --record --release --out build/signoff/vsb_tile
-    check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --record --release --out build/signoff/vsb_top
-    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --record --release \
+    check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --release --out build/signoff/vsb_tile
+    check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --release --out build/signoff/vsb_top
+    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --release \
         --out build/signoff/vsb_top_eco
 
     # Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
@@ -91,9 +94,9 @@ grade_1150() {
     local top=build/1150/vsb_top
     local run_name="make signoff, commit $(git rev-parse --short HEAD)"
     mkdir -p build/checks/clock_tree_1150
-    check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --record --release \
+    check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --release \
         --out build/signoff/vsb_tile_1150
-    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --record --release \
+    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --release \
         --out build/signoff/vsb_top_1150
     check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def --spares $tile/spares.txt
     check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef \
