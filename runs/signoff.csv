@@ -23,18 +23,18 @@ vsb_tile_1150,bench_prims_per_kcycle_response44,978
 vsb_tile_1150,bench_prims_per_kcycle_response50,983
 vsb_tile_1150,bench_steady_end_ns,3415
 vsb_tile_1150,bench_steady_start_ns,301
-vsb_tile_1150,cell_area_um2,2841.09
+vsb_tile_1150,cell_area_um2,2892.56
 vsb_tile_1150,core_area_um2,4490.87
 vsb_tile_1150,die_area_um2,4789.74
 vsb_tile_1150,excepted_endpoints,0
 vsb_tile_1150,exceptions,4
-vsb_tile_1150,hold_slack_ns,0.009034
+vsb_tile_1150,hold_slack_ns,0.006541
 vsb_tile_1150,period_ns,0.869
-vsb_tile_1150,power_mw,3.65825
-vsb_tile_1150,setup_slack_ns,0.027634
+vsb_tile_1150,power_mw,4.01759
+vsb_tile_1150,setup_slack_ns,0.018495
 vsb_tile_1150,synth_cells,14682
-vsb_tile_1150,timed_endpoints,16400
-vsb_tile_1150,wire_length_um,76455.9
+vsb_tile_1150,timed_endpoints,16432
+vsb_tile_1150,wire_length_um,76722.8
 vsb_top,bench_bin_tests_per_kcycle,1000
 vsb_top,bench_cycles,5546
 vsb_top,bench_prims_per_kcycle,1000
@@ -79,16 +79,16 @@ vsb_top_1150,bench_prims_per_kcycle_response44,978
 vsb_top_1150,bench_prims_per_kcycle_response50,983
 vsb_top_1150,bench_steady_end_ns,3415
 vsb_top_1150,bench_steady_start_ns,301
-vsb_top_1150,cell_area_um2,5455.57
+vsb_top_1150,cell_area_um2,5453.74
 vsb_top_1150,core_area_um2,76338.5
 vsb_top_1150,die_area_um2,76905.9
 vsb_top_1150,excepted_endpoints,1934
 vsb_top_1150,exceptions,30
-vsb_top_1150,hold_slack_ns,0.002458
+vsb_top_1150,hold_slack_ns,0.006303
 vsb_top_1150,max_delays_ns,0.869
 vsb_top_1150,period_ns,0.869
-vsb_top_1150,power_mw,133.558
-vsb_top_1150,setup_slack_ns,0.023803
-vsb_top_1150,synth_cells,23630
-vsb_top_1150,timed_endpoints,60804
-vsb_top_1150,wire_length_um,578725
+vsb_top_1150,power_mw,136.509
+vsb_top_1150,setup_slack_ns,0.022272
+vsb_top_1150,synth_cells,23710
+vsb_top_1150,timed_endpoints,60900
+vsb_top_1150,wire_length_um,591844
