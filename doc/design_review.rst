@@ -29,6 +29,19 @@ power and the IR split sound. That review numbered them R16 and R17, which
 this table already uses, so they take the next free numbers. The grade is
 described in the specification's section Speed grade at 1.15 GHz.
 
+Rows R24 and R25 concern release 1.4, in which the 1.15 GHz grade is laid out
+again with spare cells at both levels and no change of function. They come
+from a review of the plan for the spares that worked them through the flow,
+the checks and the first fix that they are sized for. It found sound the
+island area, the chains' balance with the spare flops, the fabric spares'
+chain and lockup latches, the added clock sinks against insertion and skew,
+the sign-off checks' handling of registers that reach only a scan input, the
+four-state check, and the way the first fix's room check keeps the AXI rule
+that a valid stays asserted until ready. That review numbered them R18 and
+R19, which this table already uses, so they take the next free numbers. The
+spares are described in the specification's section Spare cells of the
+1.15 GHz grade.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -41,7 +54,8 @@ as not yet made waits for the routed top. The runs that cover R20 and R21 are
 made on release 1.2's patched RTL and ECO'd netlist, with the release 1.2
 bench (runs r19 and r20). The runs that cover R22 and R23 are made on the
 grade's copy of release 1.2's sources, and its bench runs at 0.869 ns unless
-a row says otherwise, in the simulator with seed 1.
+a row says otherwise, in the simulator with seed 1. The run that covers R24 is
+made on release 1.4's layouts of the grade (r26). No run covers R25 yet.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +365,40 @@ a row says otherwise, in the simulator with seed 1.
        ``make signoff``: 60.5% in r23. SLVT cells are 15.1% of the tile's
        cells after synthesis, 17.0% of the placed tile's and 4.6% of the
        placed top's, and 14.6% and 1.4% once routed (r22, r23).
+   * - R24
+     - The top's spares entered after global placement and joined no fence
+       group. The output fence, from x = 314.3 um to the core's east edge,
+       keeps out every cell outside its group, so detailed placement
+       legalizes an island planned at the AXI master, at x about 340 um, west
+       of 314.3 um, into the strip beside bank 7 where global routing has
+       overflowed before. The clock tree stage then removes the fences and
+       places every unfixed cell again, and dont_touch binds only the
+       repairs, so the island's gates move again and its flops follow their
+       chain neighbours. The islands end 25 um and more from their points.
+     - high
+     - An island whose point lies inside a unit fence joins that fence's
+       group, and every spare cell is set FIXED once legalized, so neither a
+       later legalization nor the clock tree stage moves it.
+     - The floorplan check on both levels' final layouts with the spares:
+       every island within about 5 um of its planned point, with the number
+       of each cell type, in r26 (at most 1.5 um in
+       the tile and 1.1 um in the top). Its bad inputs in
+       ``make check-selftest``, one with an island moved and one with a
+       spare input left floating, fail.
+   * - R25
+     - The plan for the spares stated that a limit of 16 bursts waiting for
+       responses restores release 1.1's tolerance of about 112 fabric cycles.
+       Only the 1.15 GHz grade has spares, and there a record that starts in
+       a line's last three beats has bursts of 6.77 beats and must leave at
+       0.989 beat a fabric cycle. With responses 112 cycles late the 16 places
+       carry 16 x 6.77 / (6.77 + 112 + 3) = 0.889 beat a cycle, about 900
+       primitives per 1000 core cycles against the 950 required.
+     - medium
+     - At 1.15 GHz a limit of 16 holds the rate for responses up to about 99
+       fabric cycles for such records and 108 for records on 64-byte
+       boundaries. The specification and the integration notes state those
+       figures instead of 112, and so must the later fix that raises the
+       limit.
+     - The later fix's ``late_start`` run at 0.869 ns with responses at the
+       bound that the fix states. Release 1.4 changes no function, so no run
+       covers this row yet, and it stays open until that fix.

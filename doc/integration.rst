@@ -431,7 +431,10 @@ grade's.
      - 133.6 mW (r23)
    * - hand-off views
      - ``build/handoff/``
-     - ``build/1150/handoff/``
+     - ``build/1150/handoff/``, with the spare-cell table
+   * - spare cells, from release 1.4
+     - none
+     - 8 islands in each tile and 16 in the top
    * - sign-off configurations
      - ``vsb_tile``, ``vsb_top``, ``vsb_top-eco``
      - ``vsb_tile_1150``, ``vsb_top_1150``
@@ -447,3 +450,57 @@ takes 2.4% of the 3% to carry it, which leaves 0.6% to the tile grid.
 ``build/1150/handoff/vsb_tile/`` and ``build/1150/handoff/vsb_top/``, the
 same set of views as in `Hand-off views`_. The grade's top views are written
 from its own routed top, which holds eight copies of the grade's tile.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.4 of the 1.15 GHz grade holds spare cells in the base layers of
+both levels, 8 islands in each tile and 16 in the top, so that a fix to the
+grade can be made in metal alone. An island holds two scan flops, ten gates
+and a low and a high tie cell. Every gate input is tied, no gate output is
+connected, and every spare cell is fixed in place. The islands' cells, names,
+places, clocks and ties are given in the specification's section Spare cells
+of the 1.15 GHz grade.
+
+The 1.05 GHz grade, release 1.2, has no spare cells, so any change to it
+needs new base layers as well as new metal.
+
+A metal-only fix changes the masks of the metal and via layers and no
+others. The base layers, which hold the cells and their places, stay as they
+are, and so do the cells' own shapes, their M1 pins included. The fix takes
+its logic from the spare cells of the level that it changes, in the islands
+nearest the change. A fix in the tile changes all eight of its placements.
+
+To use a spare gate, the fix takes the inputs that it needs off the island's
+tie nets, connects them to its own nets and connects the gate's output to its
+load. An input that the fix does not need stays on its tie.
+
+To use a spare flop, the fix moves its D from the low tie to the fix's logic.
+Its clock is already an ungated leaf of the island's clock, so the clock tree
+needs no change. A flop that stays on its chain is scanned like the design's
+own flops, and its chain keeps its length. To take a flop from its chain, the
+SI of the next flop on the chain, which the spare's QN drives, is reconnected
+to the net that drives the spare's SI, which bypasses the spare, and the
+spare's SI goes to the island's low tie. The chain is then one flop shorter,
+and because every stage inverts, the data at its output inverts too. The scan
+test patterns must be generated again from the fixed netlist, which gives the
+chain order and polarity.
+
+The grade's hand-off holds a table of each level's spare cells, with each
+cell's instance, cell, island, location, clock and chain:
+``build/1150/handoff/vsb_tile/vsb_tile_spares.rst`` and
+``build/1150/handoff/vsb_top/vsb_top_spares.rst``. ``scripts/spare_table.py``
+generates them from the routed layouts, and ``make GRADE=1150 check-views``
+holds them to those layouts.
+
+The likeliest first fix raises the AXI master's limit of bursts waiting for
+responses from 8 to 16, and the four islands at the AXI master, on
+``fabric_clk``, are sized for it (about one flop and 15 to 25 gates). At
+1.15 GHz a limit of 16 holds the stated rate on small primitives while each
+response comes within about 99 fabric cycles of its burst's last beat, for
+records that start in a line's last three beats, and within about 108 for
+records on 64-byte boundaries, against 44 today. Release 1.1's 112 cycles
+under `Write responses`_ was a figure at 1.05 GHz with bursts of up to 16
+beats, and it does not carry over. That fix changes the function and the
+interface and is later work. Release 1.4 changes neither, and its bound stays
+44 fabric cycles.

@@ -1499,8 +1499,10 @@ Speed grade at 1.15 GHz
 The 1.15 GHz grade is the same binner with its core clock at 1.15 GHz in func
 and mbist, for a higher-performance part. Its function, ports and interface
 rules are those of release 1.2, except that its write responses are bounded
-at 44 fabric cycles (see `Response bound`_). The 1.05 GHz grade is release
-1.2, and ``make signoff`` builds and signs off both grades.
+at 44 fabric cycles (see `Response bound`_). Release 1.4 lays the grade out
+again with spare cells for later fixes in metal (see
+`Spare cells of the 1.15 GHz grade`_). The 1.05 GHz grade is release 1.2, and
+``make signoff`` builds and signs off both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1626,6 +1628,33 @@ therefore shares the 3% as 2.4% for the top grid and 0.6% for the tile grid.
      - 0.48%
      - 2.4%
 
+In release 1.3 the tile's worst drop at the workload's power was 0.478% on
+VDD (r23), which left almost none of its 0.48% share. It lay at a cluster of
+clock root buffers near the tile's clock pin, three ``BUFx16f`` and four
+``BUFx12f`` within about 3 um. Release 1.4 gives the tile a margin under its
+share. Its drop at the workload's power must be at most 0.456% on each rail,
+5% under the share. The tree stage of the grade keeps 25 sites free on
+either side of the root buffer of the clock and of each gated tree, so that
+the roots no longer crowd one rail segment between two M5 straps, and the
+drop came to 0.293% on VDD and 0.291% on VSS (r26), at a leaf buffer and a
+logic cell away from the roots. The grid is unchanged. The spare cells' gates
+are static and add no drop.
+
+.. figure:: ir_1150/release_1.3/tile_ir.png
+   :width: 48%
+   :alt: static drop of the 1.15 GHz tile in release 1.3, worst at the clock roots
+
+   Before: the 1.15 GHz tile's static drop in release 1.3 (run r23, commit
+   210fb56), drawn by ``scripts/ir_map.py``, worst at the clock roots west of
+   the clock pin.
+
+.. figure:: ir_1150/tile_ir.png
+   :width: 48%
+   :alt: static drop of the 1.15 GHz tile in release 1.4 with the roots padded
+
+   After: the same tile in release 1.4 (run r26, commit 01acc26), with the
+   roots padded and the spare islands in place.
+
 Response bound
 ~~~~~~~~~~~~~~
 
@@ -1664,7 +1693,9 @@ Results of the grade
 
 The figures below come from the grade's sign-off run
 r23 (commit 210fb56), with 5% OCV on extracted parasitics. The SLVT shares are given
-under `Threshold voltage`_.
+under `Threshold voltage`_. They are release 1.3's figures, and those of
+release 1.4, whose layout has spare cells, are given under
+`Spare cells of the 1.15 GHz grade`_.
 
 .. list-table::
    :header-rows: 1
@@ -1702,3 +1733,293 @@ under `Threshold voltage`_.
    * - workload power, func, slow corner
      -
      - 133.6 mW: banks 101.0 (6.31 mW each), tiles 29.3 (3.66 mW each), the top's own cells 3.3
+
+Spare cells of the 1.15 GHz grade
+---------------------------------
+
+Release 1.4 lays out both levels of the 1.15 GHz grade again with spare cells
+in their base layers, so that a later fix can be made by changing metal and
+vias alone. The function, the RTL and its sources, the outlines, pins and
+placements, the limits and the bench are those of release 1.3, and release
+1.4's layout supersedes release 1.3's. The 1.05 GHz grade has no spare cells.
+How a fix uses them is given in *Integration notes for the visibility-stream
+binner*, section Spare cells and metal-only fixes.
+
+Islands
+~~~~~~~
+
+The spare cells stand in islands, small groups of cells placed together on
+two adjacent rows. Every island holds the cells below, all RVT, and its flops
+are the design's own scan flop. An island takes 1.604 um2 of rows, 5.94 um of
+row length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance suffix
+     - cell
+     - count
+     - area each, um2
+     - inputs tied to
+     - use in a fix
+   * - ``sdfh_0``, ``sdfh_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.3645
+     - D low
+     - a register bit
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - 0.0583
+     - high
+     - decode and enables
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - 0.0583
+     - low
+     - decode and enables
+   * - ``aoi22_0``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - 0.0875
+     - high
+     - a select or a compare
+   * - ``oai22_0``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - 0.0875
+     - low
+     - a select or a compare
+   * - ``xor2_0``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - 0.1312
+     - low
+     - an increment or an equality
+   * - ``xnor2_0``
+     - ``XNOR2xp5_ASAP7_75t_R``
+     - 1
+     - 0.1312
+     - high
+     - an increment or an equality
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.0583
+     - low
+     - polarity, a short drive
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.0437
+     -
+     - the island's low inputs
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 0.0437
+     -
+     - the island's high inputs
+
+Every gate input is tied through a tie cell of its own island, and no gate
+output is connected, so the spare gates never switch. The low tie net is
+``<island>_lo``, driven by the ``L`` pin of the island's ``TIELOx1``, and the
+high tie net is ``<island>_hi``, driven by the ``H`` pin of its ``TIEHIx1``.
+
+The islands are numbered ``spare_00`` to ``spare_07`` in the tile and
+``spare_00`` to ``spare_15`` in the top, and a spare cell's instance name is
+its island's name followed by the suffix in the table (``spare_03_nand2_1``).
+The spare cells stand at the top of their level's hierarchy, so in the top's
+flat view a tile's spare cell is ``g_tile[4].u_tile/spare_03_nand2_1``, with
+the escapes that the netlist gives it.
+
+Places
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - place
+     - flops' clock
+   * - tile
+     - 8
+     - a regular grid of 4 x 2 over the core, at 1/8, 3/8, 5/8 and 7/8 of
+       its width and 1/4 and 3/4 of its height, clear of the clock entry
+     - ``core_clk``
+   * - top
+     - 4
+     - at the input and the stream input, in the stream input's fence at the
+       west end
+     - ``core_clk``
+   * - top
+     - 4
+     - along the spine, among the banks and the BIST control
+     - ``core_clk``
+   * - top
+     - 4
+     - at the compressor and the writer, east on the core side
+     - ``core_clk``
+   * - top
+     - 4
+     - at the clock-crossing FIFO's read side and the AXI master, in the
+       output fence at the east edge
+     - ``fabric_clk``
+
+The tile's logic has no fences and spreads over the whole core, so its
+islands are spread evenly, and no point of the core lies more than about
+19 um from one. A point within 15 um of the tile's clock pin is moved away
+from it, to keep the spares out of the clock root. On the tile's outline the
+nearest point lies about 19 um from the pin, so none is moved.
+
+The top's islands follow the data flow. Packets enter at the stream input,
+are decoded and broadcast in the middle of the spine, where the bank and BIST
+control also stand, are gathered into records and split into bursts by the
+compressor and the writer, and leave through the FIFO's read side and the
+AXI master on the fabric clock. Each stage of that path has an island of its
+own clock within reach, so a fix to one stage needs no long wire.
+
+The four fabric islands are sized for the likeliest first fix, which raises
+the AXI master's limit of bursts waiting for responses from 8 to 16. The rate
+is then at most 16 L / (L + d + 3) beats a fabric cycle (see `Output rate`_),
+and a record of 44 beats at 0.869 ns needs 0.989, which holds while d is at
+most L (16 / 0.989 - 1) - 3 = 15.2 L - 3. That is about 99 fabric cycles for
+records that start in a line's last three beats (L = 6.77) and 108 for
+records on 64-byte boundaries (L = 7.33), against the grade's bound of 44.
+Release 1.1's 112 cycles was a figure of the 1.05 GHz grade with bursts of
+up to 16 beats, and it does not carry over. The AXI master's queue of burst
+lengths can stay at 8 entries if an address is taken only while the queue and
+the address register together hold fewer than 8. That needs one more counter
+bit and a room check on the fabric clock, about one flop and 15 to 25 gates,
+which the four fabric islands hold with their 8 flops and 40 gates. The fix
+changes the function and the interface, and it is not part of release 1.4.
+
+The spare stage (``flow/tile/spares.tcl`` and ``flow/top/spares.tcl``) runs
+after global placement and before scan stitching, the placement repair and
+the clock tree. It finds every planned point by query and types in no
+coordinate. The tile's points come from its core area and its clock pin. For
+the top, the cells of each group's units (the stream input's fence group,
+the BIST sequencer and collars, the compressor and the writer, and the AXI
+master) are cut into four sets of equal count after global placement: the
+stream input's by y along its narrow fence, the collars and BIST control by x
+along the spine, and the other two at their median x and median y. Each set's
+point is its cell nearest to the set's mean place, because a mean can fall on
+a bank (r24). Each island is placed on the free
+sites nearest its point, clear of fixed cells and blockages, and inside the
+point's fence or clear of every fence. The stage writes the points to
+``spares.txt`` in the level's build folder, one line an island with its point
+in um, its clock and its fence or ``-``.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Every spare flop is clocked from an ungated leaf of its island's clock,
+``core_clk``, or ``fabric_clk`` for the four islands at the AXI master. Its D
+is on the island's low tie, its SE on the level's ``scan_en``, and its SI and
+QN are stitched into the level's chains by location with every other flop.
+A chain that passes between a core and a fabric flop does so through a lockup
+latch, as given under `Scan`_. A fix that takes a spare flop therefore needs
+no new clock connection.
+
+The tile's 8 chains share 3,946 + 16 = 3,962 flops, 495 or 496 a chain, and
+the top's 12 chains gain 32 flops, 660 to 662 a chain. Both stay within the
+10% balance. The tile's chains are slices by x, so chains 2 and 6 hold no
+spare flop. The top's chains keep the flops behind one clock gate together,
+and every ungated core flop counts as one gate, so 22 of the 24 core spare
+flops are on chain 9, 2 on chain 10, and the 8 fabric spare flops on chain 11.
+
+The spare flops add 16 sinks to each tile's tree and 32 to the top's, 24 on
+``core_clk`` and 8 on ``fabric_clk``. With them the tile's tree came out with
+296 buffers against release 1.3's 146, and its own skew at 6.9 ps against
+16.3 ps, because the tree builder clusters by timing and its clusters answer
+strongly to a few more sinks (the same placement with the spare flops' clocks
+cut gave 179, r24). The tile's clock power at the workload rose from 0.87 mW
+to 1.24 mW, about 3 mW over the eight tiles.
+
+Placement status
+~~~~~~~~~~~~~~~~
+
+Every spare cell is FIXED from the spare stage on, and an island whose point
+lies inside a unit fence joins that fence's group. Without both, the top's
+islands end 25 um and more from their points (R24 of the design review). The
+output fence reaches from x = 314.3 um to the core's east edge and keeps out
+every cell outside its group, so an island planned at the AXI master, at x
+about 340 um, would be legalized west of 314.3 um, into the crowded strip
+beside bank 7. The clock tree stage then removes the fences and places every
+unfixed cell again (see `Floorplan`_), which would move the island's gates
+once more and let its flops follow their chain neighbours.
+
+The spare gates, the tie cells and the tie nets are dont_touch, so that no
+repair resizes, buffers or removes them. The spare flops are not, because the
+clock tree builder refuses a dont_touch sink. dont_touch binds only the
+repairs and holds no cell in place, which is why the spares are fixed.
+
+The spare cells are counted apart from the synthesized cells, so the cell
+counts in this specification keep their meaning. Utilization includes them,
+because they take rows.
+
+The floorplan check (``scripts/check_floorplan.py``) holds both levels' final
+layouts to the spares: the number of each cell type in every island, every
+island within about 5 um of its planned point, every gate input tied, no gate
+output connected, and every spare flop on a chain and on its island's clock.
+It has two bad inputs in ``make check-selftest``, one with an island moved
+and one with a spare gate's input left floating, and each must fail.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+The tile's eight islands take 8 x 1.604 = 12.8 um2, 0.29% of its 4,491 um2
+of rows. Release 1.3's placed tile read 60.5% (r23) against the floorplan
+check's 58% plus or minus 3%, so the spares leave about 0.2% of the band, and
+closure keeps preferring threshold-voltage swaps to upsizing and buffering
+(see `Threshold voltage`_). The top's sixteen islands take 25.7 um2 of its
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.3 (r23)
+     - release 1.4 (r26)
+   * - placed tile utilization
+     - 58% plus or minus 3%
+     - 60.5%
+     - 60.8%
+   * - tile scan chains, flops a chain
+     - within 10%
+     -
+     - 495 to 496
+   * - top scan chains, flops a chain
+     - within 10%
+     -
+     - 660 to 662
+   * - largest distance of an island from its planned point, tile and top
+     - about 5 um
+     -
+     - 1.5 and 1.1
+   * - core insertion through both levels, slow corner
+     - 600 ps
+     - 413.0 ps (445.1 ps late)
+     - 433.7 ps
+   * - core skew through both levels, slow corner
+     - 100 ps
+     - 65.8 ps
+     - 53.8 ps
+   * - static IR drop at the workload's power, tile, VDD and VSS
+     - 0.48%, and 0.456% as release 1.4's target
+     - 0.478% and 0.352%
+     - 0.293% and 0.291%
+
+.. figure:: pictures/top_1150_spares.png
+   :width: 100%
+   :alt: routed top level of the 1.15 GHz grade with its spare islands marked
+
+   The 1.15 GHz grade's top with its spare islands, drawn by
+   ``scripts/spare_picture.py`` from the routed layouts of run r26
+   (commit 01acc26): the top's ``core_clk`` islands in red, its
+   ``fabric_clk`` islands in blue, each tile's islands in orange, the tiles in
+   light blue, the banks in green and the rest of the core in grey.
