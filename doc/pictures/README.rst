@@ -1,0 +1,38 @@
+Layout pictures
+===============
+
+Every picture here is generated. ``flow/common/picture.tcl`` draws a layout
+from its DEF in OpenROAD (``WIDTH`` 800 for a tile, 1600 for a top), and
+writes a second picture with the power grid and without the cells
+(``*_grid.png``). ``scripts/spare_picture.py`` draws the spare islands of the
+1.15 GHz grade from both levels' routed DEF files and their planned points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - layout
+     - run and commit
+   * - ``top_1150_routed.png``, ``top_1150_routed_grid.png``
+     - the 1.15 GHz grade's routed top, release 1.4
+     - r26, make signoff of 01acc26
+   * - ``tile_1150_routed.png``
+     - the 1.15 GHz grade's routed tile, release 1.4
+     - r26, make signoff of 01acc26
+   * - ``top_1150_spares.png``
+     - the 1.15 GHz grade's spare islands: the top's ``core_clk`` islands
+       red, its ``fabric_clk`` islands blue, the tiles' islands orange, the
+       tiles light blue, the banks green
+     - r26, make signoff of 01acc26
+   * - ``top_routed.png``, ``top_routed_grid.png``
+     - the 1.05 GHz grade's ECO'd top, release 1.2
+     - r20, make signoff of e7a6913
+   * - ``tile_routed.png``
+     - a routed tile before release 1.0
+     - r05
+   * - ``tile_placed.png``, ``top_placed.png``
+     - the first placed tile and top
+     - r02 and r03
+   * - ``tile_placed_grid.png``, ``top_placed_grid.png``
+     - placed layouts with the grid, before release 1.0
+     - added in commit 0b170b4; the run was not recorded
