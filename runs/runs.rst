@@ -254,6 +254,39 @@ commit is the one whose files made the run.
      - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz top)
      - 0
      - 5,523 and 2,852 (1.05 GHz), 5,456 and 2,841 (1.15 GHz)
+   * - r24
+     - both levels, 1.15 GHz
+     - 10cdfa9
+     - placed with the spare islands; the tile routed and signed off
+       without record
+     - +40.2 (tile), +73.5 (top), placed
+     - 0
+     - +16.8 (tile), +16.6 (top), placed
+     - not read
+     - 0 (tile)
+     - 2,900.1 (tile, routed)
+   * - r25
+     - tile, 1.15 GHz
+     - 9ed5ce1
+     - routed with the clock roots padded and the spares, signed off
+       without record
+     - +18.5
+     - 0
+     - +6.5
+     - 1 track on one edge, global
+     - 0
+     - 2,892.6
+   * - r26
+     - both grades
+     - 01acc26
+     - make signoff from a clean checkout, release 1.4, every
+       configuration with ``--release``
+     - +57.8 and +32.3 (1.05 GHz top and tile), +22.3 and +18.5 (1.15 GHz)
+     - 0
+     - +1.8 and +8.6 (1.05 GHz), +6.3 and +6.5 (1.15 GHz)
+     - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz tile and top)
+     - 0
+     - 5,523 and 2,852 (1.05 GHz), 5,453.7 and 2,892.6 (1.15 GHz)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
