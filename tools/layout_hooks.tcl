@@ -24,3 +24,9 @@ proc repair_setup_by_few_cells {} {
 proc repair_hold_ends {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Routing layers of single nets, which both routers keep to. An ECO holds the nets that it
+# changes to the layers that it may change.
+proc hold_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}

@@ -3,6 +3,7 @@
 # Proves a synthesized or placed netlist equal to the RTL with scan_en held low. The scan
 # outputs come off the reference and off a copy of the netlist, because only the netlist
 # has chains. The checker refuses paths through links, so it runs in the real folder.
+# SPARES_USED names a fix's list of the spare cells that it took, which stay in the copy.
 set -eu
 
 top=$1
@@ -36,7 +37,7 @@ text = re.sub(r"\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;", r"wire \1scan_out;", te
 open(target, "w").write(text)
 END
 # Spare cells come off the copy too, once seen to reach nothing that the proof looks at.
-python3 "$(dirname "$(realpath "$0")")/../scripts/strip_spares.py" "$work/inputs/netlist.v"
+python3 "$(dirname "$(realpath "$0")")/../scripts/strip_spares.py" ${SPARES_USED:+--used "$SPARES_USED"} "$work/inputs/netlist.v"
 
 libraries=$(ls $kit/asap7sc7p5t_AO_*VT_SS_*.lib.gz $kit/asap7sc7p5t_INVBUF_*VT_SS_*.lib.gz \
     $kit/asap7sc7p5t_OA_*VT_SS_*.lib.gz $kit/asap7sc7p5t_SEQ_*VT_SS_*.lib \
@@ -61,9 +62,11 @@ END
 if [ "$top" = vsb_top ]; then
     # Functional mode holds test_mode low too. The top's data registers have no reset, and
     # the check may pick what each holds once the reset is seen, so this proof covers the
-    # states that follow a reset, not every register value.
+    # states that follow a reset, not every register value. PROOF_UNSET_REGISTERS=fixed
+    # lets them power up as anything instead, which still leaves out the states that no
+    # reset leads to.
     sed -i "s/^constants: .*/constants: {scan_en: 0, test_mode: 0}/" "$work/job.yaml"
-    echo "unset_registers: chosen_after_reset" >> "$work/job.yaml"
+    echo "unset_registers: ${PROOF_UNSET_REGISTERS:-chosen_after_reset}" >> "$work/job.yaml"
     echo "control_rule: off" >> "$work/job.yaml"
     echo "reset: {core_rst_n: 0, fabric_rst_n: 0}" >> "$work/job.yaml"
     echo "reset_cycles: 4" >> "$work/job.yaml"

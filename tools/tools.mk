@@ -162,3 +162,39 @@ $(ECO)/vsb_top_TT.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl const
 $(ECO)/vsb_top_FF.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
 	CORNER=FF BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_FF.log 2>&1
 endif
+
+ifeq ($(GRADE),1150)
+# release 1.5: the ECO on release 1.4's routed top of the grade, which writes the ECO'd top
+# and its own list of the spare cells that it took
+$(GRADE_ECO)/final.odb $(GRADE_ECO)/final.def $(GRADE_ECO)/final.gds $(GRADE_ECO)/final.v $(GRADE_ECO)/final.spef $(GRADE_ECO)/spares_used.txt &: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/top/eco_outstanding.tcl flow/common/stream.py $(TOP_TAIL))
+	mkdir -p $(GRADE_ECO)
+	START=$(TOP)/final.odb BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/eco_outstanding.tcl > $(GRADE_ECO)/eco_outstanding.log 2>&1
+
+# synthesis of the 1.15 GHz grade's patched sources for the sign-off's
+# equivalence check, the proof of the ECO'd top against them, and its views
+# As in release 1.2, synthesis and the proof run inside the copy, with the constraints and
+# the grade's tile views linked in. Synthesis reads the copy's rtl/ through RTL_DIR, which
+# otherwise names the grade's copy of release 1.2's sources.
+$(GRADE_ECO)/synth.v: $(GRADE_ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc $(SDC_COMMON))
+	mkdir -p $(dir $(GRADE_ECO_SRC)/$(TILE))
+	ln -sfn $(CURDIR)/constraints $(GRADE_ECO_SRC)/constraints
+	ln -sfn $(CURDIR)/$(TILE) $(GRADE_ECO_SRC)/$(TILE)
+	cd $(GRADE_ECO_SRC) && RTL_DIR=rtl THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl vsb_top $(CURDIR)/$(GRADE_ECO) \
+		> $(CURDIR)/$(GRADE_ECO)/synth.log 2>&1
+
+# The spares that the fix took stay in the checker's copy, and the others come off. The
+# registers that no reset sets may power up as anything, not as the checker picks.
+$(GRADE_ECO)/proof.log: $(GRADE_ECO)/final.v $(GRADE_ECO)/spares_used.txt $(GRADE_ECO_SRC)/design.json \
+		$(call stamp,tools/prove.sh scripts/strip_spares.py scripts/check_floorplan.py)
+	rm -rf $(GRADE_ECO)/proof
+	cd $(GRADE_ECO_SRC) && SPARES_USED=$(CURDIR)/$(GRADE_ECO)/spares_used.txt PROOF_UNSET_REGISTERS=fixed THREADS=$(THREADS) \
+		$(CURDIR)/tools/prove.sh vsb_top $(CURDIR)/$(GRADE_ECO)/final.v $(CURDIR)/$(GRADE_ECO)/proof > $(CURDIR)/$@.new 2>&1
+	mv $@.new $@
+
+$(GRADE_ECO)/vsb_top.lef $(GRADE_ECO)/vsb_top_SS.lib &: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
+	CORNER=SS BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_SS.log 2>&1
+$(GRADE_ECO)/vsb_top_TT.lib: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
+	CORNER=TT BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_TT.log 2>&1
+$(GRADE_ECO)/vsb_top_FF.lib: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
+	CORNER=FF BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_FF.log 2>&1
+endif
