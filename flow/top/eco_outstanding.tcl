@@ -337,7 +337,7 @@ report_worst_slack -min
 # The changed nets keep to M2 to M4, with ways into pins on M1. Every other net is
 # dont_touch while the router runs, so that none of their wires moves to make way.
 set_routing_layers -signal M2-M7
-set_net_routing -layers M2-M4 [get_nets [lmap net $touched { $net getName }]]
+hold_net_layers M2-M4 [get_nets [lmap net $touched { $net getName }]]
 set frozen {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && $net ni $touched && ![$net isDoNotTouch]} {
