@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim grade-eco-src grade-eco-sim response90 response110 response90-bad grade-eco-mutants grade-eco-proof late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
@@ -25,7 +25,12 @@ $(STAMPS)/%.md5:
 # release 1.2: release 1.1's sources with the ECO's patches applied, built in a copy
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/rtl.patch
+
+# release 1.5: a fix in metal on release 1.4's routed top of the 1.15 GHz grade, and the
+# grade's sources with the fix's patches, built in a copy
+GRADE_ECO := build/1150/eco
+GRADE_ECO_SRC := $(GRADE_ECO)/src
 
 # speed grade
 # GRADE=1050 builds release 1.2 under build/. GRADE=1150 builds the 1.15 GHz grade under
@@ -55,7 +60,7 @@ SCAN_START := spares
 endif
 TILE := $(GRADE_BUILD)/vsb_tile
 TOP := $(GRADE_BUILD)/vsb_top
-TOP_FINAL := $(if $(filter 1050,$(GRADE)),$(ECO),$(TOP))
+TOP_FINAL := $(if $(filter 1050,$(GRADE)),$(ECO),$(GRADE_ECO))
 export TILE_BUILD := $(TILE)
 export RTL_DIR
 
@@ -89,11 +94,14 @@ top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TO
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode
 # Each file and the manifest name the run (RUN) and the commit that made them. The top's
-# views of the 1.05 GHz grade are release 1.2's, from the ECO'd top.
+# views are those of the ECO'd tops, release 1.2's in the 1.05 GHz grade and release 1.5's
+# in the 1.15 GHz grade.
 RUN ?= local
 BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-# The 1.15 GHz grade also hands off a table of its spare cells at each level.
+# The 1.15 GHz grade also hands off a table of its spare cells at each level, and the top's
+# marks the spares that release 1.5's fix took.
 SPARE_TABLE = $(if $(filter 1050,$(GRADE)),,$(HANDOFF)/work/$(1)_spares.rst)
+TOP_SPARES_USED := $(if $(filter 1050,$(GRADE)),,$(GRADE_ECO)/spares_used.txt)
 handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 $(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_ROUTED) $(TILE)/vsb_tile_TT.lib \
 		$(TILE_MODES:%=$(HANDOFF)/work/vsb_tile_%.sdc) $(call SPARE_TABLE,vsb_tile) \
@@ -113,9 +121,9 @@ $(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v $(T
 $(HANDOFF)/work/vsb_tile_spares.rst: $(TILE)/final.def $(call stamp,scripts/spare_table.py)
 	mkdir -p $(@D)
 	python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt --out $@
-$(HANDOFF)/work/vsb_top_spares.rst: $(TOP)/final.def $(call stamp,scripts/spare_table.py)
+$(HANDOFF)/work/vsb_top_spares.rst: $(TOP_FINAL)/final.def $(TOP_SPARES_USED) $(call stamp,scripts/spare_table.py scripts/check_floorplan.py)
 	mkdir -p $(@D)
-	python3 scripts/spare_table.py $(TOP)/final.def $(TOP)/spares.txt --out $@
+	python3 scripts/spare_table.py $(TOP_FINAL)/final.def $(TOP)/spares.txt $(TOP_SPARES_USED:%=--used %) --out $@
 
 # the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
 VIEWS_CHECK = python3 scripts/check_views.py --corners 'SS TT FF' --tolerance 5 --sta "$(CHECK_TIMER)"
@@ -135,8 +143,8 @@ check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 		--build $(VIEWS_OUT)/views_top | tee $(VIEWS_OUT)/views_top.log
 	$(if $(call SPARE_TABLE,vsb_tile),set -o pipefail; python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt \
 		--check $(HANDOFF)/vsb_tile/vsb_tile_spares.rst | tee $(VIEWS_OUT)/spares_tile.log)
-	$(if $(call SPARE_TABLE,vsb_top),set -o pipefail; python3 scripts/spare_table.py $(TOP)/final.def $(TOP)/spares.txt \
-		--check $(HANDOFF)/vsb_top/vsb_top_spares.rst | tee $(VIEWS_OUT)/spares_top.log)
+	$(if $(call SPARE_TABLE,vsb_top),set -o pipefail; python3 scripts/spare_table.py $(TOP_FINAL)/final.def $(TOP)/spares.txt \
+		$(TOP_SPARES_USED:%=--used %) --check $(HANDOFF)/vsb_top/vsb_top_spares.rst | tee $(VIEWS_OUT)/spares_top.log)
 
 # equivalence of the placed tile with the RTL
 equiv-tile: $(TILE)/placed_proof.log
@@ -170,12 +178,36 @@ check-selftest: $(CELL_MODELS)
 	grep -q "FAIL  spare places: worst distance 19.9 um (spare_05) of 8 islands placed, limit 5.0 um; farther \['spare_05 19.9 um'\]" build/checks/spares_moved.log
 	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/floating_input.def --spares tests/cases/floorplan_spares/spares.txt > build/checks/spares_floating.log 2>&1
 	grep -q "FAIL  spare ties: 192 gate inputs and flop D pins on their island's tie; floating \['spare_02_nand2_1 B'\]" build/checks/spares_floating.log
+	python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/fix.def --spares tests/cases/floorplan_spares/spares.txt --spares-used tests/cases/floorplan_spares/used.txt > build/checks/spares_fix.log 2>&1
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/unlisted_output.def --spares tests/cases/floorplan_spares/spares.txt --spares-used tests/cases/floorplan_spares/used.txt > build/checks/spares_unlisted.log 2>&1
+	grep -q "FAIL  spare outputs: 78 gates that tests/cases/floorplan_spares/used.txt leaves unused, outputs connected \['spare_06_nor2_1 Y on fix_stray'\]" build/checks/spares_unlisted.log
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/fix.def --spares tests/cases/floorplan_spares/spares.txt --spares-used tests/cases/floorplan_spares/used_not_spare.txt > build/checks/spares_not_spare.log 2>&1
+	grep -q "FAIL  spare use: 3 spare cells used as tests/cases/floorplan_spares/used_not_spare.txt lists, 109 unused; faults \['input1 is not a spare cell'\]" build/checks/spares_not_spare.log
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/fix.def --spares tests/cases/floorplan_spares/spares.txt --spares-used tests/cases/floorplan_spares/used_twice.txt > build/checks/spares_twice.log 2>&1
+	grep -q "FAIL  spare use: 3 spare cells used as tests/cases/floorplan_spares/used_twice.txt lists, 109 unused; faults \['line 5 repeats spare_06_inv_0'\]" build/checks/spares_twice.log
+	! python3 scripts/check_floorplan.py vsb_tile tests/cases/floorplan_spares/fix.def --spares tests/cases/floorplan_spares/spares.txt --spares-used tests/cases/floorplan_spares/used_idle.txt > build/checks/spares_idle.log 2>&1
+	grep -q "FAIL  spare use: 4 spare cells used as tests/cases/floorplan_spares/used_idle.txt lists, 108 unused; faults \['spare_06_inv_1 output open'\]" build/checks/spares_idle.log
 	python3 scripts/spare_table.py tests/cases/floorplan_spares/good.def tests/cases/floorplan_spares/spares.txt --check tests/cases/spare_table/good.rst > build/checks/spare_table_good.log 2>&1
 	! python3 scripts/spare_table.py tests/cases/floorplan_spares/good.def tests/cases/floorplan_spares/spares.txt --check tests/cases/spare_table/moved_row.rst > build/checks/spare_table_bad.log 2>&1
 	grep -q 'FAIL spare_table tests/cases/spare_table/moved_row.rst against tests/cases/floorplan_spares/good.def: spare_04_xor2_0 x 9.612 in the table, 9.396 in the layout' build/checks/spare_table_bad.log
+	python3 scripts/spare_table.py tests/cases/floorplan_spares/fix.def tests/cases/floorplan_spares/spares.txt --used tests/cases/floorplan_spares/used.txt --check tests/cases/spare_table/used.rst > build/checks/spare_table_used.log 2>&1
+	! python3 scripts/spare_table.py tests/cases/floorplan_spares/fix.def tests/cases/floorplan_spares/spares.txt --used tests/cases/floorplan_spares/used.txt --check tests/cases/spare_table/unmarked_row.rst > build/checks/spare_table_unmarked.log 2>&1
+	grep -q 'FAIL spare_table tests/cases/spare_table/unmarked_row.rst against tests/cases/floorplan_spares/fix.def: spare_06_inv_0 use - in the table, next state of the toggle bit in the used list' build/checks/spare_table_unmarked.log
 	cp tests/cases/strip_spares/spare_in_use.v build/checks/spare_in_use.v
 	! python3 scripts/strip_spares.py build/checks/spare_in_use.v > build/checks/strip_spares_bad.log 2>&1
 	grep -q 'strip_spares: FAIL build/checks/spare_in_use.v: spare spare_00_nand2_0 Y reaches data_reg D' build/checks/strip_spares_bad.log
+	cp tests/cases/strip_spares/scan_buffer_in_use.v build/checks/scan_buffer_in_use.v
+	! python3 scripts/strip_spares.py build/checks/scan_buffer_in_use.v > build/checks/strip_spares_buffer.log 2>&1
+	grep -q 'strip_spares: FAIL build/checks/scan_buffer_in_use.v: spare spare_00_sdfh_0 QN reaches data_reg D' build/checks/strip_spares_buffer.log
+	cp tests/cases/strip_spares/spare_fix.v build/checks/spare_fix.v
+	python3 scripts/strip_spares.py build/checks/spare_fix.v --used tests/cases/strip_spares/spares_used.txt > build/checks/strip_spares_fix.log 2>&1
+	grep -q 'strip_spares: 3 spare cells taken off build/checks/spare_fix.v and 4 kept, 3 listed' build/checks/strip_spares_fix.log
+	cp tests/cases/strip_spares/spare_fix.v build/checks/spare_fix_unlisted.v
+	! python3 scripts/strip_spares.py build/checks/spare_fix_unlisted.v --used tests/cases/strip_spares/spares_used_short.txt > build/checks/strip_spares_unlisted.log 2>&1
+	grep -q 'strip_spares: FAIL build/checks/spare_fix_unlisted.v: spare spare_00_nand2_0 Y reaches spare_00_inv_0 A' build/checks/strip_spares_unlisted.log
+	cp tests/cases/strip_spares/spare_fix.v build/checks/spare_fix_not_spare.v
+	! python3 scripts/strip_spares.py build/checks/spare_fix_not_spare.v --used tests/cases/strip_spares/spares_used_not_spare.txt > build/checks/strip_spares_not_spare.log 2>&1
+	grep -q 'strip_spares: FAIL build/checks/spare_fix_not_spare.v: tests/cases/strip_spares/spares_used_not_spare.txt: scan_en_buffer is not a spare cell' build/checks/strip_spares_not_spare.log
 	! python3 scripts/vt_share.py slvt_heavy=tests/cases/vt_share/slvt_heavy.v > build/checks/vt_bad.log 2>&1
 	grep -q 'FAIL vt_share slvt_heavy: SLVT 57.1%' build/checks/vt_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --netlist tests/cases/scan_shift/broken_link.v --cell-models $(CELL_MODELS) --label broken_link > build/checks/scan_bad.log 2>&1
@@ -203,8 +235,8 @@ check-selftest: $(CELL_MODELS)
 ci:
 	bash scripts/ci.sh
 
-# every level of both grades from the RTL to GDS and the ECO on the 1.05 GHz grade's top,
-# then the sign-off command and the own checks
+# every level of both grades from the RTL to GDS and the ECO on each grade's top, then the
+# sign-off command and the own checks
 # The 1.15 GHz grade copies its pins from the 1.05 GHz grade's layouts, and with -j2 the
 # two grades build side by side.
 signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
@@ -214,7 +246,7 @@ signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
 # which make signoff's release runs compare with. A release run may not write it, so after a
 # change that moves the figures this writes it on the built layouts, one configuration at a
 # time and each level's tile before its top, whose run reads the tile's report; commit the file.
-RECORD_CONFIGS := vsb_tile vsb_top vsb_top_eco vsb_tile_1150 vsb_top_1150
+RECORD_CONFIGS := vsb_tile vsb_top vsb_top_eco vsb_tile_1150 vsb_top_1150 vsb_top_1150_eco
 record: handoff grade-handoff $(ECO)/synth.v
 	set -e; for name in $(RECORD_CONFIGS); do \
 		signoff run signoff/$$name.toml --record --out build/signoff/$$name 2>&1 | tee build/signoff_record_$$name.log; \
@@ -232,9 +264,11 @@ $(ECO_SRC)/design.json: $(call stamp,design.json $(ECO_PATCHES) $(wildcard rtl/*
 	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	sed -i -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f
 
-# hand-off views of the 1.15 GHz grade
+# hand-off views of the 1.15 GHz grade, and the netlist of release 1.5's patched sources
+# that the ECO'd top's sign-off reads
+# Both come from one call, so that no two calls build the grade's layouts side by side.
 grade-handoff: $(TILE)/pins.odb $(TOP)/pins.odb
-	$(MAKE) --no-print-directory GRADE=1150 handoff
+	$(MAKE) --no-print-directory GRADE=1150 handoff $(GRADE_ECO)/synth.v
 
 # the speed grade's copy of release 1.2's sources, with its added bench run
 grade-src: $(GRADE_SOURCES)
@@ -242,6 +276,44 @@ ifneq ($(GRADE),1050)
 $(GRADE_SRC)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(ECO_PATCHES) $(GRADE_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
 	python3 scripts/grade_sources.py --grade $(GRADE) --out $(GRADE_SRC) $(ECO_PATCHES:%=--patch %) $(GRADE_PATCHES:%=--patch %) $(GRADE_RUNS:%=--run %)
 endif
+
+# release 1.5: the 1.15 GHz grade's sources with the fix's patches (16 bursts waiting for
+# responses), applied after the grade's own, in a copy
+GRADE_ECO_PATCHES := eco/bursts16_rtl.patch eco/bursts16_bench.patch
+grade-eco-src: $(GRADE_ECO_SRC)/design.json
+$(GRADE_ECO_SRC)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	python3 scripts/grade_sources.py --grade 1150 --out $(GRADE_ECO_SRC) $(ECO_PATCHES:%=--patch %) $(GRADE_PATCHES:%=--patch %) $(GRADE_ECO_PATCHES:%=--patch %) $(GRADE_RUNS:%=--run %)
+
+# bench runs of release 1.5's sources at the grade's core period
+# grade-eco-sim runs one. response90 is the late_start run with every response 90 fabric cycles
+# after its burst's last beat, the bound that 16 bursts waiting for responses hold, and
+# response110 the same run past it, which must give fewer than 950 primitives per 1000 cycles.
+GRADE_ECO_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_periods" { gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) if ($$i == "1150") print $$(i + 1) / 1000 }' constraints/vsb_grade.tcl)
+grade-eco-sim: $(GRADE_ECO_SRC)/design.json
+	mkdir -p build/sim
+	$(SIMULATE) -f $(GRADE_ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) +period_ns=$(GRADE_ECO_PERIOD_NS) | tee build/sim/grade1150_eco_$(TEST).log
+	grep -q '^BENCH PASS' build/sim/grade1150_eco_$(TEST).log
+response90:
+	$(MAKE) --no-print-directory grade-eco-sim TEST=late_start PLUSARGS=+response_delay=90
+response110:
+	$(MAKE) --no-print-directory grade-eco-sim TEST=late_start PLUSARGS='+response_delay=110 +past_bound'
+	awk '$$1 == "FIGURE" && $$2 == "prims_per_kcycle_response110" { found = 1; print "prims_per_kcycle_response110:", $$3, "(must be below 950)"; if ($$3 >= 950) bad = 1 } END { exit (!found || bad) }' build/sim/grade1150_eco_late_start.log
+
+# the bad input of release 1.5's bench: its patch on release 1.4's sources of the grade,
+# whose master holds 8 bursts, where the 90-cycle run must fail on both its checks
+GRADE_ECO_BENCH_ONLY := build/1150/eco_bench_only/src
+$(GRADE_ECO_BENCH_ONLY)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(ECO_PATCHES) $(GRADE_PATCHES) eco/bursts16_bench.patch $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	python3 scripts/grade_sources.py --grade 1150 --out $(GRADE_ECO_BENCH_ONLY) $(ECO_PATCHES:%=--patch %) $(GRADE_PATCHES:%=--patch %) --patch eco/bursts16_bench.patch $(GRADE_RUNS:%=--run %)
+response90-bad: $(GRADE_ECO_BENCH_ONLY)/design.json
+	mkdir -p build/sim
+	$(SIMULATE) -f $(GRADE_ECO_BENCH_ONLY)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=late_start +response_delay=90 +period_ns=$(GRADE_ECO_PERIOD_NS) > build/sim/grade1150_eco_bad_late_start.log 2>&1 || true
+	! grep -q '^BENCH PASS' build/sim/grade1150_eco_bad_late_start.log
+	grep -q "BENCH FAIL: late_start: .* primitives per 1000 cycles with responses 90 cycles late, fewer than 950" build/sim/grade1150_eco_bad_late_start.log
+	grep -q "BENCH FAIL: late_start: at most 8 bursts waited for a response with responses 90 cycles late, not 16" build/sim/grade1150_eco_bad_late_start.log
+
+# mutants of release 1.5's changed lines in the AXI master, each against every bench run
+grade-eco-mutants: $(GRADE_ECO_SRC)/design.json
+	$(CHECK_SIMULATE) python3 scripts/grade_eco_mutants.py --source $(GRADE_ECO_SRC) --build $(GRADE_ECO)/mutants --jobs 4
 
 # bench runs of the grade's sources
 # grade-sim runs one at the grade's core period. late-start is the grade's added run at
@@ -270,6 +342,11 @@ eco-sim: $(ECO_SRC)/design.json
 # mutants of release 1.2's burst end, each against every bench run
 eco-mutants: $(ECO_SRC)/design.json
 	$(CHECK_SIMULATE) python3 scripts/eco_mutants.py --source $(ECO_SRC) --build $(ECO)/mutants
+
+# release 1.5's ECO'd top proved against its patched sources, with the spares that the fix
+# left unused taken off the checker's copy
+grade-eco-proof:
+	$(MAKE) --no-print-directory GRADE=1150 $(GRADE_ECO)/proof.log
 
 clean:
 	rm -rf $(ECO) $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)

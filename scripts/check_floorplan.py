@@ -160,6 +160,40 @@ def read_plan(path):
     return islands, faults
 
 
+def read_used(path):
+    """Spare cells that a fix took, {instance: (cell, use)} in file order, and the list's faults."""
+    used = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split(None, 2)
+            if len(words) < 3:
+                faults.append(f"line {number} unparsed: {line.strip()!r}")
+            elif words[0] in used:
+                faults.append(f"line {number} repeats {words[0]}")
+            else:
+                used[words[0]] = (words[1], " ".join(words[2].split()))
+    return used, faults
+
+
+def same_cell(listed, master):
+    """Whether a cell as a list names it, with or without the library's suffix, is the layout's master."""
+    return listed == master or master.startswith(listed + "_")
+
+
+def used_faults(spares, used):
+    """Lines of a used list that name no spare cell, or a spare of another cell."""
+    faults = []
+    for name, (cell, _) in used.items():
+        if name not in spares:
+            faults.append(f"{name} is not a spare cell")
+        elif not same_cell(cell, spares[name]):
+            faults.append(f"{name} is {spares[name]}, listed as {cell}")
+    return faults
+
+
 def spare_cells(design):
     """Spare cells by island and suffix, {island: {suffix: instance}}, and those named after no island."""
     islands = {}
@@ -450,7 +484,7 @@ def check_same_blocks(report, design, reference_path):
                  f"{len(ours)} tiles and banks against {len(theirs)} in {reference_path}, differing {moved[:4]}")
 
 
-def check_spares(report, design, sizes, pins, level, plan_path):
+def check_spares(report, design, sizes, pins, level, plan_path, used_path=None):
     expected = LEVELS[level]["islands"]
     try:
         plan, faults = read_plan(plan_path)
@@ -496,11 +530,24 @@ def check_spares(report, design, sizes, pins, level, plan_path):
     report.check("spare status", bool(design.spares) and not loose,
                  f"{len(design.spares) - len(loose)} of {len(design.spares)} spare cells FIXED; others {loose[:4]}")
 
+    # spares that a fix took
+    used = {}
+    use_faults = []
+    if used_path:
+        try:
+            used, use_faults = read_used(used_path)
+        except OSError as error:
+            use_faults = [f"cannot read: {error}"]
+        use_faults += used_faults(design.spares, used)
+
     # ties and open outputs
+    # A spare that the fix took may have any input off its tie and its outputs connected,
+    # but no input left floating.
     floating = []
     wrong = []
     connected = []
-    held = gates = 0
+    idle = []
+    held = gates = taken = 0
     for island, members in sorted(islands.items()):
         for suffix, name in sorted(members.items()):
             kind = re.sub(r"_\d+$", "", suffix)
@@ -511,7 +558,18 @@ def check_spares(report, design, sizes, pins, level, plan_path):
                 wrong.append(f"{name} has no LEF")
                 continue
             tie = f"{island}_{SPARE_TIES[kind]}"
-            for pin in ["D"] if kind == "sdfh" else [pin for pin, direction in directions.items() if direction == "INPUT"]:
+            inputs = ["D"] if kind == "sdfh" else [pin for pin, direction in directions.items() if direction == "INPUT"]
+            outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT" and (name, pin) in design.net_of]
+            if name in used:
+                taken += 1
+                floating += [f"{name} {pin}" for pin in inputs if (name, pin) not in design.net_of]
+                if kind == "sdfh" and (name, "D") in design.net_of \
+                        and [component for component, _ in drivers(design, pins, design.net_of[(name, "D")])] == [tie]:
+                    idle.append(f"{name} D on its tie")
+                elif kind != "sdfh" and not outputs:
+                    idle.append(f"{name} output open")
+                continue
+            for pin in inputs:
                 held += 1
                 net = design.net_of.get((name, pin))
                 if net is None:
@@ -520,11 +578,21 @@ def check_spares(report, design, sizes, pins, level, plan_path):
                     wrong.append(f"{name} {pin} on {net}")
             if kind != "sdfh":
                 gates += 1
-                connected += [f"{name} {pin} on {design.net_of[(name, pin)]}" for pin, direction in directions.items()
-                              if direction == "OUTPUT" and (name, pin) in design.net_of]
-    report.check("spare ties", held > 0 and not floating and not wrong,
-                 f"{held} gate inputs and flop D pins on their island's tie; floating {floating[:4]}, elsewhere {wrong[:4]}")
-    report.check("spare outputs", gates > 0 and not connected, f"{gates} gates, outputs connected {connected[:4]}")
+                connected += [f"{name} {pin} on {design.net_of[(name, pin)]}" for pin in outputs]
+    if used_path:
+        listed = len([name for name in used if name in design.spares])
+        report.check("spare ties", held > 0 and not floating and not wrong,
+                     f"{held} gate inputs and flop D pins of unused spares on their island's tie, {taken} used spares "
+                     f"exempt; floating {floating[:4]}, elsewhere {wrong[:4]}")
+        report.check("spare outputs", gates > 0 and not connected,
+                     f"{gates} gates that {used_path} leaves unused, outputs connected {connected[:4]}")
+        report.check("spare use", listed > 0 and not use_faults and not idle,
+                     f"{listed} spare cells used as {used_path} lists, {len(design.spares) - listed} unused; "
+                     f"faults {(use_faults + idle)[:4]}")
+    else:
+        report.check("spare ties", held > 0 and not floating and not wrong,
+                     f"{held} gate inputs and flop D pins on their island's tie; floating {floating[:4]}, elsewhere {wrong[:4]}")
+        report.check("spare outputs", gates > 0 and not connected, f"{gates} gates, outputs connected {connected[:4]}")
 
     # flops
     chains = {}
@@ -569,9 +637,13 @@ def main():
     parser.add_argument("--spares", metavar="PLAN", help="the spare stage's plan of islands, to check the spare cells against")
     parser.add_argument("--spares-only", action="store_true",
                         help="check the spare cells alone, as on a routed DEF whose rows hold fillers")
+    parser.add_argument("--spares-used", metavar="LIST",
+                        help="a fix's list of the spare cells it took, one line each: instance, cell and use")
     args = parser.parse_args()
     if args.spares_only and not args.spares:
         sys.exit("FAIL  inputs: --spares-only without --spares")
+    if args.spares_used and not args.spares:
+        sys.exit("FAIL  inputs: --spares-used without --spares")
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + args.lef
     if args.level == "vsb_top" and not args.lef:
@@ -599,7 +671,7 @@ def main():
             if args.same_blocks:
                 check_same_blocks(report, design, args.same_blocks)
     if args.spares:
-        check_spares(report, design, sizes, read_pins(lefs), args.level, args.spares)
+        check_spares(report, design, sizes, read_pins(lefs), args.level, args.spares, args.spares_used)
     print(f"{report.failures} failed" if report.failures else "all passed")
     sys.exit(1 if report.failures else 0)
 

@@ -101,12 +101,20 @@ grade_1050() {
 }
 
 # the 1.15 GHz grade
+# Its bench runs, release 1.5's among them, go first, while the 1.05 GHz chain places its
+# tile, and release 1.5's mutants go last, beside that chain's last steps.
 grade_1150() {
     step grade-sources "" make GRADE=1150 grade-src
     step grade-function "" verdict build/ci/grade_function.log \
         signoff run signoff/vsb_top_1150.toml --only lock,design,bench --out build/signoff/ci_top_1150
     step grade-late-start-bad "" make late-start-bad
     step grade-late-start-1050 late_start_1050 make late-start-1050
+    step grade-eco-sources "" make grade-eco-src
+    step grade-eco-function "" verdict build/ci/grade_eco_function.log \
+        signoff run signoff/vsb_top_1150_eco.toml --only lock,design,bench --out build/signoff/ci_top_1150_eco
+    step grade-eco-response90 "" make response90
+    step grade-eco-response110 "" make response110
+    step grade-eco-response90-bad "" make response90-bad
 
     wait_for_pins vsb_tile
     step grade-tile-place "" make GRADE=1150 tile-place THREADS=8
@@ -124,6 +132,7 @@ grade_1150() {
     step grade-top-floorplan check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top build/1150/vsb_top/placed.def \
         --lef build/1150/vsb_tile/vsb_tile.lef --spares build/1150/vsb_top/spares.txt
     step grade-vt-share vt_share_1150 make GRADE=1150 check-vt
+    step grade-eco-mutants eco_mutants_1150 make grade-eco-mutants
 }
 
 # one grade's steps into its log, and its counts and wall time into a file

@@ -39,6 +39,14 @@ verdict() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
 
+# a check on a bad input, which must fail with the given line
+fails_with() {
+    local log=$1
+    local line=$2
+    shift 2
+    ! "$@" > "$log" 2>&1 && grep -qF "$line" "$log"
+}
+
 kit_lef=/opt/orfs/flow/platforms/asap7/lef
 mkdir -p build/checks
 
@@ -86,21 +94,40 @@ grade_1050() {
         --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
 }
 
-# the 1.15 GHz grade
+# the 1.15 GHz grade, release 1.5
 # Its own checks read the grade's builds, and keys and outputs carry the grade's suffix.
 grade_1150() {
     export VSB_GRADE=1150
     local tile=build/1150/vsb_tile
-    local top=build/1150/vsb_top
+    local top=build/1150/eco
+    local plan=build/1150/vsb_top/spares.txt
     local run_name="make signoff, commit $(git rev-parse --short HEAD)"
     mkdir -p build/checks/clock_tree_1150
     check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --release \
         --out build/signoff/vsb_tile_1150
     check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --release \
         --out build/signoff/vsb_top_1150
+    check signoff-top-1150-eco "" verdict build/checks/signoff_top_1150_eco.log signoff run signoff/vsb_top_1150_eco.toml \
+        --release --out build/signoff/vsb_top_1150_eco
+
+    # setup of the fix's port paths into the fifth bit and of the take's loads, on the sign-off's
+    # parasitics; on release 1.4's top, whose spare flop nothing drives, the script must fail
+    check eco-paths-1150 eco_paths_1150 env NETLIST=$top/final.v TILE_LIB=$tile/vsb_tile_SS.lib \
+        SIGNOFF_RUN=build/signoff/vsb_top_1150_eco SPARES_USED=$top/spares_used.txt $CHECK_TIMER scripts/eco_paths.tcl
+    check eco-paths-bad-1150 eco_paths_1150 fails_with build/checks/eco_paths_bad.log \
+        "FAIL eco_paths setup axi_awready to spare_15_sdfh_0: no timed path" \
+        env NETLIST=build/1150/vsb_top/final.v TILE_LIB=$tile/vsb_tile_SS.lib SIGNOFF_RUN=build/signoff/vsb_top_1150 \
+        SPARES_USED=$top/spares_used.txt $CHECK_TIMER scripts/eco_paths.tcl
+
+    # Release 1.5 is release 1.4's top with the fix on its spare cells, so the top's own
+    # checks below judge the ECO'd top, and the spare checks take the fix's list of the
+    # spares that it used.
+    check eco-proof-1150 eco_proof_1150 make --no-print-directory grade-eco-proof
+    check eco-mutants-1150 eco_mutants_1150 make --no-print-directory grade-eco-mutants
+
     check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def --spares $tile/spares.txt
     check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef \
-        --same-blocks build/eco/final.def --spares $top/spares.txt
+        --same-blocks build/eco/final.def --spares $plan --spares-used $top/spares_used.txt
     # The spare islands are judged again on the routed tile, after the tree and the repairs.
     check spares-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/final.def --spares $tile/spares.txt \
         --spares-only
@@ -118,7 +145,7 @@ grade_1150() {
         --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER" --build build/checks/flat_timing_1150
     check ir-map-tile-1150 ir_map_1150 python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150 --grade 1150 --run "$run_name" \
         --out build/checks/ir_1150
-    check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150 --grade 1150 \
+    check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150_eco --grade 1150 \
         --tile-run build/signoff/vsb_tile_1150 --run "$run_name" --out build/checks/ir_1150
     check views-1150 views_check_1150 make --no-print-directory GRADE=1150 check-views
     check grid-tables-1150 grid_tables_1150 python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \

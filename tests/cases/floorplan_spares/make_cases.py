@@ -59,7 +59,21 @@ def island(index, point, shift_rows):
     return rows, components
 
 
-def design(case, moved=None, floating=None):
+# a small fix in island spare_06: its first flop toggles through a NAND and an inverter,
+# with the NAND's B left on the high tie
+FIX = {("spare_06_nand2_0", "A"): "scan_link_6", ("spare_06_nand2_0", "Y"): "fix_nand",
+       ("spare_06_inv_0", "A"): "fix_nand", ("spare_06_inv_0", "Y"): "fix_next", ("spare_06_sdfh_0", "D"): "fix_next"}
+FIX_USED = [("spare_06_sdfh_0", "SDFHx1", "toggle bit"), ("spare_06_nand2_0", "NAND2xp5", "toggle bit inverted"),
+            ("spare_06_inv_0", "INVx2", "next state of the toggle bit")]
+# the fix with an unused NOR's output wired to the NAND's B
+STRAY = {**FIX, ("spare_06_nor2_1", "Y"): "fix_stray", ("spare_06_nand2_0", "B"): "fix_stray"}
+
+
+def design(case, moved=None, floating=None, fix=None):
+    fix = fix or {}
+    extra = {}
+    for (component, pin), net in fix.items():
+        extra.setdefault(net, []).append(f"( {component} {pin} )")
     rows = []
     components = []
     for index, point in enumerate(points()):
@@ -99,16 +113,18 @@ def design(case, moved=None, floating=None):
     for index in range(8):
         name = f"spare_{index:02d}"
         nets.append(f"    - scan_in[{index}] ( PIN scan_in[{index}] ) ( {name}_sdfh_0 SI ) + USE SIGNAL ;")
-        nets.append(f"    - scan_link_{index} ( {name}_sdfh_0 QN ) ( {name}_sdfh_1 SI ) + USE SIGNAL ;")
+        link = " ".join([f"( {name}_sdfh_0 QN ) ( {name}_sdfh_1 SI )"] + extra.pop(f"scan_link_{index}", []))
+        nets.append(f"    - scan_link_{index} {link} + USE SIGNAL ;")
         nets.append(f"    - scan_out[{index}] ( {name}_sdfh_1 QN ) ( PIN scan_out[{index}] ) + USE SIGNAL ;")
-        low = [f"( {name}_tielo L )", f"( {name}_sdfh_0 D )", f"( {name}_sdfh_1 D )"]
+        low = [f"( {name}_tielo L )"] + [f"( {name}_sdfh_{flop} D )" for flop in range(2) if (f"{name}_sdfh_{flop}", "D") not in fix]
         high = [f"( {name}_tiehi H )"]
         for suffix, cell, _ in UPPER:
             for input_pin in INPUTS.get(cell, []):
-                if (f"{name}_{suffix}", input_pin) != floating:
+                if (f"{name}_{suffix}", input_pin) != floating and (f"{name}_{suffix}", input_pin) not in fix:
                     (high if cell in HIGH else low).append(f"( {name}_{suffix} {input_pin} )")
         nets.append(f"    - {name}_lo {' '.join(low)} + USE SIGNAL ;")
         nets.append(f"    - {name}_hi {' '.join(high)} + USE SIGNAL ;")
+    nets += [f"    - {net} {' '.join(connections)} + USE SIGNAL ;" for net, connections in sorted(extra.items())]
 
     lines = [f"# {NOTE}, {case}; do not edit", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN vsb_tile ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
@@ -123,10 +139,25 @@ def main():
     cases = {"good.def": design("the good case"),
              "moved_island.def": design("the good case with island spare_05 and its two rows moved 19.98 um south", moved=5),
              "floating_input.def": design("the good case with input B of spare_02_nand2_1 unconnected",
-                                          floating=("spare_02_nand2_1", "B"))}
+                                          floating=("spare_02_nand2_1", "B")),
+             "fix.def": design("the good case with a toggle bit made of three spares of island spare_06", fix=FIX),
+             "unlisted_output.def": design("the fix with the output of spare_06_nor2_1, which it leaves unused, "
+                                           "on input B of spare_06_nand2_0", fix=STRAY)}
     for name, text in cases.items():
         with open(os.path.join(HERE, name), "w") as handle:
             handle.write(text)
+
+    # used lists of the fix
+    lists = {"used.txt": ("the spares that fix.def takes", FIX_USED),
+             "used_not_spare.txt": ("used.txt with the spare flops' scan enable buffer, which is no spare",
+                                    FIX_USED + [("input1", "BUFx4f", "scan enable")]),
+             "used_twice.txt": ("used.txt with spare_06_inv_0 twice", FIX_USED + FIX_USED[2:]),
+             "used_idle.txt": ("used.txt with spare_06_inv_1, whose output is open",
+                               FIX_USED + [("spare_06_inv_1", "INVx2", "spare drive")])}
+    for name, (case, lines) in lists.items():
+        with open(os.path.join(HERE, name), "w") as handle:
+            handle.write(f"# {NOTE}, {case}: instance, cell, use\n")
+            handle.writelines(f"{instance} {cell} {use}\n" for instance, cell, use in lines)
     with open(os.path.join(HERE, "spares.txt"), "w") as handle:
         handle.write(f"# {NOTE}: island, planned point x and y in um, clock, fence group or -\n")
         for index, (x, y) in enumerate(points()):
