@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim grade-eco-src grade-eco-sim response90 response110 response90-bad grade-eco-mutants grade-eco-proof late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim grade-eco-src grade-eco-sim response90 response110 response90-bad queue-fill-review grade-eco-mutants grade-eco-proof late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
 all: tile-place
 
 # content stamps
@@ -310,6 +310,13 @@ response90-bad: $(GRADE_ECO_BENCH_ONLY)/design.json
 	! grep -q '^BENCH PASS' build/sim/grade1150_eco_bad_late_start.log
 	grep -q "BENCH FAIL: late_start: .* primitives per 1000 cycles with responses 90 cycles late, fewer than 950" build/sim/grade1150_eco_bad_late_start.log
 	grep -q "BENCH FAIL: late_start: at most 8 bursts waited for a response with responses 90 cycles late, not 16" build/sim/grade1150_eco_bad_late_start.log
+
+# the review's records for the queue fill, which reach 7 bursts and fail the fill's check
+queue-fill-review: $(GRADE_ECO_SRC)/design.json
+	mkdir -p build/sim
+	$(SIMULATE) -f $(GRADE_ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=axi +fill_review +period_ns=$(GRADE_ECO_PERIOD_NS) > build/sim/grade1150_eco_fill_review.log 2>&1 || true
+	! grep -q '^BENCH PASS' build/sim/grade1150_eco_fill_review.log
+	grep -q "BENCH FAIL: axi: with W stalled, at most 7 bursts accepted without their last beat and 7 at the end, not 8" build/sim/grade1150_eco_fill_review.log
 
 # mutants of release 1.5's changed lines in the AXI master, each against every bench run
 grade-eco-mutants: $(GRADE_ECO_SRC)/design.json

@@ -89,7 +89,7 @@
    endtask
  
    // records of 44 beats from one start
-@@ -922,29 +965,72 @@
+@@ -922,29 +965,82 @@
        fail($sformatf("status error %b bresp %0d, expected 1 and %0d", status_axi_error, status_axi_bresp, scoreboard.status_code));
      $display("axi: %0d bursts, first error response %0d, at most %0d bursts waited for a response", scoreboard.bursts_written,
               scoreboard.status_code, outstanding_peak);
@@ -103,6 +103,12 @@
 +  // beat comes four cycles or more after the one before and waits. The data and skid registers hold the first two of
 +  // the first burst's five beats, so the count at the ports is the queue's.
 +  int fill_lengths [5] = '{5, 5, 4, 4, 7};
++
++  // The fix's review built the fill from six records of 4 beats from a line's start, one of 7
++  // and one from a line's last beat. That reaches 7: the FIFO takes a beat only with room for
++  // two more headers, so an eighth burst can only be the one-beat tail of the record whose
++  // seventh burst is pushed. +fill_review runs those records.
++  int review_lengths [8] = '{4, 4, 4, 4, 4, 4, 7, 4};
 +
 +  task automatic queue_fill();
 +    longint start;
@@ -118,8 +124,12 @@
 +    send(clear_packet(1000));
 +    send(screen_packet(1, 64));
 +    send(ring_packet(28'h01400, 1));
-+    foreach (fill_lengths[i])
-+      send_fields(record_of(fill_lengths[i]));
++    if ($test$plusargs("fill_review"))
++      foreach (review_lengths[i])
++        send_fields(record_of(review_lengths[i]));
++    else
++      foreach (fill_lengths[i])
++        send_fields(record_of(fill_lengths[i]));
 +    start = fabric_cycle;
 +    while (queued < 8 && fabric_cycle < start + 4000)
 +      @(posedge fabric_clk);
@@ -167,7 +177,7 @@
      stream = pending_after_reset;
      pending_after_reset.delete();
      prim_data = stream.pop_front();
-@@ -953,13 +1039,21 @@
+@@ -953,13 +1049,21 @@
      core_cycles(6);
      #(STEP_DELAY);
      core_rst_n = 1'b1;
@@ -194,7 +204,7 @@
    endtask
  
    task automatic test_core_reset();
-@@ -999,11 +1093,37 @@
+@@ -999,11 +1103,37 @@
      core_reset_pulse("second reset");
      drain(40000);
      $display("core_reset: %0d bursts from before a reset written after it", scoreboard.tail_bursts);
@@ -233,7 +243,7 @@
      address_ready_percent = 70;
      data_ready_percent = 60;
      response_delay_max = 10;
-@@ -1021,13 +1141,55 @@
+@@ -1021,13 +1151,55 @@
      if (status_axi_error !== 1'b1)
        fail("no error status to clear");
  
@@ -293,7 +303,7 @@
      fabric_rst_n = 1'b0;
      #0.01;
      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)
-@@ -1041,13 +1203,25 @@
+@@ -1041,13 +1213,25 @@
      fabric_rst_n = 1'b1;
      release_cycle = fabric_cycle;
      first_address_cycle = -1;

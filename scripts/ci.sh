@@ -115,6 +115,7 @@ grade_1150() {
     step grade-eco-response90 "" make response90
     step grade-eco-response110 "" make response110
     step grade-eco-response90-bad "" make response90-bad
+    step grade-eco-fill-review "" make queue-fill-review
 
     wait_for_pins vsb_tile
     step grade-tile-place "" make GRADE=1150 tile-place THREADS=8
