@@ -42,6 +42,13 @@ R19, which this table already uses, so they take the next free numbers. The
 spares are described in the specification's section Spare cells of the
 1.15 GHz grade.
 
+Rows R26 to R30 concern release 1.5, which raises the 1.15 GHz grade's limit
+of bursts waiting for write responses from 8 to 16 by a fix in metal on
+release 1.4's routed top. They come from a review of the plan for that fix.
+That review numbered them R20 to R24, which this table already uses, so they
+take the next free numbers. The fix is described in the specification's
+section Sixteen bursts waiting at 1.15 GHz.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -55,7 +62,10 @@ made on release 1.2's patched RTL and ECO'd netlist, with the release 1.2
 bench (runs r19 and r20). The runs that cover R22 and R23 are made on the
 grade's copy of release 1.2's sources, and its bench runs at 0.869 ns unless
 a row says otherwise, in the simulator with seed 1. The run that covers R24 is
-made on release 1.4's layouts of the grade (r26). No run covers R25 yet.
+made on release 1.4's layouts of the grade (r26). The runs that cover R25
+to R29 are made on release 1.5's patched sources and ECO'd top, at 0.869 ns in
+the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
+(r27).
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +409,93 @@ made on release 1.4's layouts of the grade (r26). No run covers R25 yet.
        boundaries. The specification and the integration notes state those
        figures instead of 112, and so must the later fix that raises the
        limit.
-     - The later fix's ``late_start`` run at 0.869 ns with responses at the
-       bound that the fix states. Release 1.4 changes no function, so no run
-       covers this row yet, and it stays open until that fix.
+     - Release 1.5's ``late_start`` run at 0.869 ns with every response 90
+       fabric cycles late, the bound that the fix states: 1000 primitives per
+       1000 core cycles. The same run holds 957 at 100 cycles and gives 949
+       at 101 for records that start late in a line, and 894 at 110 (r27).
+   * - R26
+     - The frozen bench's AXI slave counts a ninth burst waiting for its
+       response as a violation. The ``axi`` run draws response delays of up
+       to 300 fabric cycles, so the ECO'd master has a ninth burst waiting
+       there and the runs of the patched sources fail on the slave's check.
+       The ``late_start`` task also fails below 950, so a run at 110 cycles,
+       which must fall short, would fail by design.
+     - medium
+     - The slave's limit is 16 for the patched sources only, and the other
+       sources keep the frozen slave. ``late_start`` with ``+past_bound``
+       fails at 950 or more, and ``make response110`` runs it at 110 cycles
+       and expects a figure below 950.
+     - Every bench run of the patched sources passes on the RTL and, in the
+       sign-off's netlist simulations, on the synthesized and the ECO'd
+       netlists (r27). ``make response110`` gives 894, below 950 as it must
+       (about 914 by the expression).
+   * - R27
+     - With the count at 15, ``hdr_valid`` high and the address register
+       empty, a take in that cycle sets the fifth bit at the next edge, so
+       the bit's next state depends on the take of the same cycle. That adds
+       a path from ``axi_awready``, which arrives 625 ps into the 1.25 ns
+       fabric period, through the take's gate and the spare gates into the
+       spare flop, and one from ``axi_bvalid`` through the response
+       handshake. The take also gains pins and wire, which its other loads
+       see.
+     - medium
+     - The take and the handshake enter the fifth bit's logic at its last
+       gates, the take at the last two and the handshake at the last three.
+       The take, its inverse, the handshake's inverse and the reset are
+       among the changed nets, and each gains only a branch on M1 to M4. Both
+       port paths are timed on extracted parasitics at the slow corner. The
+       ECO script stops unless the old limit term reaches registers only
+       through the take.
+     - On the sign-off's parasitics at the slow corner, ``axi_awready`` to
+       the spare flop +335.9 ps and ``axi_bvalid`` +310.1 ps, the take's
+       loads at least +161.9 ps against +178.4 ps before the fix, and the
+       whole top +22.3 ps as in release 1.4 (r27). The frozen check finds no
+       change on V4 to M9.
+   * - R28
+     - "Below 16" and "not both the fifth bit set and the low four bits
+       clear" give the same take for every count from 0 to 16, but not above.
+       With the count at 17 the second takes a header and the first does
+       not. The sign-off's equivalence checks pair registers one to one and
+       compare every register value, so an RTL written one way and an ECO
+       built the other fails them on a count that no run reaches.
+     - low
+     - The RTL is written as ``outstanding < 16``. The new limit term is the
+       spare flop's QN, the fifth bit inverted, with no gate.
+     - The equiv and rtl checks of ``vsb_top_1150-eco``, 7,929 of 7,929
+       registers' next states proved, and ``make grade-eco-proof``, which
+       proves the ECO'd netlist equal to the patched RTL after a reset from
+       any power-up (r27).
+   * - R29
+     - Stalling W alone does not fill the AXI master's queue of burst lengths
+       to 8. The CDC FIFO takes a beat only with room for it and for two more
+       headers, so an eighth burst can enter only as one beat pushed in the
+       cycle in which the seventh burst's header is pushed, and no record of
+       the frozen bench gives one. A fault that shows only with 8 lengths
+       queued then passes every run.
+     - low
+     - The ``axi`` run ends with a queue fill. The review's records (six of
+       4 beats from a line's start, one of 7, then one from a line's last
+       beat) reach 7, because their eighth burst starts a record. With W
+       stalled, records of 5, 5, 4, 4 and 7 beats from a line's start put 8
+       bursts in 25 of the FIFO's beats, the last a one-beat burst whose beat
+       enters in the cycle in which the seventh header is pushed.
+     - The queue fill's assertion that 8 bursts are accepted without their
+       last beat and that the count holds there, the bench's check in every
+       run that the count never exceeds 8, and the mutant
+       ``queue_without_wrap_bit`` of ``make grade-eco-mutants``, which only
+       the queue fill catches: 8 after 44 fabric cycles, never more. ``make
+       queue-fill-review`` runs the review's records and fails at 7 as it
+       must (r27).
+   * - R30
+     - Release 1.4's documents gave the bound of 44 fabric cycles about three
+       cycles of margin, counting to 47, the first delay at which the
+       ``late_start`` rate falls below 950. By the expression the rate is
+       full up to 8 x 6.77 / 0.989 - 9.77 = 45.0 cycles, one past the bound,
+       and the run holds 950 up to 46 cycles (957 at 46, 947 at 47; r21),
+       two past it.
+     - low
+     - The documents state one cycle of margin by the expression and about
+       two by the bench.
+     - The entries in the specification's section Output rate, the
+       integration notes' section Write responses and the README's section
+       What is open.

@@ -213,10 +213,20 @@ the limit of 8 bursts: about 54 cycles where the records start on 64-byte
 boundaries and about 50 where they start elsewhere in a line. At the
 1.15 GHz grade's core clock a batch lasts 44.5 fabric cycles and the two
 figures fall to about 49 and 45, so that grade holds at least 950 primitives
-per 1000 core cycles for responses within 44 fabric cycles. A slower
-response holds the output back, and ``prim_ready`` then stalls the setup
-unit. With responses 80 cycles after the last beat, such batches pass at
-about 720 primitives per 1000 core cycles.
+per 1000 core cycles for responses within 44 fabric cycles. That bound has
+one cycle of margin by the specification's expression, which gives full rate
+up to 45.0 cycles for records that start in a line's last three beats, and
+about two by the bench, whose rate stays at 950 or more up to 46 cycles
+(957 at 46 and 947 at 47, run r21). A slower response holds the output back,
+and ``prim_ready`` then stalls the setup unit. With responses 80 cycles after
+the last beat, such batches pass at about 720 primitives per 1000 core cycles
+in the 1.05 GHz grade.
+
+From release 1.5 the 1.15 GHz grade keeps up to 16 bursts waiting for their
+responses and holds the same rate while each response comes within 90 fabric
+cycles (112.5 ns) of its burst's last beat. Every burst has ID 0, so the port
+that it writes to must then accept 16 outstanding writes of ID 0. The
+1.05 GHz grade keeps 8 bursts and its bound of 50 cycles.
 
 Release 1.1, whose bursts held up to 16 beats, kept pace for responses up to
 about 112 fabric cycles after the last beat.
@@ -422,7 +432,11 @@ grade's.
    * - latest write response after a burst's last beat, for the stated rate
        on small primitives
      - 50 fabric cycles (62.5 ns)
-     - 44 fabric cycles (55 ns)
+     - 44 fabric cycles (55 ns) up to release 1.4, 90 fabric cycles
+       (112.5 ns) from release 1.5
+   * - outstanding writes of ID 0 that the port must accept
+     - 8
+     - 8 up to release 1.4, 16 from release 1.5
    * - static IR drop at 1.25 x peak power, top and tile
      - 2.25% and 0.75%
      - 2.4% and 0.6%
@@ -437,7 +451,8 @@ grade's.
      - 8 islands in each tile and 16 in the top
    * - sign-off configurations
      - ``vsb_tile``, ``vsb_top``, ``vsb_top-eco``
-     - ``vsb_tile_1150``, ``vsb_top_1150``
+     - ``vsb_tile_1150``, ``vsb_top_1150``, and ``vsb_top_1150-eco`` from
+       release 1.5
 
 ``fabric_clk`` stays at 800 MHz and the shift clocks at 100 MHz, and every
 port keeps the outside delays, drivers and loads given under `Pins`_. The
@@ -449,7 +464,9 @@ takes 2.4% of the 3% to carry it, which leaves 0.6% to the tile grid.
 ``make GRADE=1150 handoff`` builds the grade's views into
 ``build/1150/handoff/vsb_tile/`` and ``build/1150/handoff/vsb_top/``, the
 same set of views as in `Hand-off views`_. The grade's top views are written
-from its own routed top, which holds eight copies of the grade's tile.
+from its own routed top, which holds eight copies of the grade's tile. From
+release 1.5 they are written from the ECO'd top, which is release 1.4's
+routed top with the fix of `Release 1.5 fix in metal`_.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -493,14 +510,58 @@ cell's instance, cell, island, location, clock and chain:
 generates them from the routed layouts, and ``make GRADE=1150 check-views``
 holds them to those layouts.
 
-The likeliest first fix raises the AXI master's limit of bursts waiting for
-responses from 8 to 16, and the four islands at the AXI master, on
-``fabric_clk``, are sized for it (about one flop and 15 to 25 gates). At
-1.15 GHz a limit of 16 holds the stated rate on small primitives while each
-response comes within about 99 fabric cycles of its burst's last beat, for
-records that start in a line's last three beats, and within about 108 for
-records on 64-byte boundaries, against 44 today. Release 1.1's 112 cycles
-under `Write responses`_ was a figure at 1.05 GHz with bursts of up to 16
-beats, and it does not carry over. That fix changes the function and the
-interface and is later work. Release 1.4 changes neither, and its bound stays
-44 fabric cycles.
+The four islands at the AXI master, on ``fabric_clk``, were sized for the
+likeliest first fix, which raises the AXI master's limit of bursts waiting
+for responses from 8 to 16 (about one flop and 15 to 25 gates by the plan).
+At 1.15 GHz a limit of 16 holds the stated rate on small primitives while
+each response comes within about 99 fabric cycles of its burst's last beat,
+for records that start in a line's last three beats, and within about 108 for
+records on 64-byte boundaries. Release 1.1's 112 cycles under
+`Write responses`_ was a figure at 1.05 GHz with bursts of up to 16 beats, and
+it does not carry over. Release 1.4 changes neither function nor interface,
+and its bound stays 44 fabric cycles. The fix is made in release 1.5.
+
+Release 1.5 fix in metal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 raises the 1.15 GHz grade's limit of bursts waiting for their
+responses to 16 by a fix in metal on release 1.4's routed top, and states a
+response bound of 90 fabric cycles (112.5 ns). Only the AXI master changes,
+and the tiles, banks, power grid, clock tree, pins and cell places are
+release 1.4's. The port that the binner writes to must accept 16 outstanding
+writes of ID 0. The 1.05 GHz grade is unchanged, with 8 bursts and 50 cycles.
+The fix is given in the specification's section Sixteen bursts waiting at
+1.15 GHz.
+
+No cell is added, removed, resized or moved, and the fill stays. The masks
+that change are those of M1 to M4 and V1 to V3, and the base layers and V4 to
+M9 are release 1.4's, as the frozen check of the fix's sign-off,
+``vsb_top_1150-eco``, finds (r27).
+
+The fix takes one spare flop and 12 spare gates from two of the top's four
+islands on ``fabric_clk``. Every other island of the top and every island of
+the tiles is untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - taken by the fix
+     - left for later fixes
+   * - ``spare_15``
+     - ``sdfh_0``, ``xor2_0``, ``inv_0``, ``aoi22_0``, ``nor2_0``,
+       ``oai22_0``, ``nor2_1``
+     - ``sdfh_1``, ``nand2_0``, ``nand2_1``, ``xnor2_0``, ``inv_1``
+   * - ``spare_13``
+     - ``nor2_0``, ``nor2_1``, ``oai22_0``, ``nand2_0``, ``nand2_1``,
+       ``aoi22_0``
+     - ``sdfh_0``, ``sdfh_1``, ``xor2_0``, ``xnor2_0``, ``inv_0``, ``inv_1``
+   * - ``spare_12``, ``spare_14``
+     - none
+     - 2 flops and 10 gates each
+
+The four fabric islands keep 7 flops and 28 gates. The spare flop that the
+fix took, ``spare_15_sdfh_0``, stays on its scan chain with its clock and
+scan enable, so the chains keep their lengths. Scan patterns must be
+generated from release 1.5's netlist. The top's spare-cell table in the
+grade's hand-off marks the 13 cells that the fix took.

@@ -11,8 +11,8 @@ hardened block with its own views. It describes release 1.2, which differs
 from release 1.1 at the ports only in where a write burst ends (see
 `Bursts`_). The binner is built in two speed grades, with core clocks of
 1.05 GHz (release 1.2) and 1.15 GHz. Both have the same ports and rules, and
-they differ only in the core clock and in the response bound given under
-`Bursts`_.
+they differ only in the core clock and in the limit of bursts waiting for
+their responses and the response bound given under `Bursts`_.
 
 Top ports
 ---------
@@ -334,8 +334,11 @@ address in order. Every burst's data is complete inside the binner before its
 address is issued, so the beats of a burst are offered in consecutive cycles
 and ``axi_wvalid`` stays high from the first beat to the last, except when the
 fabric reset cuts the burst. At most 8 bursts wait for their responses at
-once. The interconnect is reset with ``fabric_rst_n``, so no response to a
-burst issued before a fabric reset arrives after it.
+once, or 16 in the 1.15 GHz grade from release 1.5, as the table below gives.
+Every burst has ID 0, so the interconnect must accept that many outstanding
+writes of ID 0, whose responses AXI returns in order. The interconnect is
+reset with ``fabric_rst_n``, so no response to a burst issued before a fabric
+reset arrives after it.
 
 A burst waits for its response from its address handshake to its response
 handshake. A response other than OKAY (EXOKAY included, since no exclusive
@@ -354,19 +357,27 @@ handshake.
 .. list-table::
    :header-rows: 1
 
-   * - grade
+   * - grade and release
      - core clock
+     - bursts waiting for their responses, at most
      - response bound after a burst's last beat
-   * - 1.05 GHz
+   * - 1.05 GHz, release 1.2
      - 0.952 ns
+     - 8
      - 50 fabric cycles (62.5 ns)
-   * - 1.15 GHz
+   * - 1.15 GHz, releases 1.3 and 1.4
      - 0.869 ns
+     - 8
      - 44 fabric cycles (55 ns)
+   * - 1.15 GHz, release 1.5
+     - 0.869 ns
+     - 16
+     - 90 fabric cycles (112.5 ns)
 
-A later response holds the burst in the limit of 8 for longer, which slows
-the output and, through it, the input stream. The bound is derived in
-*Specification of the visibility-stream binner*, section Output rate.
+A later response holds the burst in the grade's limit for longer, which slows
+the output and, through it, the input stream. The bounds are derived in
+*Specification of the visibility-stream binner*, section Output rate, and
+release 1.5's in its section Sixteen bursts waiting at 1.15 GHz.
 
 Release 1.1 differed at the ports only in its bursts:
 

@@ -488,9 +488,10 @@ AXI master
 
 ``top_axi_master`` takes a header while fewer than 8 bursts wait for their
 responses and its address register is free or being emptied, and issues the
-write address from it. It fetches a burst's beats in order, the first no
-earlier than the cycle in which the burst's address is accepted, so the data
-never comes ahead of its address. A fetched beat goes into the data register,
+write address from it. In the 1.15 GHz grade from release 1.5 the limit is 16
+(see `Sixteen bursts waiting at 1.15 GHz`_). It fetches a burst's beats in
+order, the first no earlier than the cycle in which the burst's address is
+accepted, so the data never comes ahead of its address. A fetched beat goes into the data register,
 or into a skid register while AXI holds the data register, and a beat is
 fetched only while the skid register is empty, which keeps ``axi_wready`` out
 of the fetch. The last beat is marked, and the register that marks it is
@@ -661,8 +662,10 @@ rate falls with the response delay as below.
 
 Full rate ends between 42 and 43 cycles, against the 45 that the expression
 gives, so the expression undercounts the time that a burst holds its place by
-about two fabric cycles. The rate first falls below 950 at 47 cycles, so the
-bound of 44 leaves about three cycles of margin.
+about two fabric cycles. The rate stays at 950 or more up to 46 cycles and
+first falls below it at 47. The bound of 44 therefore has one cycle of margin
+by the expression, which gives full rate up to 8 x 6.77 / 0.989 - 9.77 = 45.0
+cycles, and about two by the bench.
 
 The small run's records all start on 64-byte boundaries. At 0.869 ns with
 responses 50 cycles late it reports 983, but its phases of four batches end
@@ -673,6 +676,8 @@ responses 50 cycles late gives 901 and fails its check of 950. Keeping the
 50-cycle bound at 1.15 GHz, or a grade at 1.2 GHz, would need a larger limit
 of bursts in flight, which changes the function and the interface. The grade
 is therefore set at 1.15 GHz with a bound of 44 cycles, which needs neither.
+Release 1.5 raises the grade's limit to 16 and its bound to 90 cycles (see
+`Sixteen bursts waiting at 1.15 GHz`_).
 
 Clocks and modes
 ----------------
@@ -1501,8 +1506,10 @@ and mbist, for a higher-performance part. Its function, ports and interface
 rules are those of release 1.2, except that its write responses are bounded
 at 44 fabric cycles (see `Response bound`_). Release 1.4 lays the grade out
 again with spare cells for later fixes in metal (see
-`Spare cells of the 1.15 GHz grade`_). The 1.05 GHz grade is release 1.2, and
-``make signoff`` builds and signs off both grades.
+`Spare cells of the 1.15 GHz grade`_), and release 1.5 uses them to raise the
+AXI master's limit of bursts waiting for responses to 16 and the bound to 90
+fabric cycles (see `Sixteen bursts waiting at 1.15 GHz`_). The 1.05 GHz grade
+is release 1.2, and ``make signoff`` builds and signs off both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1517,8 +1524,9 @@ again with spare cells for later fixes in metal (see
      - ``build/``
    * - 1.15 GHz
      - 0.869 ns
-     - ``vsb_tile_1150``, ``vsb_top_1150``
-     - ``build/1150/``
+     - ``vsb_tile_1150``, ``vsb_top_1150``, and ``vsb_top_1150-eco`` from
+       release 1.5
+     - ``build/1150/``, and the ECO'd top in ``build/1150/eco/``
 
 The module names, clocks, modes and port names are the same in both grades.
 The grade's clocks are given below, and its modes are those of
@@ -1662,6 +1670,8 @@ The grade holds batches of small primitives to at least 950 primitives per
 1000 core cycles while every write response comes within 44 fabric cycles
 (55 ns) of its burst's last beat, against 50 cycles in the 1.05 GHz grade.
 `Output rate`_ derives the bound and gives the ``late_start`` run's figures.
+From release 1.5 the grade's bound is 90 fabric cycles (112.5 ns), derived
+under `Rate with 16 bursts`_.
 
 Bench runs of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1890,12 +1900,15 @@ most L (16 / 0.989 - 1) - 3 = 15.2 L - 3. That is about 99 fabric cycles for
 records that start in a line's last three beats (L = 6.77) and 108 for
 records on 64-byte boundaries (L = 7.33), against the grade's bound of 44.
 Release 1.1's 112 cycles was a figure of the 1.05 GHz grade with bursts of
-up to 16 beats, and it does not carry over. The AXI master's queue of burst
-lengths can stay at 8 entries if an address is taken only while the queue and
-the address register together hold fewer than 8. That needs one more counter
-bit and a room check on the fabric clock, about one flop and 15 to 25 gates,
-which the four fabric islands hold with their 8 flops and 40 gates. The fix
-changes the function and the interface, and it is not part of release 1.4.
+up to 16 beats, and it does not carry over. The plan for the fix kept the AXI
+master's queue of burst lengths at 8 entries with a room check, an address
+being taken only while the queue and the address register together held
+fewer than 8. That came to one more counter bit and the check on the fabric
+clock, about one flop and 15 to 25 gates, which the four fabric islands hold
+with their 8 flops and 40 gates. The fix changes the function and the
+interface, and it is not part of release 1.4. Release 1.5 makes it with one
+flop and 12 gates and no room check (see
+`Sixteen bursts waiting at 1.15 GHz`_).
 
 The spare stage (``flow/tile/spares.tcl`` and ``flow/top/spares.tcl``) runs
 after global placement and before scan stitching, the placement repair and
@@ -2023,3 +2036,448 @@ rows.
    (commit 01acc26): the top's ``core_clk`` islands in red, its
    ``fabric_clk`` islands in blue, each tile's islands in orange, the tiles in
    light blue, the banks in green and the rest of the core in grey.
+
+Sixteen bursts waiting at 1.15 GHz
+----------------------------------
+
+Release 1.5 raises the AXI master's limit of bursts waiting for their write
+responses from 8 to 16 in the 1.15 GHz grade. With it the grade holds its rate
+on small primitives while each response comes within 90 fabric cycles
+(112.5 ns) of its burst's last beat, for records that start anywhere in a
+line, where release 1.4 states 44 fabric cycles (55 ns). It is the first fix
+in metal on the grade's tapeout base, release 1.4's routed top, and it is
+built from that top's spare cells. Only ``top_axi_master`` changes. The
+tiles, the banks, the power grid, the clock tree, the pins and the place of
+every cell stay as release 1.4 built them. The 1.05 GHz grade stays release
+1.2, with 8 bursts and a bound of 50 fabric cycles.
+
+The RTL change is a patch (``eco/bursts16_rtl.patch``), and the bench's is a
+second one (``eco/bursts16_bench.patch``). ``make grade-eco-src`` applies both
+to a copy of the sources in ``build/1150/eco/src``, after release 1.2's
+patches and the grade's bench patch.
+
+Count and limit
+~~~~~~~~~~~~~~~
+
+``MAX_OUTSTANDING`` is 16 in the patched package. The count of waiting
+bursts, ``outstanding``, gains a fifth bit and runs from 0 to 16, and a header
+is taken while ``outstanding < 16``, where release 1.4 took one while the
+count was not 8. Written in that form, the limit term is the fifth bit's
+inverted register output with no gate in between, so the netlist can give
+the RTL's take for every count from 0 to 31, the unreachable 17 to 31
+included (R28 of the design review).
+
+Responses still come back in order on ID 0, so the interconnect must accept
+16 outstanding writes of ID 0. A response lowers the count and can set the
+status, and no other logic reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - bursts waiting for their responses, at most
+     - 8
+     - 16
+   * - ``outstanding``
+     - 4 bits, 0 to 8
+     - 5 bits, 0 to 16
+   * - queue of burst lengths
+     - 8 entries, sized by the limit
+     - 8 entries, sized by the FIFO's header slots (``FIFO_BURSTS``)
+   * - response bound for the stated rate on small primitives
+     - 44 fabric cycles (55 ns)
+     - 90 fabric cycles (112.5 ns)
+
+Length queue
+~~~~~~~~~~~~
+
+The queue of burst lengths stays at 8 entries and needs no room check. The
+queue and the address register hold only bursts whose header has been taken
+from the CDC FIFO and whose beats have not all been fetched. The FIFO frees a
+header slot only at the W handshake of a burst's last beat (``burst_done``),
+and it has 8 header slots (``FIFO_BURSTS``), so no more than 8 such bursts
+exist at any time, whatever the count of waiting responses. The patched RTL
+therefore sizes the queue and its pointers by ``FIFO_BURSTS``, not by the
+limit. Sized by a limit of 16 they would take 16 entries and five-bit
+pointers, 34 more registers. Release 1.4's plan for the fix (see `Places`_)
+kept the queue at 8 entries with a room check, which the FIFO's header slots
+make unnecessary.
+
+Rate with 16 bursts
+~~~~~~~~~~~~~~~~~~~
+
+A burst holds its place in the limit from its address to its response, which
+is L + d + 3 fabric cycles for L beats and a response d cycles after the
+earliest that AXI allows (see `Output rate`_). The 16 places therefore carry
+at most 16 L / (L + d + 3) beats a fabric cycle. At 0.869 ns a batch of 64
+small primitives lasts 44.5 fabric cycles, and its 44-beat record needs 0.989
+beat a fabric cycle, which holds while d is at most
+L (16 / 0.989 - 1) - 3 = 15.2 L - 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - records of 44 beats at 0.869 ns, 16 bursts waiting
+     - mean burst L
+     - largest d
+   * - starting on 64-byte boundaries
+     - 7.33
+     - about 108
+   * - starting in the last three beats of a line
+     - 6.77
+     - about 99
+
+The grade states a bound of 90 fabric cycles (112.5 ns), about 10% or nine
+cycles under the lower figure. The ``late_start`` runs of r21 show that the
+expression undercounts a burst's time in its place by about two cycles (see
+`Output rate`_), and with 16 bursts the bench holds 950 up to 100 cycles for
+records that start late in a line (957, and 949 at 101; r27). At 110 cycles the expression gives
+16 x 6.77 / 119.77 = 0.904 beat a cycle for records that start late in a
+line, about 914 primitives per 1000 core cycles, so a run there must fall
+short of 950.
+
+Cells of the fix
+~~~~~~~~~~~~~~~~
+
+The ECO script (``flow/top/eco_outstanding.tcl``) is a layout stage on
+release 1.4's routed top of the grade. It finds each cell and net that it
+changes by query and checks its function from its pins before it changes
+anything, and it stops on any mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - found as
+   * - the count's registers
+     - ``u_axi_master.outstanding[0]`` to ``[3]``
+   * - the take
+     - the enable of the address clock gate, driven by an OA332 that
+       synthesis gave the old limit term (count not 8) as its OR group on B1
+       to B3: bits 0 and 1 through a NAND2 of their inverted outputs, bit 2
+       through an inverter and bit 3's inverted output
+   * - the take's inverse
+     - the one inverter on the take
+   * - the response handshake and its inverse
+     - the AND of ``axi_bvalid`` and ``axi_bready``, and its one inverter,
+       both read by the count's adder
+   * - the reset
+     - the active-high fabric reset on the gate that sets bit 0
+   * - the fabric islands, nearest first
+     - the islands whose flops are clocked by ``fabric_clk``: ``spare_15``
+       at 12.5 um from the count's registers, ``spare_13`` at 14.6 um,
+       ``spare_12`` at 74.0 um and ``spare_14`` at 104.8 um
+
+The script also checks that the old term's NAND2 has the take's gate as its
+only load, and that bits 2 and 3 reach nothing besides the take but the
+count's adder and scan inputs. The old term therefore reaches registers only
+through the take (R27 of the design review).
+
+The fifth bit uses one spare flop and 12 spare gates of the four fabric
+islands' 8 flops and 40 gates. The nearest island, ``spare_15``, holds the
+flop and its next state, and ``spare_13`` decodes the count's low four bits.
+Below, q is the spare flop's QN, which is the fifth bit inverted and also the
+new limit term, t is the take and r the response handshake. Each new net is
+``u_axi_master.eco_outstanding_`` followed by the name in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - cell
+     - output
+     - function
+   * - ``spare_15_sdfh_0``
+     - ``SDFHx1``
+     - ``u_axi_master.outstanding[4]``
+     - the fifth bit, with D moved from the low tie to ``next`` and its
+       clock, SE and place on the chain kept
+   * - ``spare_13_nor2_0``
+     - ``NOR2xp33``
+     - ``low_ones``
+     - bits 0 and 1 both one
+   * - ``spare_13_nor2_1``
+     - ``NOR2xp33``
+     - ``high_ones``
+     - bits 2 and 3 both one
+   * - ``spare_13_oai22_0``
+     - ``OAI22xp5``
+     - ``not_all_ones``
+     - NAND of ``low_ones`` and ``high_ones``, with A2 and B2 left on the
+       low tie
+   * - ``spare_13_nand2_0``
+     - ``NAND2xp5``
+     - ``low_any``
+     - bit 0 or bit 1
+   * - ``spare_13_nand2_1``
+     - ``NAND2xp5``
+     - ``high_any``
+     - bit 2 or bit 3
+   * - ``spare_13_aoi22_0``
+     - ``AOI22xp5``
+     - ``all_zero``
+     - the low four bits all zero, a NOR of ``low_any`` and ``high_any``
+       with A2 and B2 left on the high tie
+   * - ``spare_15_xor2_0``
+     - ``XOR2xp5``
+     - ``down_inverted``
+     - q xor ``all_zero``, the bit after a decrement, inverted
+   * - ``spare_15_inv_0``
+     - ``INVx2``
+     - ``response``
+     - r, from the handshake's inverse at the count's adder
+   * - ``spare_15_aoi22_0``
+     - ``AOI22xp5``
+     - ``kept``
+     - the bit without a take: the bit after a decrement if r, else the bit
+   * - ``spare_15_nor2_0``
+     - ``NOR2xp33``
+     - ``up``
+     - the bit with a take: not r and the low four bits all one
+   * - ``spare_15_oai22_0``
+     - ``OAI22xp5``
+     - ``next_inverted``
+     - (t ? ``up`` : ``kept``) inverted, from t and the take's inverse
+   * - ``spare_15_nor2_1``
+     - ``NOR2xp33``
+     - ``next``
+     - not reset and (t ? ``up`` : ``kept``), into the spare flop's D
+
+The take's gate has B1, B2 and B3 moved to q, an OR of q with itself. The old
+term's NAND2 keeps its place with its output open, and the inverter on bit 2
+keeps its other load.
+
+The logic gives the patched RTL's fifth bit for every value of every
+register, which the sign-off's equivalence checks need, since they pair
+registers one to one. The take can be high only while q is high, because q is
+the limit term inside the take's own gate. With a take the bit is 0 before
+the edge and becomes ``up``. Without one it keeps its value, or after a
+decrement becomes the bit xor ``all_zero``. Every count from 0 to 31 was
+checked with every input, 2,048 cases, before the layout work (r27), and the
+sign-off's equiv and rtl checks of the ECO'd top prove the next state of each
+of its 7,929 registers. The take enters at the last two gates
+and the response handshake at the last three, to keep the paths from
+``axi_awready`` and ``axi_bvalid`` into the spare flop short (R27 of the
+design review).
+
+Nets, masks and timing of the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix changes the pins of 27 nets: the 12 new nets, the inverted outputs
+of the count's four bits (bit 3's also loses the take's B3), the take, its
+inverse, the handshake's inverse, the reset, the spare flop's QN net, the old
+term's two nets on B1 and B2, and the tie nets of both islands
+(``spare_13_lo``, ``spare_13_hi``, ``spare_15_lo`` and ``spare_15_hi``). Every
+new wire is on M1 to M4 with V1 to V3, and no other net changes. The response
+is taken from the handshake's inverse at the count's adder, whose wire stays
+on M1 to M3, because the handshake's own wire comes up on M5 from its AND gate
+30 um south and the fix holds V4 and every layer above. No cell is added,
+removed, resized or moved, and the fill stays.
+
+The masks that change are those of M1 to M4 and V1 to V3. The sign-off's
+frozen check of the ECO'd top (r27) finds no change in the base layers, the
+clock tree, the ports, pins and outline, or on any layer from V4 to M9, and a
+comparison of the two DEF files finds every changed wire and via on M1 to M4
+and V1 to V3.
+
+The fix adds two paths from the AXI ports into the spare flop. ``axi_awready``
+arrives 625 ps into the 1.25 ns fabric period and passes the take's gate and
+the last two spare gates, and ``axi_bvalid`` passes the handshake's AND gate,
+its inverter, ``spare_15_inv_0`` and the last three gates. The take also
+gains pins and wire, which its other loads see. The ECO stage times these
+paths on the global routes and again on its own extraction, and
+``scripts/eco_paths.tcl`` times them on the sign-off's extracted parasitics at
+the slow corner, with the specification's 5% on-chip variation. The figures
+are from r27. Release 1.4's take, on its own sign-off parasitics, met its
+loads by at least +178.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - global routes, layout tool
+     - extracted, layout tool
+     - sign-off parasitics
+   * - ``axi_awready`` to the spare flop, setup
+     - +317.8 ps
+     - +331.5 ps
+     - +335.9 ps
+   * - ``axi_bvalid`` to the spare flop, setup
+     - +300.3 ps
+     - +306.7 ps
+     - +310.1 ps
+   * - into the spare flop, hold (fast corner)
+     - +33.4 ps
+     - +28.3 ps
+     - within the top's +6.3 ps below
+   * - through the take to its loads, setup
+     - +146.3 ps
+     - +158.7 ps
+     - +161.9 ps
+   * - the whole top, worst setup and hold
+     - -33.3 and +2.3 ps, as release 1.4 reads on the same estimate
+     - +13.5 and +3.8 ps, against +13.7 and +4.0 ps before the fix
+     - +22.3 and +6.3 ps in every mode, as release 1.4
+
+Spares after the fix
+~~~~~~~~~~~~~~~~~~~~
+
+The four fabric islands keep 7 flops and 28 gates, and every other island of
+the top and of the tile is untouched. The spare-cell table of the grade's top
+hand-off marks the 13 cells that the fix took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - taken by the fix
+     - left
+   * - ``spare_15``
+     - ``sdfh_0``, ``xor2_0``, ``inv_0``, ``aoi22_0``, ``nor2_0``,
+       ``oai22_0``, ``nor2_1``
+     - ``sdfh_1``, ``nand2_0``, ``nand2_1``, ``xnor2_0``, ``inv_1``
+   * - ``spare_13``
+     - ``nor2_0``, ``nor2_1``, ``oai22_0``, ``nand2_0``, ``nand2_1``,
+       ``aoi22_0``
+     - ``sdfh_0``, ``sdfh_1``, ``xor2_0``, ``xnor2_0``, ``inv_0``, ``inv_1``
+   * - ``spare_12``, ``spare_14``
+     - none
+     - all, 2 flops and 10 gates each
+
+Each island keeps its tie cells, which still hold the inputs that the fix
+left.
+
+Sign-off of the fix
+~~~~~~~~~~~~~~~~~~~
+
+The fix is signed off as ``vsb_top_1150-eco``
+(``signoff/vsb_top_1150_eco.toml``), which includes the grade's locked limits
+unchanged. Its frozen table holds the ports, pins, pin order, outline, clock
+tree and base layers to release 1.4's routed top of the grade, and holds V4 to
+M9. Its goals allow no cell added, removed, resized or moved and at most 27
+nets rerouted, and they hold ``bench_prims_per_kcycle_response90`` at 950 or
+more. With ``GRADE=1150`` the top's hand-off views, its spare-cell table and
+``check-views`` read the ECO'd top in ``build/1150/eco/``. The project's own
+proof of the ECO'd netlist against the patched RTL is ``make
+grade-eco-proof``.
+
+Bench runs of the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+The slave's limit is 16 in every run of the patched sources, because the
+frozen slave counts a ninth waiting burst as a violation (R26 of the design
+review). A monitor in every run counts the bursts whose address has been
+accepted and whose last beat has not been transferred, and fails above 8, the
+FIFO's header slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target or run
+     - checks
+   * - ``late_start``
+     - With no delay named, the run is made with every response 44 and then
+       90 fabric cycles after its burst's last beat. It prints
+       ``FIGURE prims_per_kcycle_response44`` and
+       ``FIGURE prims_per_kcycle_response90``, fails below 950 on either, and
+       at 90 fails unless the count of waiting bursts reaches 16.
+   * - ``make response90``
+     - ``late_start`` at 90 cycles alone
+   * - ``make response110``
+     - ``late_start`` at 110 cycles with ``+past_bound``, which fails at 950
+       or more, and the target fails unless the figure is below 950
+   * - ``axi``
+     - Ends with a queue fill. With W stalled and every address accepted,
+       records of 5, 5, 4, 4 and 7 beats from a line's start put 8 bursts in
+       25 of the FIFO's 32 beats (5, then 3 and 2, 4, 2 and 2, 6 and 1),
+       the last a one-beat burst that enters in the cycle in which the
+       seventh burst's header is pushed. The run fails unless the count of
+       accepted bursts without their last beat reaches 8 and holds there,
+       and if a beat moves (R29 of the design review). The review's own
+       records (six of 4 beats from a line's start, one of 7, then one from
+       a line's last beat) reach 7, because their eighth burst starts a
+       record, and ``+fill_review`` runs them.
+   * - ``core_reset``
+     - Adds a third core reset in mid-traffic with 16 bursts waiting. The
+       fabric side goes on, and at least one burst from before the reset
+       must be written after it. ``prim_ready`` must rise at the second edge
+       after each release, and the packet offered is taken in that cycle.
+   * - ``fabric_reset``
+     - Adds a second fabric reset in mid-traffic with 16 bursts waiting,
+       whose responses never come. The count restarts from none and must
+       reach 16 again. ``axi_awvalid`` must rise at the third edge after each
+       release, and after the second reset, with ``axi_awready`` high, the
+       first address must be accepted four cycles after the release.
+   * - ``make queue-fill-review``
+     - the ``axi`` run with the review's records, which must fail at 7
+   * - ``make response90-bad``
+     - this bench on release 1.4's sources at 90 cycles, which must fail on
+       the rate and on the count of 16
+   * - ``make grade-eco-sim TEST=name``
+     - any bench run on the patched sources at 0.869 ns
+   * - ``make grade-eco-mutants``
+     - each mutant of the changed lines against every bench run
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+   * - ``limit_15``, ``limit_17``
+     - a header taken while the count is below 15, or below 17
+   * - ``count_bit4_stuck_0``, ``count_bit4_stuck_1``
+     - the count's fifth bit read as 0, or as 1, by every reader
+   * - ``count_four_bits``
+     - the fifth bit never toggles, and the count keeps four bits
+   * - ``queue_pointers_by_limit``
+     - the queue's pointers sized by the limit, its entries by
+       ``FIFO_BURSTS``
+   * - ``queue_by_limit``
+     - the queue's entries and pointers sized by the limit
+   * - ``queue_without_wrap_bit``
+     - the queue's pointers without the bit that tells 8 entries from none
+
+``queue_by_limit`` is equivalent in behaviour, and no run can catch it. The
+queue never holds more than 8 live entries (see `Length queue`_), so 16
+entries with five-bit pointers give each entry the same length and the same
+empty test as 8 entries with four-bit pointers, and a fabric reset clears
+both. ``queue_without_wrap_bit`` differs only with 8 lengths queued, which
+only the queue fill reaches.
+
+The figures are from r27, on the patched RTL at 0.869 ns in the simulator with
+seed 1 and in the sign-off's bench, whose netlist simulations of the ECO'd
+top (three random starts and all ones) pass every run and so every check
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - measured
+   * - ``prims_per_kcycle_response44``
+     - at least 950
+     - 1000
+   * - ``prims_per_kcycle_response90``
+     - at least 950
+     - 1000, with 16 bursts waiting
+   * - rate at 100 and 101 cycles, records starting late in a line
+     - none
+     - 957 and 949, so the rate holds about 10 cycles past the bound
+   * - ``prims_per_kcycle_response110``
+     - below 950 (about 914 by the expression)
+     - 894 (963 for records on 64-byte boundaries)
+   * - queue fill, bursts accepted without their last beat
+     - 8, and never more
+     - 8 after 44 fabric cycles, never more
+   * - the review's records for the queue fill (``make queue-fill-review``)
+     - none
+     - 7, and the run fails as expected
+   * - release 1.4's RTL with this bench at 90 cycles (``make response90-bad``)
+     - must fail
+     - 548, with at most 8 bursts waiting
+   * - mutants caught, of the eight
+     - all
+     - seven; ``queue_by_limit`` survives and is listed as open
