@@ -287,6 +287,17 @@ commit is the one whose files made the run.
      - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz tile and top)
      - 0
      - 5,523 and 2,852 (1.05 GHz), 5,453.7 and 2,892.6 (1.15 GHz)
+   * - r27
+     - top, 1.15 GHz
+     - 630405f
+     - release 1.5's ECO on release 1.4's routed top, signed off without
+       record (sign-off parasitics; hold at the fast corner)
+     - +22.3
+     - 0
+     - +6.3
+     - none new; release 1.4's 1 track on one edge
+     - 0
+     - 5,453.7
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
