@@ -56,8 +56,9 @@ local change mends. It is of low severity when the plan asks for logic or a
 size that the function does not need, with no target missed.
 
 Bench runs are named in code type, and the runs r01 to r06 are those of the
-runs table. Every bench run passes on the RTL of commit 7d583ab. A run marked
-as not yet made waits for the routed top. The runs that cover R20 and R21 are
+runs table. Every bench run passes on the RTL of commit 7d583ab. The rows
+that the routed top covers name the release runs that passed their checks.
+The runs that cover R20 and R21 are
 made on release 1.2's patched RTL and ECO'd netlist, with the release 1.2
 bench (runs r19 and r20). The runs that cover R22 and R23 are made on the
 grade's copy of release 1.2's sources, and its bench runs at 0.869 ns unless
@@ -139,8 +140,9 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
      - Each crossing has its own exceptions, applied in every mode. Scan
        paths between the domains pass through lockup latches and stay timed.
      - sign-off timing in shift at the fast corner: the routed tile meets
-       hold by 8.6 ps, the top's is not yet made. The scan shift simulation
-       through chains that cross domains passes on the placed top.
+       hold by 8.6 ps, and the ECO'd top by +1.8 ps (r20, release 1.2). The
+       scan shift simulation through every chain, those that cross domains
+       among them, passes on the routed tops of every release from 1.1 on.
    * - R7
      - With the bumps in a checkerboard, a vertical M9 strap under the VDD
        bump at (25, 25) um runs into the VSS bump at (25, 75) um. M9 could
@@ -150,7 +152,8 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
      - Bump columns alternate VDD and VSS, so each M9 strap runs under one
        column of bumps of its own net.
      - the top's routing check (no shorts) and IR check, with the bumps as
-       the only feed points: not yet made
+       the only feed points: both pass in the sign-off of every release from
+       1.1 on, 1.64% VDD and 1.58% VSS at the workload in release 1.2 (r20)
    * - R8
      - A gated tree of about 3,000 flops in a 77 um tile takes about 160 ps
        ideally at the slow corner, so a tile share of 180 ps of the 600 ps
@@ -160,7 +163,8 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
      - The insertion is split into 330 ps for the top and 230 ps for the
        tile, with 40 ps of margin.
      - the tile's clock latency at the slow corner: 173 ps in the tile's
-       sign-off run. Flat timing across both levels: not yet made.
+       sign-off run. Flat timing across both levels in release 1.2: setup
+       +25.4 ps, hold +2.3 ps, insertion 422.8 ps against 600 (r20).
    * - R9
      - The 1,776 bank inputs need about 58 ps of hold (50 ps for the macro
        and 8 ps of uncertainty) against a clock-to-output of 45 to 54 ps at
@@ -172,8 +176,9 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
        pin, within 20 ps of the tile's port registers. Rows at each bank's
        pin edge are kept for hold buffers, and the top's size estimate leaves
        them out.
-     - top hold repair at the fast corner with the count of inserted cells,
-       and flat timing across both levels: not yet made
+     - top hold at the fast corner, +1.8 ps in release 1.2, and flat hold
+       across both levels, +2.3 ps (r20). The top's count of hold cells is
+       given in the run record r17.
    * - R10
      - A tile can finish two batches before another finishes one. On a
        screen 8 bins wide, a primitive over column 7 ends a batch and gives
@@ -226,8 +231,8 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
      - The completions FIFO is not built. The header completion pointer,
        which advances when a burst's last beat is accepted on AXI, tells the
        core which bursts have left.
-     - ``axi`` and ``fabric_reset``. The top's sign-off crossings check:
-       not yet made.
+     - ``axi`` and ``fabric_reset``. The top's sign-off crossings check,
+       which passes in every release.
    * - R15
      - The small run gave 761 primitives per 1000 cycles. Each direction of
        the CDC FIFO moved a 16-beat commit across the clocks one beat a
@@ -276,7 +281,8 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
        span the pad's 16 um, with 40 feed points a bump (640 for VDD, 480 for
        VSS).
      - the grid stage's check that every M9 strap lies under a pad of its own
-       net, and the top's IR check: not yet made
+       net, and the top's IR check, which passes in every release from 1.1 on
+       (1.64% VDD and 1.58% VSS at the workload in r20)
    * - R19
      - In mbist ``prim_ready`` is held low, so the enables of the clock gates
        of the stream input's data registers, which loaded only on a
