@@ -92,3 +92,24 @@ vsb_top_1150,setup_slack_ns,0.022272
 vsb_top_1150,synth_cells,23710
 vsb_top_1150,timed_endpoints,60900
 vsb_top_1150,wire_length_um,591844
+vsb_top_1150-eco,bench_bin_tests_per_kcycle,1000
+vsb_top_1150-eco,bench_cycles,5547
+vsb_top_1150-eco,bench_prims_per_kcycle,1000
+vsb_top_1150-eco,bench_prims_per_kcycle_response44,1000
+vsb_top_1150-eco,bench_prims_per_kcycle_response50,1000
+vsb_top_1150-eco,bench_prims_per_kcycle_response90,1000
+vsb_top_1150-eco,bench_steady_end_ns,3415
+vsb_top_1150-eco,bench_steady_start_ns,301
+vsb_top_1150-eco,cell_area_um2,5453.74
+vsb_top_1150-eco,core_area_um2,76338.5
+vsb_top_1150-eco,die_area_um2,76905.9
+vsb_top_1150-eco,excepted_endpoints,1934
+vsb_top_1150-eco,exceptions,30
+vsb_top_1150-eco,hold_slack_ns,0.006264
+vsb_top_1150-eco,max_delays_ns,0.869
+vsb_top_1150-eco,period_ns,0.869
+vsb_top_1150-eco,power_mw,136.51
+vsb_top_1150-eco,setup_slack_ns,0.022272
+vsb_top_1150-eco,synth_cells,23721
+vsb_top_1150-eco,timed_endpoints,60903
+vsb_top_1150-eco,wire_length_um,592063
