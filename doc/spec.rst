@@ -2280,7 +2280,8 @@ The masks that change are those of M1 to M4 and V1 to V3. The sign-off's
 frozen check of the ECO'd top (r27) finds no change in the base layers, the
 clock tree, the ports, pins and outline, or on any layer from V4 to M9, and a
 comparison of the two DEF files finds every changed wire and via on M1 to M4
-and V1 to V3.
+and V1 to V3. ``doc/pictures/top_1150_fix.png`` draws the fix's cells and new
+wire (r28).
 
 The fix adds two paths from the AXI ports into the spare flop. ``axi_awready``
 arrives 625 ps into the 1.25 ns fabric period and passes the take's gate and
