@@ -41,6 +41,12 @@ records in ``runs/`` hold the reports behind every figure given here.
      - the 1.15 GHz grade laid out again with spare cells, and a margin on
        the tile's IR drop
      - SIGNOFF PASS with ``--release`` on all five configurations
+   * - 1.5
+     - 5fcd4ec
+     - r28
+     - a fix in metal on release 1.4's top of the 1.15 GHz grade: 16 bursts
+       waiting for write responses, and a bound of 90 fabric cycles
+     - SIGNOFF PASS with ``--release`` on all six configurations
 
 RTL freeze
 ----------
@@ -479,3 +485,68 @@ boundary, not release 1.1's 112, which was a 1.05 GHz figure with 16-beat
 bursts. These figures are computed only (R25 of the design review), and no
 run covers them until the later fix's late-start run at 0.869 ns at the bound
 that it states.
+
+Release 1.5: 16 bursts waiting at 1.15 GHz
+------------------------------------------
+
+Release 1.5 (commit 5fcd4ec, run r28) makes the first fix in metal on the
+1.15 GHz grade's tapeout base. The AXI master of release 1.4 took a write
+address only while fewer than 8 bursts waited for their responses, so the
+grade held its rate on small primitives only while each response came within
+44 fabric cycles of its burst's last beat. The fix gives the count of waiting
+bursts a fifth bit and takes an address while that count is below 16, and the
+grade's bound becomes 90 fabric cycles (112.5 ns). The interconnect must
+accept 16 outstanding writes of ID 0. The length queue stays at 8 entries,
+because the CDC FIFO's 8 header slots already bound the bursts whose beats are
+still to be fetched. The RTL and bench changes are patches in ``eco/``
+(``bursts16_rtl.patch`` and ``bursts16_bench.patch``) that make applies to a
+copy after the grade's own, and the 1.05 GHz grade keeps 8 bursts and 50
+cycles.
+
+The fix is a scripted stage on release 1.4's routed top of the grade, which
+make rebuilds as its start (``flow/top/eco_outstanding.tcl``, r27). It finds
+the count's registers, the take, the response handshake, the reset and the
+fabric islands by query, and builds the fifth bit from one spare flop and 12
+spare gates of the two islands nearest the count. No cell is added, removed,
+resized or moved, and the fill stays. The 27 nets whose pins change are routed
+on M1 to M4 with V1 to V3, and the sign-off's frozen check holds every layer
+from V4 to M9, the base layers, the clock tree, the pins and the outline. The
+sign-off configuration is ``vsb_top_1150-eco``, and release 1.4's top keeps
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 1.15 GHz grade's top
+     - release 1.4 (r26, 01acc26)
+     - release 1.5 (r28, 5fcd4ec)
+   * - bursts waiting for responses, at most
+     - 8
+     - 16
+   * - rate with responses 44 and 90 fabric cycles late, late starts
+     - 978, and 548 at 90 under release 1.5's bench (r27)
+     - 1000 and 1000
+   * - setup and hold, top
+     - +22.3 ps and +6.3 ps
+     - +22.3 ps and +6.3 ps
+   * - ``axi_awready`` and ``axi_bvalid`` into the count's fifth bit
+     - no such path
+     - +335.9 ps and +310.1 ps
+   * - the take's worst load
+     - +178.4 ps
+     - +161.9 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 27
+   * - masks changed
+     -
+     - M1 to M4 and V1 to V3
+   * - spare cells left at the AXI master
+     - 8 flops and 40 gates
+     - 7 flops and 28 gates
+
+Release 1.5 closes R25 of the design review, whose figures the 90-cycle run
+now covers, and adds rows R26 to R30. It leaves open the items of the earlier
+releases that it does not close, and one more: a mutant of the changed lines
+that no run can catch (``signoff/pending``).
+

@@ -298,6 +298,18 @@ commit is the one whose files made the run.
      - none new; release 1.4's 1 track on one edge
      - 0
      - 5,453.7
+   * - r28
+     - both grades
+     - 5fcd4ec
+     - make signoff from a clean checkout, release 1.5, every
+       configuration with ``--release``
+     - +57.8 and +32.3 (1.05 GHz top and tile), +22.3 and +18.5 (1.15 GHz
+       ECO'd top and tile)
+     - 0
+     - +1.8 and +8.6 (1.05 GHz), +6.3 and +6.5 (1.15 GHz)
+     - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz tile and top)
+     - 0
+     - 5,523 and 2,852 (1.05 GHz), 5,453.7 and 2,892.6 (1.15 GHz)
 
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
