@@ -8,6 +8,6 @@ source flow/[string map {vsb_ {}} $level]/corners.tcl
 open_stage final
 read_spef $build/final.spef
 set ::clock_tree_built 1
-read_constraints constraints/$level.sdc $::env(MODE)
+read_constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}] $::env(MODE)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(OUTPUT)
