@@ -1,0 +1,103 @@
+include = ["signoff/vsb_top_1150.limits.toml", "signoff/vsb_top_1150_power.limits.toml", "signoff/vsb_top.sources.toml"]
+name = "vsb_top_1150-power"
+design = "build/1150/eco/src/design.json"
+patience = 4
+
+# release 1.6: release 1.5's top of the 1.15 GHz grade as built, with the tile laid out
+# again for power
+# The top's netlist, DEF and parasitics are release 1.5's files. Its GDS is streamed from
+# the same DEF with the new tile's layout, whose abstract equals release 1.4's.
+[files]
+synth = "build/1150/eco/synth.v"
+def = "build/1150/power/vsb_top/final.def"
+gds = "build/1150/power/vsb_top/final.gds"
+
+# the top's own layout stays as release 1.5 built it, on every layer
+[frozen]
+start = "build/1150/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.6 changes the masks inside the tile areas only"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vsb_top.sdc"]
+vars = { VSB_MODE = "func", VSB_GRADE = "1150" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vsb_top.sdc"]
+vars = { VSB_MODE = "mbist", VSB_GRADE = "1150" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsb_top.sdc"]
+vars = { VSB_MODE = "shift", VSB_GRADE = "1150" }
+
+# macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/1150/eco/src/model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/1150/eco/src/model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "vsb_tile"
+lef = "build/1150/power/vsb_tile/vsb_tile.lef"
+gds = "build/1150/power/vsb_tile/final.gds"
+lib = { slow = "build/1150/power/vsb_tile/vsb_tile_SS.lib", typical = "build/1150/power/vsb_tile/vsb_tile_TT.lib", fast = "build/1150/power/vsb_tile/vsb_tile_FF.lib" }
+report = "build/signoff/vsb_tile_1150_power/report.json"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "tile_scan_in*", "tile_scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout; functional mode holds scan_en and test_mode low"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst has ID 0, full 16-byte beats and INCR addressing, as the interface states"
+
+# clock-domain crossings, all inside the CDC FIFO
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset reaches only its own reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.header_write_gray*", "u_cdc_fifo.header_done_gray*"]
+reason = "Gray header pointers of the CDC FIFO; each moves by one a burst, so one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.released", "u_fabric_reset_sync.released"]
+reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fifo.g_beat*", "u_cdc_fifo.g_header*"]
+reason = "FIFO words written in the core domain and read in the fabric domain only behind the synchronised header write pointer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts start on 16-byte beats and hold at most 8 beats, so the low four address bits and the high four length bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]"]
+reason = "every burst has ID 0, so the response ID is ignored, and packet bits 252 to 248 are reserved and ignored, as the interface states"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"
