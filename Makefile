@@ -370,7 +370,7 @@ PTILE_CONTEXT := constraints/vsb_tile_1150_context.tcl
 PTILE_LAYOUT = BUILD=$(PTILE) TILE_SDC=$(PTILE_SDC) THREADS=$(THREADS) $(LAYOUT)
 PTILE_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl \
 	flow/tile/settings.tcl flow/tile/corners.tcl $(PTILE_SDC) $(PTILE_CONTEXT)
-.PHONY: power-tile power-place power-cts power-top power-handoff check-power-views
+.PHONY: power-tile power-place power-cts power-top power-handoff check-power-views power-pins-bad
 ifeq ($(GRADE),1150)
 power-place: $(PTILE)/placed.odb
 power-cts: $(PTILE)/cts.odb
@@ -448,6 +448,23 @@ $(PHANDOFF)/vsb_top/MANIFEST.txt: $(PTOP)/final.gds $(PTOP)/final.v $(PTOP)/fina
 		--lef $(PTOP)/vsb_top.lef --liberty '$(PTOP)/vsb_top_{corner}.lib' --netlist $(PTOP)/final.v \
 		--spef $(PTOP)/final.spef --sdc '$(PHANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
 		--libraries '$(PTILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' --extra $(PHANDOFF)/work/vsb_top_spares.rst
+
+# the pin comparison on bad inputs made from release 1.4's views, each of which must fail:
+# the clock pin's load raised, a pin moved, a port cell upsized
+PINS_OLD = --old-lef $(TILE)/vsb_tile.lef --old-liberty '$(TILE)/vsb_tile_{corner}.lib' --old-def $(TILE)/final.def
+PINS_BAD := build/checks/tile_pins_bad
+power-pins-bad: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_TT.lib $(TILE)/vsb_tile_FF.lib $(TILE)/final.def
+	rm -rf $(PINS_BAD)
+	for kind in cap pin cell; do python3 scripts/check_tile_pins.py $(PINS_OLD) --bad-input $$kind $(PINS_BAD)/$$kind; done
+	! python3 scripts/check_tile_pins.py $(PINS_OLD) --new-lef $(TILE)/vsb_tile.lef --new-liberty '$(PINS_BAD)/cap/vsb_tile_{corner}.lib' \
+		--new-def $(TILE)/final.def > $(PINS_BAD)/cap.log 2>&1
+	grep -F 'FAIL check_tile_pins SS liberty capacitance: 1 pins beyond' $(PINS_BAD)/cap.log
+	! python3 scripts/check_tile_pins.py $(PINS_OLD) --new-lef $(PINS_BAD)/pin/vsb_tile.lef --new-liberty '$(TILE)/vsb_tile_{corner}.lib' \
+		--new-def $(TILE)/final.def > $(PINS_BAD)/pin.log 2>&1
+	grep -F 'FAIL check_tile_pins lef pin shapes: 1 of 628 pins differ' $(PINS_BAD)/pin.log
+	! python3 scripts/check_tile_pins.py $(PINS_OLD) --new-lef $(TILE)/vsb_tile.lef --new-liberty '$(TILE)/vsb_tile_{corner}.lib' \
+		--new-def $(PINS_BAD)/cell/vsb_tile.def > $(PINS_BAD)/cell.log 2>&1
+	grep -F 'FAIL check_tile_pins port cells: 609 of 610 ports keep' $(PINS_BAD)/cell.log
 
 # release 1.6's views against its routed layouts, the spare tables against theirs, and the
 # new tile's pins against release 1.4's views

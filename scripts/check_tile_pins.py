@@ -9,17 +9,21 @@ from pathlib import Path
 
 MACRO = "vsb_tile"
 CLOCK_PIN = "core_clk"
-# The top's drivers and its last clock stage were closed against release 1.4's pin loads, so a
-# data pin may change by 0.25 fF, about 1 ps of the 3 ps kept back at each pin behind the kit's
-# BUFx2 (3.7 ps/fF at SS), and the clock pin, which keeps its root buffer and loads the top's
-# clock stage at all eight tiles at once, by 0.1 fF.
-DATA_CAP_LIMIT = 0.25
-CLOCK_CAP_LIMIT = 0.1
+# A pin's load is its port cell's input and the wire to it. The new tile keeps release 1.4's
+# port cells, masters and places, which the DEF comparison holds, and routes the wires
+# anew beside new neighbours, which moves a pin's load by up to about 1 fF: about 4 ps
+# behind the top's BUFx2 (3.7 ps/fF at SS) at a data pin, where flat timing through both
+# levels decides, and under half a picosecond at the clock pin, behind the top's BUFx8 and
+# larger clock stages.
+DATA_CAP_LIMIT = 1.0
+CLOCK_CAP_LIMIT = 1.0
 CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance")
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 # the bad inputs: the clock pin's capacitance raised twice its limit, a pin moved by one M5 track
-BAD_CAP_PIN, BAD_CAP_RAISE = CLOCK_PIN, 0.2
+BAD_CAP_PIN, BAD_CAP_RAISE = CLOCK_PIN, 2.0
 BAD_MOVE_PIN, BAD_MOVE_UM = "bcast_valid", Decimal("0.048")
+# and the port cell of a pin upsized, as a repair might
+BAD_CELL_PIN = "bcast_valid"
 
 
 class Unreadable(Exception):
@@ -441,16 +445,66 @@ def write_bad_pin(args, out):
     print(f"wrote {target}: {BAD_MOVE_PIN} moved by {BAD_MOVE_UM} um in x ({moved} shapes)")
 
 
+def write_bad_cell(args, out):
+    if not args.old_def:
+        raise Unreadable("--bad-input cell needs --old-def")
+    source = Path(args.old_def)
+    text = source.read_text()
+    instance, master = port_cells(source)[BAD_CELL_PIN][:2]
+    upsized = "BUFx4_ASAP7_75t_R" if master != "BUFx4_ASAP7_75t_R" else "BUFx6f_ASAP7_75t_R"
+    line = re.compile(rf"^(    - {re.escape(instance)} ){re.escape(master)} ", re.M)
+    text, count = line.subn(rf"\g<1>{upsized} ", text)
+    if count != 1:
+        raise Unreadable(f"{source}: no component line for {instance}")
+    target = out / f"{MACRO}.def"
+    target.write_text(text)
+    print(f"wrote {target}: {BAD_CELL_PIN}'s port cell {instance} {master} made {upsized}")
+
+
+def port_cells(path):
+    """{port: (instance, master, x, y, orientation)} of the ports whose net holds one cell."""
+    text = Path(path).read_text()
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not components or not nets:
+        raise Unreadable(f"{path}: no COMPONENTS or NETS section")
+    places = {name: rest for name, *rest in
+              re.findall(r"^    - (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components.group(1), re.M)}
+    cells = {}
+    for net in re.split(r"\n    - ", nets.group(1)):
+        port = re.search(r"\( PIN (\S+) \)", net)
+        if not port:
+            continue
+        members = [name for name, pin in re.findall(r"\( (\S+) (\S+) \)", net) if name != "PIN" and name in places]
+        if len(members) == 1:
+            cells[port.group(1).replace("\\", "")] = (members[0], *places[members[0]])
+    if not cells:
+        raise Unreadable(f"{path}: no port with one cell")
+    return cells
+
+
+def check_port_cells(report, old_path, new_path):
+    old, new = port_cells(old_path), port_cells(new_path)
+    # instance names differ, since release 1.4's repair put hold buffers at some pins
+    changed = [f"{port} {old[port][1]} at ({old[port][2]}, {old[port][3]}) {old[port][4]}, now "
+               + (f"{new[port][1]} at ({new[port][2]}, {new[port][3]}) {new[port][4]}" if port in new else "not one cell")
+               for port in sorted(old) if port not in new or new[port][1:] != old[port][1:]]
+    report.check("port cells", not changed, f"{len(old) - len(changed)} of {len(old)} ports keep release 1.4's port cell's "
+                 f"master, place and orientation" + (f"; {len(changed)} differ: {first(changed)}" if changed else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the tile's LEF and Liberty views with release 1.4's.")
     parser.add_argument("--old-lef", required=True)
     parser.add_argument("--new-lef")
     parser.add_argument("--old-liberty", required=True, help="holds {corner}")
     parser.add_argument("--new-liberty", help="holds {corner}")
+    parser.add_argument("--old-def", help="release 1.4's routed DEF, for the port cells")
+    parser.add_argument("--new-def")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--bad-input", nargs=2, metavar=("KIND", "OUTDIR"),
-                        help="write a bad copy of release 1.4's views instead: cap (a Liberty pin's capacitance raised) "
-                             "or pin (a LEF pin moved)")
+                        help="write a bad copy of release 1.4's views instead: cap (a Liberty pin's capacitance raised), "
+                             "pin (a LEF pin moved) or cell (a DEF port cell upsized)")
     args = parser.parse_args()
 
     report = Report()
@@ -463,8 +517,10 @@ def main():
                 write_bad_capacitance(args, out)
             elif kind == "pin":
                 write_bad_pin(args, out)
+            elif kind == "cell":
+                write_bad_cell(args, out)
             else:
-                raise Unreadable(f"--bad-input {kind} is not cap or pin")
+                raise Unreadable(f"--bad-input {kind} is not cap, pin or cell")
             return 0
         if not args.new_lef or not args.new_liberty:
             raise Unreadable("--new-lef and --new-liberty are needed")
@@ -472,6 +528,10 @@ def main():
             if "{corner}" not in pattern:
                 raise Unreadable(f"{pattern} holds no {{corner}}")
         check_lef(report, args.old_lef, args.new_lef)
+        if args.old_def or args.new_def:
+            if not args.old_def or not args.new_def:
+                raise Unreadable("--old-def and --new-def go together")
+            check_port_cells(report, args.old_def, args.new_def)
         for corner in args.corners.split():
             check_liberty(report, corner, args.old_liberty.format(corner=corner), args.new_liberty.format(corner=corner))
     except (Unreadable, OSError, ValueError) as error:

@@ -152,15 +152,83 @@ grade_1150() {
         --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid_1150.rst
 }
 
+# release 1.6: the 1.15 GHz grade's tile laid out again for power, under release 1.5's top
+# as built; the top's own layout files are release 1.5's
+grade_1150_power() {
+    export VSB_GRADE=1150
+    local old_tile=build/1150/vsb_tile
+    local tile=build/1150/power/vsb_tile
+    local top=build/1150/power/vsb_top
+    local plan=build/1150/vsb_top/spares.txt
+    local used=build/1150/eco/spares_used.txt
+    local run_name="make signoff, commit $(git rev-parse --short HEAD)"
+    mkdir -p build/checks/clock_tree_1150_power
+    check signoff-tile-1150-power "" verdict build/checks/signoff_tile_1150_power.log \
+        signoff run signoff/vsb_tile_1150_power.toml --release --out build/signoff/vsb_tile_1150_power
+    check signoff-top-1150-power "" verdict build/checks/signoff_top_1150_power.log \
+        signoff run signoff/vsb_top_1150_power.toml --release --out build/signoff/vsb_top_1150_power
+
+    # the tree, the power and the drop against the release's targets; release 1.4's tile fails
+    check tile-tree-1150-power tile_tree_1150_power python3 scripts/tile_tree.py $tile/final.def \
+        build/signoff/vsb_tile_1150_power/report.json
+    check tile-tree-bad-1150-power tile_tree_1150_power fails_with build/checks/tile_tree_bad.log \
+        "FAIL tile_tree buffers: 296 clock buffers" python3 scripts/tile_tree.py $old_tile/final.def \
+        build/signoff/vsb_tile_1150/report.json
+
+    # the new tile's pins against release 1.4's views, and the swap's list against the clock nets
+    local pins_old="--old-lef $old_tile/vsb_tile.lef --old-liberty $old_tile/vsb_tile_{corner}.lib --old-def $old_tile/final.def"
+    check tile-pins-1150-power tile_pins_1150_power python3 scripts/check_tile_pins.py $pins_old \
+        --new-lef $tile/vsb_tile.lef --new-liberty "$tile/vsb_tile_{corner}.lib" --new-def $tile/final.def
+    check tile-pins-bad-1150-power tile_pins_1150_power make --no-print-directory GRADE=1150 power-pins-bad
+    check swap-list-1150-power swap_list_1150_power python3 scripts/check_swap.py $tile/vt_swap.txt $tile/final.def
+    { cat $tile/vt_swap.txt; printf 'clkbuf_0_core_clk\tBUFx16f_ASAP7_75t_SL\tBUFx16f_ASAP7_75t_L\t0.0\n'; } \
+        > build/checks/vt_swap_clock_root.txt
+    check swap-list-bad-1150-power swap_list_1150_power fails_with build/checks/swap_list_bad.log \
+        "FAIL check_swap clock cells: 1 swapped cells on a clock net or clock gates: clkbuf_0_core_clk" \
+        python3 scripts/check_swap.py build/checks/vt_swap_clock_root.txt $tile/final.def
+
+    check floorplan-tile-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/placed.def \
+        --spares $old_tile/spares.txt
+    check spares-tile-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/final.def \
+        --spares $old_tile/spares.txt --spares-only
+    check floorplan-top-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_top $top/final.def \
+        --lef $tile/vsb_tile.lef --same-blocks build/eco/final.def --spares $plan --spares-used $used
+    check vt-share-1150-power vt_share_1150_power python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+    check scan-tile-1150-power scan_shift_1150_power env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile \
+        --def $tile/final.def --cell-models "$CELL_MODELS"
+    check scan-top-1150-power scan_shift_1150_power env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top \
+        --def $top/final.def --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
+        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
+    check xprop-netlist-1150-power xprop_check_1150_power env "$CHECK_SIMULATE" python3 scripts/xprop_check.py \
+        --netlist $top/final.v --netlist $tile/final.v --cell-models "$CELL_MODELS"
+    check clock-tree-1150-power clock_tree_1150_power env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v \
+        TOP_SPEF=$top/final.spef TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150_power \
+        $CHECK_TIMER scripts/clock_tree.tcl
+    check flat-timing-1150-power flat_timing_1150_power python3 scripts/flat_timing.py --top-netlist $top/final.v \
+        --tile-netlist $tile/final.v --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER" \
+        --build build/checks/flat_timing_1150_power
+    check ir-map-tile-1150-power ir_map_1150_power python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150_power \
+        --grade 1150 --run "$run_name" --out build/checks/ir_1150_power
+    check ir-map-top-1150-power ir_map_1150_power python3 scripts/ir_map.py top build/signoff/vsb_top_1150_power \
+        --grade 1150 --tile-run build/signoff/vsb_tile_1150_power --run "$run_name" --out build/checks/ir_1150_power
+    check views-1150-power views_check_1150_power make --no-print-directory GRADE=1150 check-power-views
+    check grid-tables-1150-power grid_tables_1150_power python3 scripts/grid_tables.py --tile-def $tile/final.def \
+        --tile-lef $tile/vsb_tile.lef --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" \
+        --out build/checks/grid_1150_power.rst
+}
+
 # The grades run side by side, each in its own order, and their counts are added.
 summary() {
     echo "$passed $failed ${failures[*]}" > "$1"
 }
 rm -f build/checks/signoff_1050.count build/checks/signoff_1150.count
-( grade_1050 > build/checks/signoff_1050.log 2>&1; summary build/checks/signoff_1050.count ) &
+# Release 1.6 follows the 1.05 GHz grade, whose runs end first, so that no more than two
+# top-level sign-off runs share the machine.
+( grade_1050 > build/checks/signoff_1050.log 2>&1; grade_1150_power > build/checks/signoff_1150_power.log 2>&1
+  summary build/checks/signoff_1050.count ) &
 ( grade_1150 > build/checks/signoff_1150.log 2>&1; summary build/checks/signoff_1150.count ) &
 wait
-cat build/checks/signoff_1050.log build/checks/signoff_1150.log
+cat build/checks/signoff_1050.log build/checks/signoff_1150_power.log build/checks/signoff_1150.log
 for grade in 1050 1150; do
     if ! read -r grade_passed grade_failed grade_failures < build/checks/signoff_$grade.count; then
         grade_passed=0

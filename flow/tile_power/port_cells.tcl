@@ -28,8 +28,9 @@ proc old_port_cells {def_file} {
 }
 
 # Each port whose net holds one cell gets release 1.4's master, place and orientation for
-# that cell, and the cell is kept from every later change, so that the top's drivers see
-# release 1.4's pin loads and its loads release 1.4's drivers.
+# that cell, and the cell and the port's net are kept from every later change, so that the
+# top's drivers see release 1.4's pin loads and its loads release 1.4's drivers. Repair
+# then buffers behind the port cell, never between it and the pin.
 proc keep_port_cells {def_file} {
     set block [ord::get_db_block]
     set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
@@ -60,6 +61,7 @@ proc keep_port_cells {def_file} {
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         $inst setDoNotTouch 1
+        [$bterm getNet] setDoNotTouch 1
         incr kept
     }
     puts "port cells: $kept cells kept as release 1.4's, $changed of them resized; ports left as they are: [join $left {, }]"
