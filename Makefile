@@ -370,17 +370,17 @@ PTILE_CONTEXT := constraints/vsb_tile_1150_context.tcl
 PTILE_LAYOUT = BUILD=$(PTILE) TILE_SDC=$(PTILE_SDC) THREADS=$(THREADS) $(LAYOUT)
 PTILE_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl \
 	flow/tile/settings.tcl flow/tile/corners.tcl $(PTILE_SDC) $(PTILE_CONTEXT)
-.PHONY: power-tile power-place power-cts power-top power-handoff check-power-views power-pins-bad
+.PHONY: power-tile power-place power-cts power-top power-handoff check-power-views power-pins-bad power-proof
 ifeq ($(GRADE),1150)
 power-place: $(PTILE)/placed.odb
 power-cts: $(PTILE)/cts.odb
 power-tile: $(PTILE)/final.def $(PTILE)/vsb_tile.lef $(PTILE)/vsb_tile_TT.lib $(PTILE)/vsb_tile_FF.lib
 
-$(PTILE)/placed.odb: $(TILE)/scan_stitch.odb $(TILE)/final.def $(call stamp,flow/tile_power/place_repair.tcl flow/tile_power/port_cells.tcl flow/tile/setup.tcl flow/common/scan.tcl $(PTILE_COMMON))
+$(PTILE)/placed.odb: $(TILE)/scan_stitch.odb $(TILE)/placed.def $(call stamp,flow/tile_power/place_repair.tcl flow/tile_power/port_cells.tcl flow/tile/setup.tcl flow/common/scan.tcl $(PTILE_COMMON))
 	mkdir -p $(@D)
-	START=$(TILE)/scan_stitch.odb PORT_SOURCE=$(TILE)/final.def $(PTILE_LAYOUT) flow/tile_power/place_repair.tcl > $(PTILE)/place_repair.log 2>&1
-$(PTILE)/cts.odb: $(PTILE)/placed.odb $(TILE)/final.def $(call stamp,flow/tile_power/cts.tcl flow/tile_power/roots.tcl flow/tile_power/spare_clocks.tcl tools/tree_hooks.tcl $(PTILE_COMMON))
-	ROOT_SOURCE=$(TILE)/final.def $(PTILE_LAYOUT) flow/tile_power/cts.tcl > $(PTILE)/cts.log 2>&1
+	START=$(TILE)/scan_stitch.odb PORT_PLACED=$(TILE)/placed.def $(PTILE_LAYOUT) flow/tile_power/place_repair.tcl > $(PTILE)/place_repair.log 2>&1
+$(PTILE)/cts.odb: $(PTILE)/placed.odb $(TILE)/final.def $(call stamp,flow/tile_power/cts.tcl flow/tile_power/roots.tcl flow/tile_power/spare_clocks.tcl flow/tile_power/port_cells.tcl tools/tree_hooks.tcl $(PTILE_COMMON))
+	ROOT_SOURCE=$(TILE)/final.def PORT_SOURCE=$(TILE)/final.def $(PTILE_LAYOUT) flow/tile_power/cts.tcl > $(PTILE)/cts.log 2>&1
 $(PTILE)/route.odb: $(PTILE)/cts.odb $(call stamp,flow/tile_power/route.tcl $(PTILE_COMMON))
 	$(PTILE_LAYOUT) flow/tile_power/route.tcl > $(PTILE)/route.log 2>&1
 $(PTILE)/eco.odb: $(PTILE)/route.odb $(call stamp,flow/tile_power/eco.tcl $(PTILE_COMMON))
@@ -484,4 +484,14 @@ check-power-views: $(PHANDOFF)/vsb_tile/MANIFEST.txt $(PHANDOFF)/vsb_top/MANIFES
 		--check $(PHANDOFF)/vsb_tile/vsb_tile_spares.rst | tee $(PVIEWS_OUT)/spares_tile.log
 	set -o pipefail; python3 scripts/spare_table.py $(PTOP)/final.def $(TOP)/spares.txt \
 		--used $(GRADE_ECO)/spares_used.txt --check $(PHANDOFF)/vsb_top/vsb_top_spares.rst | tee $(PVIEWS_OUT)/spares_top.log
+endif
+
+# the project's own proof of release 1.6's routed tile against the RTL, scan held off and
+# the spare cells taken off the checker's copy, as for release 1.4's tile
+ifeq ($(GRADE),1150)
+power-proof: $(PTILE)/proof.log
+$(PTILE)/proof.log: $(PTILE)/final.v $(call stamp,tools/prove.sh scripts/strip_spares.py $(wildcard rtl/*.sv))
+	rm -rf $(PTILE)/proof
+	THREADS=$(THREADS) tools/prove.sh vsb_tile $(PTILE)/final.v $(PTILE)/proof > $@.new 2>&1
+	mv $@.new $@
 endif

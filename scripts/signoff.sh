@@ -168,6 +168,20 @@ grade_1150_power() {
     check signoff-top-1150-power "" verdict build/checks/signoff_top_1150_power.log \
         signoff run signoff/vsb_top_1150_power.toml --release --out build/signoff/vsb_top_1150_power
 
+    # The top's layout is release 1.5's byte for byte, which the sign-off's frozen check cannot
+    # judge (signoff/pending), so the top's files are held to release 1.5's here, and the GDS
+    # outside the tile; release 1.4's top must fail.
+    check same-top-1150-power same_top_1150_power python3 scripts/check_same_top.py --start build/1150/eco --top $top \
+        --tile-gds $tile/final.gds
+    check same-top-bad-1150-power same_top_1150_power fails_with build/checks/same_top_bad.log \
+        "FAIL same_top final.def: $top/final.def differs from build/1150/vsb_top/final.def" \
+        python3 scripts/check_same_top.py --start build/1150/vsb_top --top $top --tile-gds $tile/final.gds
+
+    # the context constraints against release 1.5's flat timing made now
+    check context-1150-power tile_context_1150_power python3 scripts/tile_context.py --top-netlist build/1150/eco/final.v \
+        --tile-netlist $old_tile/final.v --top-spef build/1150/eco/final.spef --tile-spef $old_tile/final.spef \
+        --sta "$CHECK_TIMER" --build build/checks/tile_context --check constraints/vsb_tile_1150_context.tcl
+
     # the tree, the power and the drop against the release's targets; release 1.4's tile fails
     check tile-tree-1150-power tile_tree_1150_power python3 scripts/tile_tree.py $tile/final.def \
         build/signoff/vsb_tile_1150_power/report.json
@@ -187,7 +201,7 @@ grade_1150_power() {
         "FAIL check_swap clock cells: 1 swapped cells on a clock net or clock gates: clkbuf_0_core_clk" \
         python3 scripts/check_swap.py build/checks/vt_swap_clock_root.txt $tile/final.def
 
-    check floorplan-tile-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/placed.def \
+    check floorplan-tile-1150-power tile_utilization_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/placed.def \
         --spares $old_tile/spares.txt
     check spares-tile-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/final.def \
         --spares $old_tile/spares.txt --spares-only
@@ -212,6 +226,7 @@ grade_1150_power() {
     check ir-map-top-1150-power ir_map_1150_power python3 scripts/ir_map.py top build/signoff/vsb_top_1150_power \
         --grade 1150 --tile-run build/signoff/vsb_tile_1150_power --run "$run_name" --out build/checks/ir_1150_power
     check views-1150-power views_check_1150_power make --no-print-directory GRADE=1150 check-power-views
+    check proof-1150-power proof_1150_power make --no-print-directory GRADE=1150 power-proof
     check grid-tables-1150-power grid_tables_1150_power python3 scripts/grid_tables.py --tile-def $tile/final.def \
         --tile-lef $tile/vsb_tile.lef --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" \
         --out build/checks/grid_1150_power.rst

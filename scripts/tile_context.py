@@ -478,6 +478,9 @@ def main():
             same = context.read_bytes() == fresh.read_bytes()
             report.check("current", same, f"{context} {'equals' if same else 'differs from'} the context made now"
                          + (f", first at line {differing[0]}" if differing else ""))
+            windows_same = Path(args.ports_toml).read_bytes() == (build / "fresh_ports.toml").read_bytes()
+            report.check("windows current", windows_same,
+                         f"{args.ports_toml} {'equals' if windows_same else 'differs from'} the windows made now")
 
         # ranges and the pins closest in hold
         for mode in modes:

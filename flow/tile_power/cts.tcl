@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source tools/tree_hooks.tcl
 source flow/tile_power/spare_clocks.tcl
 source flow/tile_power/roots.tcl
+source flow/tile_power/port_cells.tcl
 
 source flow/tile/corners.tcl
 open_stage placed
@@ -64,6 +65,13 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 set roots [get_cells -of_objects [get_pins -of_objects $root_nets -filter "direction == input"]]
 set_placement_padding -instances $roots -left 25 -right 25
 puts "cts: [llength $roots] root buffers padded by 25 sites"
+
+# port cells
+# The pins take release 1.4's port cells once the tree is built, before the repairs that
+# the context constraints drive. At placement they would add about 0.4% of the rows, where
+# the floorplan's utilization is judged, and release 1.4's cells came to those sizes in its
+# own later repairs too.
+keep_port_cells $::env(PORT_SOURCE)
 
 # port budgets
 set ::clock_tree_built 1

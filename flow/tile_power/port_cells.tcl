@@ -53,6 +53,8 @@ proc keep_port_cells {def_file} {
         if {$new_master eq "NULL"} {
             error "port cells: no master $master"
         }
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 0
         if {[[$inst getMaster] getName] ne $master} {
             $inst swapMaster $new_master
             incr changed
