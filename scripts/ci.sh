@@ -121,6 +121,22 @@ grade_1150() {
     step grade-tile-place "" make GRADE=1150 tile-place THREADS=8
     step grade-tile-views "" make GRADE=1150 views THREADS=8
     step grade-tile-equivalence "" make GRADE=1150 equiv-tile
+
+    # release 1.6: the tile laid out again from release 1.4's stitched placement, under
+    # release 1.5's top
+    step power-tile-function "" verdict build/ci/power_tile_function.log \
+        signoff run signoff/vsb_tile_1150_power.toml --only lock,design --out build/signoff/ci_tile_1150_power
+    step power-top-function "" verdict build/ci/power_top_function.log \
+        signoff run signoff/vsb_top_1150_power.toml --only lock,design --out build/signoff/ci_top_1150_power
+    step power-place "" make GRADE=1150 power-place THREADS=8
+    step power-tile-early "" verdict build/ci/power_tile_early.log \
+        signoff run signoff/vsb_tile_1150_power.toml --early build/1150/power/vsb_tile/placed.def \
+        --out build/signoff/ci_tile_1150_power_early
+    step power-pins-bad tile_pins_1150_power make GRADE=1150 power-pins-bad
+    step power-tile "" make GRADE=1150 power-tile THREADS=8
+    step power-eco-synthesis "" make GRADE=1150 build/1150/eco/synth.v THREADS=8
+    step power-top-early "" verdict build/ci/power_top_early.log \
+        signoff run signoff/vsb_top_1150_power.toml --early build/1150/eco/synth.v --out build/signoff/ci_top_1150_power_early
     step grade-top-synthesis "" make GRADE=1150 build/1150/vsb_top/synth.v
     wait_for_pins vsb_top
     step grade-top-place "" make GRADE=1150 top-place THREADS=8
