@@ -42,18 +42,18 @@ vsb_tile_1150-power,bench_prims_per_kcycle_response44,978
 vsb_tile_1150-power,bench_prims_per_kcycle_response50,983
 vsb_tile_1150-power,bench_steady_end_ns,3415
 vsb_tile_1150-power,bench_steady_start_ns,301
-vsb_tile_1150-power,cell_area_um2,2829.26
+vsb_tile_1150-power,cell_area_um2,2826.44
 vsb_tile_1150-power,core_area_um2,4490.87
 vsb_tile_1150-power,die_area_um2,4789.74
 vsb_tile_1150-power,excepted_endpoints,0
 vsb_tile_1150-power,exceptions,4
-vsb_tile_1150-power,hold_slack_ns,0.005842
+vsb_tile_1150-power,hold_slack_ns,0.005628
 vsb_tile_1150-power,period_ns,0.869
-vsb_tile_1150-power,power_mw,3.49697
-vsb_tile_1150-power,setup_slack_ns,0.011843
+vsb_tile_1150-power,power_mw,3.55536
+vsb_tile_1150-power,setup_slack_ns,0.014849
 vsb_tile_1150-power,synth_cells,14682
 vsb_tile_1150-power,timed_endpoints,16432
-vsb_tile_1150-power,wire_length_um,75503.3
+vsb_tile_1150-power,wire_length_um,75980.4
 vsb_top,bench_bin_tests_per_kcycle,1000
 vsb_top,bench_cycles,5546
 vsb_top,bench_prims_per_kcycle,1000
