@@ -132,3 +132,24 @@ vsb_top_1150-eco,setup_slack_ns,0.022272
 vsb_top_1150-eco,synth_cells,23721
 vsb_top_1150-eco,timed_endpoints,60903
 vsb_top_1150-eco,wire_length_um,592063
+vsb_top_1150-power,bench_bin_tests_per_kcycle,1000
+vsb_top_1150-power,bench_cycles,5547
+vsb_top_1150-power,bench_prims_per_kcycle,1000
+vsb_top_1150-power,bench_prims_per_kcycle_response44,1000
+vsb_top_1150-power,bench_prims_per_kcycle_response50,1000
+vsb_top_1150-power,bench_prims_per_kcycle_response90,1000
+vsb_top_1150-power,bench_steady_end_ns,3415
+vsb_top_1150-power,bench_steady_start_ns,301
+vsb_top_1150-power,cell_area_um2,5453.74
+vsb_top_1150-power,core_area_um2,76338.5
+vsb_top_1150-power,die_area_um2,76905.9
+vsb_top_1150-power,excepted_endpoints,1934
+vsb_top_1150-power,exceptions,30
+vsb_top_1150-power,hold_slack_ns,0.006264
+vsb_top_1150-power,max_delays_ns,0.869
+vsb_top_1150-power,period_ns,0.869
+vsb_top_1150-power,power_mw,132.811
+vsb_top_1150-power,setup_slack_ns,0.019085
+vsb_top_1150-power,synth_cells,23721
+vsb_top_1150-power,timed_endpoints,60903
+vsb_top_1150-power,wire_length_um,592063
