@@ -376,7 +376,7 @@ power-place: $(PTILE)/placed.odb
 power-cts: $(PTILE)/cts.odb
 power-tile: $(PTILE)/final.def $(PTILE)/vsb_tile.lef $(PTILE)/vsb_tile_TT.lib $(PTILE)/vsb_tile_FF.lib
 
-$(PTILE)/placed.odb: $(TILE)/scan_stitch.odb $(TILE)/placed.def $(call stamp,flow/tile_power/place_repair.tcl flow/tile_power/port_cells.tcl flow/tile/setup.tcl flow/common/scan.tcl $(PTILE_COMMON))
+$(PTILE)/placed.odb: $(TILE)/scan_stitch.odb $(TILE)/placed.odb $(call stamp,flow/tile_power/place_repair.tcl flow/tile_power/port_cells.tcl flow/tile/setup.tcl flow/common/scan.tcl $(PTILE_COMMON))
 	mkdir -p $(@D)
 	START=$(TILE)/scan_stitch.odb PORT_PLACED=$(TILE)/placed.def $(PTILE_LAYOUT) flow/tile_power/place_repair.tcl > $(PTILE)/place_repair.log 2>&1
 $(PTILE)/cts.odb: $(PTILE)/placed.odb $(TILE)/final.def $(call stamp,flow/tile_power/cts.tcl flow/tile_power/roots.tcl flow/tile_power/spare_clocks.tcl flow/tile_power/port_cells.tcl tools/tree_hooks.tcl $(PTILE_COMMON))
