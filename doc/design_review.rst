@@ -49,6 +49,13 @@ That review numbered them R20 to R24, which this table already uses, so they
 take the next free numbers. The fix is described in the specification's
 section Sixteen bursts waiting at 1.15 GHz.
 
+Rows R31 and R32 concern release 1.6, in which the 1.15 GHz grade's tile is
+laid out again for power under release 1.5's top, which stays as built. They
+come from a review of the plan for that layout. That review numbered them R25
+and R26, which this table already uses, so they take the next free numbers.
+The layout is described in the specification's section Power recovery of the
+1.15 GHz tile.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -505,3 +512,44 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
      - The entries in the specification's section Output rate, the
        integration notes' section Write responses and the README's section
        What is open.
+   * - R31
+     - The new tile was to be placed, repaired and swapped against its shares
+       of 400 and 300 ps outside, which leave about 200 ps of slack at a
+       registered bank output inside the tile, while the top's flat paths
+       through the tile's pins have only +12.0 ps of setup and +6.1 ps of
+       hold at release 1.5. A port register placed 20 um farther from its
+       pin, an SLVT pin buffer swapped to RVT or a pin driver upsized by
+       repair passes the tile's own sign-off and the swap's +10 ps stop and
+       fails flat timing, which the frozen top cannot repair.
+     - high
+     - The tile is constrained at each pin from release 1.5's flat timing,
+       latest and earliest times at the slow, typical and fast corners in func
+       and shift, against the tile's clock pin, with 3 ps kept back, and its
+       pins keep release 1.4's port cells with their masters and places.
+     - The tile's sign-off with the context constraints (r30), the
+       generator's own check that release 1.4's tile meets each pin's flat
+       slack less 3 ps within 0.5 ps and that the committed context is current
+       (``scripts/tile_context.py``), the pin comparison with release 1.4's
+       views and its three bad inputs (``scripts/check_tile_pins.py``, ``make
+       GRADE=1150 power-pins-bad``), and flat timing through both levels with
+       the new tile under the unchanged top in every mode at both corners
+       (r32).
+   * - R32
+     - Matching the tile's latency within 3 ps by adjusting the root moves
+       every register alike. The designed tree puts the port registers on
+       other leaves, so the capture register of the +6.1 ps hold path can move
+       from 4 ps below the tile's average to 4 ps above it with the average
+       matched, and the path fails by 1.9 ps. A root cell of another size also
+       changes the clock pin's capacitance and the top's last stage, and the
+       swap could take a clock gate to a slower threshold and move every
+       register behind it.
+     - high
+     - The per-pin context of R31 includes each port register's own latency.
+       The clock pin keeps release 1.4's root cell at its place, the clock is
+       driven for the top's own slew at the pin, and every cell on a clock
+       net, clock gates and registers included, is left out of the swap.
+     - The tile's timing against the context constraints (r30), the clock pin's
+       capacitance in the pin comparison, the swap stage's list with no clock
+       cell in it and its check against the routed layout's clock nets
+       (``scripts/check_swap.py``, with a bad input), and flat timing through
+       both levels (r32).

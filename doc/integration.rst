@@ -565,3 +565,46 @@ fix took, ``spare_15_sdfh_0``, stays on its scan chain with its clock and
 scan enable, so the chains keep their lengths. Scan patterns must be
 generated from release 1.5's netlist. The top's spare-cell table in the
 grade's hand-off marks the 13 cells that the fix took.
+
+Release 1.6 tile
+----------------
+
+Release 1.6 lays out the 1.15 GHz grade's tile again for power and keeps
+release 1.5's top of the grade exactly as built. It is a new mask set of the
+grade inside the eight tile areas only: every layer of the tile changes, and
+no layer of the top outside the tiles does. The tile's outline, pins, pin
+order, obstructions, power grid and spare island points are release 1.4's,
+so its abstract (``vsb_tile.lef``) is unchanged and the top's routing over
+and into it stays valid. The top's netlist, DEF and parasitics are release
+1.5's files. The interface, the function, release 1.5's limit of 16 bursts
+waiting for their responses and its response bound of 90 fabric cycles are
+unchanged. The 1.05 GHz grade stays release 1.2.
+
+Each tile draws 3.555 mW at the workload against release 1.4's 4.018 mW,
+and the top of the grade 132.8 mW against 136.5 mW, both at the slow corner
+with the banks at the kit view's power (r32). The grade's clocks, timing
+views and limits are unchanged, and the top's own sign-off reads the new
+tile's Liberty views.
+
+The tile's pins keep release 1.4's port cells, with their masters and
+places, so each pin's capacitance and each arc's first or last stage is
+release 1.4's. The clock pin keeps release 1.4's root cell, a BUFx16f at the
+same place. The tile is constrained at every pin from release 1.5's flat
+timing with 3 ps kept back (specification, section Power recovery of the
+1.15 GHz tile), and flat timing through both levels with the new tile under
+the unchanged top is checked in every mode at both corners.
+
+The chains keep eight a tile with the same flops in the same order, because
+the tile starts from release 1.4's stitched placement. The netlist differs
+from release 1.4's in its buffers, clock tree and threshold-voltage choice,
+so scan patterns must be generated from release 1.6's netlists, the tile's
+and the top's together. The tile's spare flops keep their chains and now
+hang on the ungated leaf with a register nearest to each island, so a fix
+that takes one finds it on that leaf's latency.
+
+``make GRADE=1150 power-handoff`` writes release 1.6's views to
+``build/1150/power/handoff/``: the new tile's GDS, LEF, Liberty, netlist,
+SPEF and SDC with its spare table, and the top's GDS with the new tile, its
+netlist, SPEF, SDC, LEF and Liberty with its spare table. ``make GRADE=1150
+check-power-views`` holds them to the routed layouts. Release 1.5's views
+stay buildable with ``make GRADE=1150 handoff``.

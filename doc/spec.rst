@@ -1299,7 +1299,9 @@ No step brings cells with spare slack back to RVT or LVT. A recovery on the
 routed tile that trades spare slack for RVT and LVT cells of the same
 footprint gains nothing that does not cost slack, and the repair after it
 takes the swaps back, so the flow has no such step (r22). The shares below
-are from run r23.
+are from run r23. Release 1.6's tile has such a step after its last repair,
+which takes back any swap that costs an end its floor (see
+`Threshold-voltage recovery`_), and its routed tile holds 5.5% SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -2482,3 +2484,290 @@ below.
    * - mutants caught, of the eight
      - all
      - seven; ``queue_by_limit`` survives and is listed as open
+
+Power recovery of the 1.15 GHz tile
+-----------------------------------
+
+Release 1.6 lays out the 1.15 GHz grade's tile again for power, as a drop-in
+for release 1.4's tile under release 1.5's top of the grade, which stays
+exactly as built. The RTL, the synthesized netlist, the bench and every limit
+of the grade are unchanged. Only the tile's placement repair, clock tree,
+routing and threshold-voltage choice inside its outline differ, so release
+1.6 is a new mask set of the grade inside the eight tile areas. What the
+integration team sees is given in *Integration notes for the
+visibility-stream binner*, section Release 1.6 tile.
+
+``make GRADE=1150 power-tile`` builds the tile in ``build/1150/power/vsb_tile``
+from release 1.4's scan-stitched global placement
+(``build/1150/vsb_tile/scan_stitch.odb``), which holds the grade's floorplan,
+pins, grid, spare islands at their points and chains. ``make GRADE=1150
+power-top`` streams release 1.5's top with the new tile, and ``make
+GRADE=1150 power-handoff`` writes the release's views. The stages are in
+``flow/tile_power/`` and ``flow/tile/vt_swap.tcl``.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's power at the workload, from the sign-off's power check at the slow
+corner. Release 1.3's figures come from its commit (210fb56) rebuilt on the
+same machine and checked by today's sign-off command, whose power equals
+r23's 3.658 mW; release 1.4's from r28 and release 1.6's from r30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile at the workload
+     - release 1.3
+     - release 1.4
+     - release 1.6
+   * - power
+     - 3.658 mW
+     - 4.018 mW
+     - 3.555 mW
+   * - internal
+     - 2.455 mW
+     - 2.768 mW
+     - 2.448 mW
+   * - switching
+     - 0.972 mW
+     - 1.033 mW
+     - 0.972 mW
+   * - leakage
+     - 0.232 mW
+     - 0.216 mW
+     - 0.136 mW
+   * - clock, of the above
+     - 0.871 mW
+     - 1.242 mW
+     - 0.881 mW
+   * - clock buffers, of them leaves
+     - 146, 125
+     - 296, 235
+     - 155, 130
+   * - SLVT share of cells, routed
+     - 14.6%
+     - 12.5%
+     - 5.5%
+
+Eight tiles of release 1.6 draw 3.7 mW less than release 1.4's, and the top
+of the grade falls from 136.5 mW to 132.8 mW (r32).
+
+Release 1.4's spare flops stand in eight islands apart from the logic's
+registers. With them on the tree, the tree builder's clusters held 11 to 25
+sinks, and cutting their clocks alone took the tree on release 1.4's placement
+from 296 buffers to 179. The builder also clusters the other sinks by their
+slack, which keeps its clusters at 20 to 25 sinks. The trials are in r29.
+
+Designed clock tree
+~~~~~~~~~~~~~~~~~~~
+
+The tile's tree is designed from its sinks. Its clusters are set by place,
+not by slack, at up to 48 sinks within 80 um. At the tile's median flop
+density of 0.78 flops per um2 a cluster of 48 covers about 60 um2, and its
+22 fF of clock pins and wire is what an LVT BUFx8 to BUFx16f leaf drives
+within the sign-off's 60 ps slew limit at the registers. The builder aims at
+60 ps at the slow corner, which is about 40 ps at typical. Of the tile's
+3,962 sinks, 284 are ungated and the 20 clock gates drive the rest.
+
+The 16 spare flops are taken off ``core_clk`` before the tree is built, so
+that the clustering sees the same sinks as release 1.3's tile. After the
+tree, each joins the ungated leaf with a register nearest to it
+(``flow/tile_power/spare_clocks.tcl``), and keeps that leaf's latency for a
+later fix that takes it. The ungated leaves lie in the tile's northern half,
+so the flops of the four southern islands join a leaf whose nearest register
+is 22 to 39 um away (r30).
+
+The clock pin keeps release 1.4's root cell, a BUFx16f at release 1.4's
+place, locked there, so the pin's load and the wire from the pin are those
+that the top's last clock stage was closed against. The tree is built for
+the top's own slew at that pin. The constraints drive ``core_clk`` from an
+INVx4 whose input transition gives the root buffer the flat design's slew
+through the tile's own wire at each corner (66.2 and 56.2 ps rising and
+falling at the slow corner).
+
+The roots of the gated trees and the clock root keep 25 sites free on either
+side, as in release 1.4. Two roots in adjacent rows share the rail between
+them, so after legalization a root that stands within that span of another
+root in its own row or in the next is moved two or more rows away, up to a
+few pitches sideways, to the nearest place where it shares none
+(``flow/tile_power/roots.tcl``). The clock root does not move.
+
+Port cells and pin constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path that crosses a tile pin sees the tile's side as it is built,
+including the clock latency of the port register, and the top's side is
+frozen. The new tile is therefore constrained at each pin from release 1.5's
+flat timing, in place of release 1.4's shares of 400 and 300 ps
+(constraints/vsb_tile_power.sdc). For every input pin the latest and earliest
+arrival, and for every output pin the latest and earliest required time, are
+taken against the tile's clock pin, at the slow, typical and fast corners, in
+func and in shift, with 3 ps kept back at each (R31 and R32 of the design
+review).
+
+``scripts/tile_context.py`` generates the values into
+``constraints/vsb_tile_1150_context.tcl``. The top's side of a path through a
+pin does not depend on the tile's inside, so it is found as a difference of
+slacks. For each pin the worst setup and hold slack through it is read in the
+flat design of both levels (release 1.5's top and release 1.4's tile) and in
+release 1.4's tile alone with every pin at a zero delay against the clock
+pin. A latest time is the tile's own slack less the flat slack, and an
+earliest time the flat slack less the tile's own, each moved 3 ps to the
+tighter side and taken as the worst of the eight tiles. That carries the
+top's uncertainty, derates and common-path credit into each value. The
+generator then times release 1.4's tile with the generated constraints and
+fails unless each pin's slack equals its flat slack less 3 ps within 0.5 ps,
+at every corner and mode, and with both corners loaded as the flow loads
+them.
+
+The sign-off reads one corner a session and names it, and the constraints
+take that corner's values. The layout flow, which loads the slow and fast
+corners together, takes the slow corner's latest times and the fast corner's
+earliest. Its own layout mode takes func's latest times and the earlier of
+func's and shift's earliest, since hold does not scale with the period, and
+the reset keeps release 1.4's shift share beside its context, because the
+flat design times it only in func. Pins that no flat path crosses (the 15
+unread ``bcast_data`` bits, ``scan_en``, ``test_mode``, ``tile_id`` and, in
+shift, ``core_rst_n``) keep release 1.4's shares.
+
+The sign-off holds each family of pins to one window against the mean clock
+arrival at every corner. The generator writes one time for each family and
+mode (``signoff/vsb_tile_1150_power.ports.toml``), midway in the span that
+the family's pins leave at every corner, or, where none is left, at the slow
+and typical corners. Where a pin's context falls outside its window, the
+constraints take its earliest time earlier or its latest later to the
+window's edge, against the mean arrival that the built tree gives, which can
+only cost slack. On release 1.4's tile that moves the latest times of 242
+pins at the fast corner, by up to 75 ps of the fast corner's 218 ps of setup
+slack, and no other time.
+
+The tile's pins keep release 1.4's port cells. Once the tree is built, the
+cell that each port's net holds gets release 1.4's master, place and
+orientation, and the cell and the port's net are kept from every later
+change (``flow/tile_power/port_cells.tcl``), so repair buffers behind the
+port cell and never between it and the pin. ``scripts/check_tile_pins.py``
+compares the new views with release 1.4's. The LEF must equal release 1.4's
+in pins and obstructions, every port cell must keep its master and place,
+every Liberty arc must be present at every corner, and each pin's
+capacitance may move by at most 1 fF, which routing beside new neighbours
+gives. ``make GRADE=1150 power-pins-bad`` runs it on three bad inputs (the
+clock pin's load raised by 2 fF, a pin moved by one M5 track, a port cell
+upsized), each of which must fail.
+
+Threshold-voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/tile/vt_swap.tcl`` runs on the routed and repaired tile. It swaps SLVT
+cells to LVT where every path through them keeps its slack, then those to
+RVT, the cells that leak most first, in batches of 64 that are taken back and
+tried again by halves where they break the stop rule. A swap keeps the cell's
+footprint and pins, so every place and wire stays. The stop rule holds at
+both corners and in every mode. No setup end that had at least +10 ps falls
+below +10 ps, no end that had less loses any, and no end loses hold below
+10 ps or below the corner's worst hold, whichever is more. Ports are ends
+like any other, so the rule holds each pin's context. Swaps are judged in the
+layout mode against a setup floor 1 ps higher, because func has up to half a
+picosecond less setup slack than layout at some ends (r31). Every cell on a
+clock net, registers included, every clock gate, the spare cells, the tie
+cells and the port cells are left out, since a slower clock cell moves every
+register behind it. The stage extracts again, times every mode, stops on any
+break or any swapped clock cell, and writes the list of swapped cells
+(``vt_swap.txt``), which ``scripts/check_swap.py`` holds to the routed
+layout's clock nets. OpenROAD's own power recovery changed no cell on this
+tile and left 30 nets open (r31), so the flow uses the stage.
+
+.. list-table:: the stage on release 1.6's tile (r31)
+   :header-rows: 1
+
+   * - figure
+     - before the stage
+     - after it
+   * - SLVT, LVT and RVT cells
+     - 2,186 (12.9%), 3,194, 11,618
+     - 939 (5.5%), 4,014, 12,045
+   * - cells swapped
+     -
+     - 1,247, of them 427 on to RVT
+   * - leakage at the slow corner, timer's figure
+     - 158.9 uW
+     - 107.4 uW
+   * - setup, func, slow corner
+     - +19.7 ps
+     - +11.0 ps
+   * - hold, func, fast corner
+     - +7.0 ps
+     - +7.0 ps
+
+The stage stops on the floor of +10 ps. Of the SLVT cells left, most lie on
+paths that have no slack to spare at LVT.
+
+Results of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's figures come from its sign-off record (r30) and the top's from
+r32, on the layouts that release 1.6's run r33 rebuilt. The top's sign-off is
+open on its frozen check, which cannot judge a top whose DEF equals its start
+byte for byte, and on the goals that the check measures; the own check
+``scripts/check_same_top.py`` stands in for both (see r32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.4 and 1.5
+     - release 1.6
+   * - tile power at the workload
+     - at most 3.70 mW
+     - 4.018 mW
+     - 3.555 mW
+   * - top power at the workload
+     - at most 134.0 mW
+     - 136.5 mW
+     - 132.8 mW
+   * - tile clock buffers, clock power
+     - about 150, at most 0.91 mW
+     - 296, 1.242 mW
+     - 155, 0.881 mW
+   * - tile setup, slow corner; hold, fast corner
+     - at least +10 ps; at least 0
+     - +18.5 ps; +6.5 ps
+     - +14.8 ps; +5.6 ps
+   * - tile drop at the workload, VDD and VSS
+     - at most 0.456%
+     - 0.293%, 0.291%
+     - 0.298%, 0.362%
+   * - SLVT share, tile and top
+     - at most 28%
+     - 12.5%, 3.9%
+     - 5.5%, 3.9%
+   * - flat timing through both levels, every mode
+     - at least 0
+     - +12.0 ps setup, +6.1 ps hold
+     - +10.9 ps setup, +6.1 ps hold
+   * - core insertion and skew through both levels
+     - at most 600 ps and 100 ps
+     - 433.7 ps and 53.8 ps
+     - 433.7 ps and 71.2 ps
+   * - top drop at the workload, VDD and VSS
+     - 1.92%
+     - 1.81%, 1.75%
+     - 1.80%, 1.73%
+   * - largest change of a tile pin's load; port cells kept
+     - 1 fF; every one
+     -
+     - 0.84 fF; 610 of 610
+   * - placed tile utilization
+     - 58% plus or minus 3
+     - 60.8%
+     - 61.05%, open in ``signoff/pending``
+   * - tile scan chains, flops a chain
+     - within 10%
+     - 495 to 496
+     - 495 to 496
+
+The placed tile fills 0.2% more of its rows than release 1.4's, because the
+placement repair sizes more cells up against the context at each pin than
+against release 1.4's shares; four placements missed the band by 0.05 to 0.2
+points (r30). The routed tile's cells take 2,826 um2 against release 1.4's
+2,893 um2.
