@@ -2508,10 +2508,11 @@ GRADE=1150 power-handoff`` writes the release's views. The stages are in
 Where the power went
 ~~~~~~~~~~~~~~~~~~~~
 
-The tile's power at the workload, from the sign-off's power check at the slow
-corner. Release 1.3's figures come from its commit (210fb56) rebuilt on the
-same machine and checked by today's sign-off command, whose power equals
-r23's 3.658 mW; release 1.4's from r28 and release 1.6's from r30.
+The table gives the tile's power at the workload from the sign-off's power
+check at the slow corner. Release 1.3's figures come from its commit
+(210fb56), built again and judged by the current sign-off command, whose
+power equals r23's 3.658 mW (r29). Release 1.4's are from r28 and release
+1.6's from r30.
 
 .. list-table::
    :header-rows: 1

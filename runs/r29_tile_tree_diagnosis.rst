@@ -143,6 +143,37 @@ RVT cell 2 nW, so every SLVT cell that keeps its slack as RVT saves about
 63 nW. The clock tree holds most of release 1.4's gain over release 1.3, and
 the swap can take up to about 0.14 mW more.
 
+Release 1.3's tile by part
+--------------------------
+
+Release 1.3's records give its tile's power and clock power but not the other
+parts, so its commit (210fb56) was built again on the same machine in a
+checkout of its own (``make GRADE=1150 build/1150/vsb_tile/final.def``) and
+judged by ``signoff run signoff/vsb_tile_1150.toml --only power``. Its power
+came out at r23's 3.658 mW and its clock power at 0.871 mW.
+
+.. list-table:: the tile at the workload, slow corner
+   :header-rows: 1
+
+   * - part
+     - release 1.3 (210fb56, rebuilt)
+     - release 1.4 (r28)
+   * - power
+     - 3.658 mW
+     - 4.018 mW
+   * - internal
+     - 2.455 mW
+     - 2.768 mW
+   * - switching
+     - 0.972 mW
+     - 1.033 mW
+   * - leakage
+     - 0.232 mW
+     - 0.216 mW
+   * - clock, of the above
+     - 0.871 mW
+     - 1.242 mW
+
 Fixes taken into the first layout
 ---------------------------------
 
