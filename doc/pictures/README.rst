@@ -22,6 +22,9 @@ DEF files and its list of the spare cells that it took.
        and the new wire of the 27 changed nets by layer (M1 grey, M2 red, M3
        teal, M4 violet)
      - r28, make signoff of 5fcd4ec
+   * - ``tile_1150_power.png``
+     - the 1.15 GHz grade's routed tile, release 1.6
+     - r33, make signoff of 75ac31f
    * - ``top_1150_routed.png``, ``top_1150_routed_grid.png``
      - the 1.15 GHz grade's routed top, release 1.4
      - r26, make signoff of 01acc26
