@@ -2772,3 +2772,10 @@ placement repair sizes more cells up against the context at each pin than
 against release 1.4's shares; four placements missed the band by 0.05 to 0.2
 points (r30). The routed tile's cells take 2,826 um2 against release 1.4's
 2,893 um2.
+
+.. figure:: pictures/tile_1150_power.png
+   :width: 60%
+   :alt: routed tile of the 1.15 GHz grade, release 1.6
+
+   Release 1.6's routed tile of the 1.15 GHz grade, drawn by
+   ``flow/common/picture.tcl`` from the DEF of run r33 (commit 75ac31f).
