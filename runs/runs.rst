@@ -310,7 +310,44 @@ commit is the one whose files made the run.
      - 0 (1.05 GHz), 1 track on one edge, global (1.15 GHz tile and top)
      - 0
      - 5,523 and 2,852 (1.05 GHz), 5,453.7 and 2,892.6 (1.15 GHz)
+   * - r30
+     - tile, 1.15 GHz, release 1.6
+     - f6771ed
+     - release 1.6's tile laid out again for power from release 1.4's
+       stitched placement, five builds, the last signed off with record
+       (sign-off parasitics; hold at the fast corner)
+     - +14.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,826.4
+   * - r32
+     - top, 1.15 GHz, release 1.6
+     - c80a8ca
+     - release 1.5's top as built with r30's tile, signed off with record,
+       open only on the frozen check and its goals
+     - +19.1
+     - 0
+     - +6.3
+     - none new
+     - 0
+     - 5,453.7
+   * - r33
+     - both grades
+     - 75ac31f
+     - make signoff from a clean checkout, release 1.6, every
+       configuration with ``--release``
+     - as r28, and +19.1 and +14.8 (release 1.6's top and tile)
+     - 0
+     - as r28, and +6.3 and +5.6 (release 1.6)
+     - as r28
+     - 0
+     - as r28, and 5,453.7 and 2,826.4 (release 1.6)
 
+r29 built the 1.15 GHz tile's clock tree again on release 1.4's placement in
+trials, and r31 tried the threshold-voltage recovery stage on release 1.4's
+routed tile; both reached no new stage and have no row.
 r10 broke the power of a routed top down from its sign-off run (commit 0573ede),
 and r14 ran the sign-off's power and IR checks on the layout of r13 with the
 banks at their own power (commit 0b5617c). Both are recorded without a row,
