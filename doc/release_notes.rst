@@ -47,6 +47,13 @@ records in ``runs/`` hold the reports behind every figure given here.
      - a fix in metal on release 1.4's top of the 1.15 GHz grade: 16 bursts
        waiting for write responses, and a bound of 90 fabric cycles
      - SIGNOFF PASS with ``--release`` on all six configurations
+   * - 1.6
+     - 75ac31f
+     - r33
+     - the 1.15 GHz grade's tile laid out again for power under release 1.5's
+       top as built
+     - SIGNOFF PASS with ``--release`` on seven of eight configurations; release
+       1.6's top open on its frozen check (``signoff/pending``)
 
 RTL freeze
 ----------
@@ -549,4 +556,59 @@ Release 1.5 closes R25 of the design review, whose figures the 90-cycle run
 now covers, and adds rows R26 to R30. It leaves open the items of the earlier
 releases that it does not close, and one more: a mutant of the changed lines
 that no run can catch (``signoff/pending``).
+
+Release 1.6: the 1.15 GHz tile laid out again for power
+-------------------------------------------------------
+
+Release 1.6 (commit 75ac31f, run r33) gives back the power that release 1.4's
+spare cells cost the 1.15 GHz grade's tile, and keeps release 1.5's top of the
+grade exactly as built. The tile's new layout is a new mask set inside the
+eight tile areas, with release 1.4's outline, pins, pin order, obstructions,
+grid, spare island points, chains, port cells and clock root, so its abstract
+and the top's routing over it are unchanged. The RTL, the netlist of
+synthesis and the bench are unchanged, and release 1.5's 16 bursts and
+90-cycle bound stand.
+
+The cause was the tree (r29): the 16 spare flops split the tree builder's
+clusters, and the builder clusters the other sinks by their slack, so release
+1.4's tile had 296 clock buffers against release 1.3's 146. Release 1.6's
+tree clusters by place, up to 48 sinks within 80 um, with the spare flops
+joined after it on the nearest ungated leaf, and its clock is driven for the
+top's own slew at the tile's clock pin. The tile is constrained at each pin
+from release 1.5's flat timing with 3 ps kept back, in place of the shares of
+400 and 300 ps, and a scripted stage swaps SLVT cells of the routed tile to
+LVT and RVT down to +10 ps of setup, with no clock cell swapped (r30, r31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 1.15 GHz grade
+     - release 1.4 and 1.5 (r28)
+     - release 1.6 (r33)
+   * - tile power at the workload; leakage
+     - 4.018 mW; 0.216 mW
+     - 3.555 mW; 0.136 mW
+   * - tile clock buffers; clock power
+     - 296; 1.242 mW
+     - 155; 0.881 mW
+   * - top power at the workload
+     - 136.5 mW
+     - 132.8 mW
+   * - tile setup and hold
+     - +18.5 ps and +6.5 ps
+     - +14.8 ps and +5.6 ps
+   * - flat timing, setup and hold
+     - +12.0 ps and +6.1 ps
+     - +10.9 ps and +6.1 ps
+   * - tile SLVT share; tile drop, VDD and VSS
+     - 12.5%; 0.293% and 0.291%
+     - 5.5%; 0.298% and 0.362%
+
+Release 1.6's top is not signed off: the sign-off's frozen check cannot judge
+a top whose DEF equals its start byte for byte, and its goals on cells and
+nets changed have no figure. Both stand in ``signoff/pending`` as items of the
+command, and an own check holds the top's files to release 1.5's. The placed
+tile's utilization of 61.05%, 0.05 points over the floorplan's band, is open
+too. Release 1.6 adds rows R31 and R32 to the design review and closes release
+1.4's open items of the tile's tree and of its root padding along a row only.
 
