@@ -135,6 +135,6 @@ build 5. The GDS files differ only in their date records.
      - de022412b568
      - e793ed870cc4
 
-Not checked here: CI on commit 75ac31f, which passed 48 of 48 steps on commit
-feb5b04 beside the record's sign-off runs; the commits after 75ac31f change a
-document, a picture or a run record only.
+CI passed 48 of 48 steps in 608 s on a clean checkout of commit 7d9abda,
+which adds only documents, a picture, generated documents and run records to
+75ac31f, alone on the machine with an empty HOME.
