@@ -79,14 +79,15 @@ corner = "SS"
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# throughput
+# throughput: one bin test a cycle in every tile, and one primitive a cycle on
+# primitives that touch at most one bin in each tile
 [[goal]]
 figure = "bench_bin_tests_per_kcycle"
-min = 950
+min = 1000
 
 [[goal]]
 figure = "bench_prims_per_kcycle"
-min = 950
+min = 1000
 
 # outline at RTL freeze: the tile's 58% utilization in two rows of four about the
 # spine, at 1.6:1, gives 350.784 x 219.240 um

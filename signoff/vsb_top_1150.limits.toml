@@ -79,10 +79,10 @@ corner = "SS"
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# throughput
+# throughput: one bin test a cycle in every tile
 [[goal]]
 figure = "bench_bin_tests_per_kcycle"
-min = 950
+min = 1000
 
 [[goal]]
 figure = "bench_prims_per_kcycle"

@@ -47,7 +47,7 @@ max = 17
 # the small-primitive rate with each write response 50 fabric cycles after its burst
 [[goal]]
 figure = "bench_prims_per_kcycle_response50"
-min = 950
+min = 1000
 
 # modes
 [[mode]]
