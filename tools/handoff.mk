@@ -5,9 +5,9 @@ HANDOFF := $(GRADE_BUILD)/handoff
 TILE_MODES := func shift
 TOP_MODES := func shift mbist
 
-$(HANDOFF)/work/vsb_tile_%.sdc: $(TILE)/final.odb $(TILE)/final.spef $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/tile/corners.tcl constraints/vsb_tile.sdc constraints/vsb_grade.tcl)
+$(HANDOFF)/work/vsb_tile_%.sdc: $(TOP_TILE)/final.odb $(TOP_TILE)/final.spef $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/tile/corners.tcl $(HANDOFF_TILE_SDC) constraints/vsb_grade.tcl)
 	mkdir -p $(@D)
-	BUILD=$(TILE) THREADS=$(THREADS) LEVEL=vsb_tile MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
+	BUILD=$(TOP_TILE) THREADS=$(THREADS) LEVEL=vsb_tile SDC=$(firstword $(HANDOFF_TILE_SDC)) MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
 $(HANDOFF)/work/vsb_top_%.sdc: $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef $(TILE_ROUTED) $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/vsb_top.sdc constraints/vsb_grade.tcl)
 	mkdir -p $(@D)
 	BUILD=$(TOP_FINAL) THREADS=$(THREADS) LEVEL=vsb_top MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1

@@ -74,7 +74,7 @@ $(TILE)/placed_proof.log: $(TILE)/placed.odb $(call stamp,tools/prove.sh $(wildc
 # top layout through placement, on the tile's views
 TOP_LAYOUT = BUILD=$(TOP) THREADS=$(THREADS) $(LAYOUT)
 TOP_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/setup.tcl
-TILE_VIEWS := $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib
+TILE_VIEWS := $(TOP_TILE)/vsb_tile.lef $(TOP_TILE)/vsb_tile_SS.lib
 
 $(TOP)/synth.v: $(TILE_VIEWS)
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TILE_VIEWS) $(call stamp,rtl/vsb_top.sv flow/top/floorplan.tcl $(TOP_COMMON))
@@ -115,7 +115,7 @@ $(CELL_MODELS):
 
 # top layout from the clock tree to the stream, one session a stage, on the routed tile
 TOP_TAIL := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/settings.tcl constraints/vsb_top.sdc
-TILE_ROUTED := $(TILE_VIEWS) $(TILE)/vsb_tile_FF.lib
+TILE_ROUTED := $(TILE_VIEWS) $(TOP_TILE)/vsb_tile_FF.lib
 
 $(TOP)/cts.odb: $(TOP)/placed.odb $(TILE_ROUTED) $(call stamp,flow/top/cts.tcl flow/top/test_mode_tree.tcl flow/top/bank_clocks.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
@@ -123,7 +123,7 @@ $(TOP)/route.odb: $(TOP)/cts.odb $(call stamp,flow/top/route.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/route.tcl > $(TOP)/route.log 2>&1
 $(TOP)/eco.odb: $(TOP)/route.odb $(call stamp,flow/top/eco.tcl $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/eco.tcl > $(TOP)/eco.log 2>&1
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/test_mode_tree.tcl flow/common/stream.py $(TOP_TAIL))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/eco.odb $(TOP_TILE)/final.gds $(call stamp,flow/top/finish.tcl flow/top/test_mode_tree.tcl flow/common/stream.py $(TOP_TAIL))
 	$(TOP_LAYOUT) flow/top/finish.tcl > $(TOP)/finish.log 2>&1
 
 # hand-off views of the routed top, one corner a session
@@ -135,66 +135,23 @@ $(TOP)/vsb_top_FF.lib: $(TOP)/final.odb $(call stamp,flow/top/abstract.tcl const
 	CORNER=FF $(TOP_LAYOUT) flow/top/abstract.tcl > $(TOP)/abstract_FF.log 2>&1
 
 ifeq ($(GRADE),1050)
-# release 1.2: the ECO on release 1.1's routed top, synthesis of the patched sources for
-# the sign-off's equivalence check, the proof of the ECO'd top against them, and its views
-# Synthesis and the proof read rtl/ and model/ from the patched copy, so they run there,
-# with the constraints and the tile's views linked in.
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef &: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/top/eco_burst.tcl flow/common/stream.py $(TOP_TAIL))
-	mkdir -p $(ECO)
-	START=$(TOP)/final.odb BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/eco_burst.tcl > $(ECO)/eco_burst.log 2>&1
-
+# release 1.2's sources synthesized, the bad input of the reset check
+# Synthesis runs inside the copy, with the constraints and the tile's views linked in.
 $(ECO)/synth.v: $(ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc $(SDC_COMMON))
 	mkdir -p $(ECO_SRC)/build
 	ln -sfn $(CURDIR)/constraints $(ECO_SRC)/constraints
 	ln -sfn $(CURDIR)/$(TILE) $(ECO_SRC)/$(TILE)
 	cd $(ECO_SRC) && THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl vsb_top $(CURDIR)/$(ECO) > $(CURDIR)/$(ECO)/synth.log 2>&1
-
-eco-proof: $(ECO)/proof.log
-$(ECO)/proof.log: $(ECO)/final.v $(ECO_SRC)/design.json $(call stamp,tools/prove.sh)
-	rm -rf $(ECO)/proof
-	cd $(ECO_SRC) && THREADS=$(THREADS) $(CURDIR)/tools/prove.sh vsb_top $(CURDIR)/$(ECO)/final.v $(CURDIR)/$(ECO)/proof > $(CURDIR)/$@.new 2>&1
-	mv $@.new $@
-
-$(ECO)/vsb_top.lef $(ECO)/vsb_top_SS.lib &: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=SS BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_SS.log 2>&1
-$(ECO)/vsb_top_TT.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=TT BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_TT.log 2>&1
-$(ECO)/vsb_top_FF.lib: $(ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=FF BUILD=$(ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(ECO)/abstract_FF.log 2>&1
 endif
 
 ifeq ($(GRADE),1150)
-# release 1.5: the ECO on release 1.4's routed top of the grade, which writes the ECO'd top
-# and its own list of the spare cells that it took
-$(GRADE_ECO)/final.odb $(GRADE_ECO)/final.def $(GRADE_ECO)/final.gds $(GRADE_ECO)/final.v $(GRADE_ECO)/final.spef $(GRADE_ECO)/spares_used.txt &: $(TOP)/final.odb $(TILE)/final.gds $(call stamp,flow/top/eco_outstanding.tcl flow/common/stream.py $(TOP_TAIL))
-	mkdir -p $(GRADE_ECO)
-	START=$(TOP)/final.odb BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/eco_outstanding.tcl > $(GRADE_ECO)/eco_outstanding.log 2>&1
-
-# synthesis of the 1.15 GHz grade's patched sources for the sign-off's
-# equivalence check, the proof of the ECO'd top against them, and its views
-# As in release 1.2, synthesis and the proof run inside the copy, with the constraints and
-# the grade's tile views linked in. Synthesis reads the copy's rtl/ through RTL_DIR, which
-# otherwise names the grade's copy of release 1.2's sources.
+# release 1.5's sources synthesized, the bad input of the reset check
+# Synthesis runs inside the copy, with the constraints and the grade's tile views linked in.
+# It reads the copy's rtl/ through RTL_DIR.
 $(GRADE_ECO)/synth.v: $(GRADE_ECO_SRC)/design.json $(TILE_VIEWS) $(call stamp,tools/synth.tcl constraints/vsb_top.sdc $(SDC_COMMON))
 	mkdir -p $(dir $(GRADE_ECO_SRC)/$(TILE))
 	ln -sfn $(CURDIR)/constraints $(GRADE_ECO_SRC)/constraints
 	ln -sfn $(CURDIR)/$(TILE) $(GRADE_ECO_SRC)/$(TILE)
 	cd $(GRADE_ECO_SRC) && RTL_DIR=rtl THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl vsb_top $(CURDIR)/$(GRADE_ECO) \
 		> $(CURDIR)/$(GRADE_ECO)/synth.log 2>&1
-
-# The spares that the fix took stay in the checker's copy, and the others come off. The
-# registers that no reset sets may power up as anything, not as the checker picks.
-$(GRADE_ECO)/proof.log: $(GRADE_ECO)/final.v $(GRADE_ECO)/spares_used.txt $(GRADE_ECO_SRC)/design.json \
-		$(call stamp,tools/prove.sh scripts/strip_spares.py scripts/check_floorplan.py)
-	rm -rf $(GRADE_ECO)/proof
-	cd $(GRADE_ECO_SRC) && SPARES_USED=$(CURDIR)/$(GRADE_ECO)/spares_used.txt PROOF_UNSET_REGISTERS=fixed THREADS=$(THREADS) \
-		$(CURDIR)/tools/prove.sh vsb_top $(CURDIR)/$(GRADE_ECO)/final.v $(CURDIR)/$(GRADE_ECO)/proof > $(CURDIR)/$@.new 2>&1
-	mv $@.new $@
-
-$(GRADE_ECO)/vsb_top.lef $(GRADE_ECO)/vsb_top_SS.lib &: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=SS BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_SS.log 2>&1
-$(GRADE_ECO)/vsb_top_TT.lib: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=TT BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_TT.log 2>&1
-$(GRADE_ECO)/vsb_top_FF.lib: $(GRADE_ECO)/final.odb $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=FF BUILD=$(GRADE_ECO) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(GRADE_ECO)/abstract_FF.log 2>&1
 endif
