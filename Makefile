@@ -3,7 +3,7 @@ THREADS ?= 4
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: handoff signoff record all sim grade-handoff grade-src grade-sim grade-eco-src grade-eco-sim response90 response110 response90-bad queue-fill-review grade-eco-mutants grade-eco-proof late-start late-start-bad late-start-1050 eco-src eco-sim eco-proof eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views ci clean
+.PHONY: handoff signoff record all sim data-first data-first-bad grade-handoff grade-src grade-sim grade-eco-src grade-top-src grade-eco-sim response90 response110 response90-bad queue-fill-review grade-eco-mutants late-start late-start-bad late-start-1050 eco-src top-src top-sim eco-mutants bench bench-depth4 tile-place top-place views equiv-tile early checks check-floorplan check-vt check-scan check-xprop check-selftest check-views reset-cones ci clean
 all: tile-place
 
 # content stamps
@@ -60,27 +60,61 @@ SCAN_START := spares
 endif
 TILE := $(GRADE_BUILD)/vsb_tile
 TOP := $(GRADE_BUILD)/vsb_top
-TOP_FINAL := $(if $(filter 1050,$(GRADE)),$(ECO),$(GRADE_ECO))
-export TILE_BUILD := $(TILE)
+TOP_FINAL := $(TOP)
 export RTL_DIR
+
+# release 1.6's tile of the 1.15 GHz grade, laid out again for power from release 1.4's
+# global placement
+POWER ?= build/1150/power
+PTILE := $(POWER)/vsb_tile
+
+# release 1.7: each grade's top synthesized and laid out again from a copy of its sources
+# with the write-order and reset patches applied after the grade's own
+# Write data goes out ahead of its address when the slave waits for it, and the registers
+# that a reset alone keeps take their reset from copies that fall at a clock edge. The
+# 1.05 GHz top sits on release 1.1's tile, and the 1.15 GHz top on release 1.6's.
+GRADE_ECO_PATCHES := eco/bursts16_rtl.patch eco/bursts16_bench.patch
+# The bench's axi run starts with a slave that takes an address only together with write
+# data, and its fabric_reset run ends with a fabric reset while a burst's data waits for
+# its address; the sign-off takes at most 12 bench runs, so no run is added. The 1.15 GHz
+# grade's bench patch moves release 1.5's check of the first address after a fabric reset
+# by the two edges of the reset's copy.
+ORDER_RTL_PATCH := eco/reset_order_rtl.patch
+ORDER_BENCH_PATCHES := eco/reset_order_bench.patch $(if $(filter 1050,$(GRADE)),,eco/reset_order_bench_1150.patch)
+ORDER_PATCHES := $(ORDER_RTL_PATCH) $(ORDER_BENCH_PATCHES)
+TOP_SRC := $(GRADE_BUILD)/top_src
+ifeq ($(GRADE),1050)
+TOP_SRC_PATCHES := $(ECO_PATCHES) $(ORDER_PATCHES)
+TOP_SRC_RUNS :=
+TOP_RTL_PATCHES := eco/rtl.patch $(ORDER_RTL_PATCH)
+TOP_TILE := $(TILE)
+HANDOFF_TILE_SDC := constraints/vsb_tile.sdc
+else
+TOP_SRC_PATCHES := $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(ORDER_PATCHES)
+TOP_SRC_RUNS := $(GRADE_RUNS)
+TOP_RTL_PATCHES := eco/rtl.patch eco/bursts16_rtl.patch $(ORDER_RTL_PATCH)
+TOP_TILE := $(PTILE)
+HANDOFF_TILE_SDC := constraints/vsb_tile_power.sdc constraints/vsb_tile_1150_context.tcl
+endif
+export TILE_BUILD := $(TOP_TILE)
 
 include tools/tools.mk
 include tools/handoff.mk
 
 KIT := /opt/orfs/flow/platforms/asap7
 
-# one bench run in the project's simulator
-sim:
+# one bench run in the project's simulator, on the 1.05 GHz grade's top sources
+sim: $(TOP_SRC)/design.json
 	mkdir -p build/sim
-	$(SIMULATE) -f tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/$(TEST).log
+	$(SIMULATE) -f $(TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/$(TEST).log
 	grep -q '^BENCH PASS' build/sim/$(TEST).log
 
 # the small-primitive run with the tile's queue at its smallest depth
-bench-depth4:
+bench-depth4: $(TOP_SRC)/design.json
 	mkdir -p build/sim
-	$(SIMULATE) -f tb/files.f --top vsb_top_tb --seed $(SEED) +define+VSB_QUEUE_DEPTH=4 +test=small +period_ns=0.952 | tee build/sim/small_depth4.log
+	$(SIMULATE) -f $(TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +define+VSB_QUEUE_DEPTH=4 +test=small +period_ns=0.952 | tee build/sim/small_depth4.log
 	grep -q '^BENCH PASS' build/sim/small_depth4.log
-	awk '$$1 == "FIGURE" && $$2 == "prims_per_kcycle" { found = 1; print "prims_per_kcycle at depth 4:", $$3, "(goal 950)"; if ($$3 < 950) bad = 1 } END { exit (!found || bad) }' build/sim/small_depth4.log
+	awk '$$1 == "FIGURE" && $$2 == "prims_per_kcycle" { found = 1; print "prims_per_kcycle at depth 4:", $$3, "(goal 1000)"; if ($$3 < 1000) bad = 1 } END { exit (!found || bad) }' build/sim/small_depth4.log
 
 # sign-off bench of both levels
 bench:
@@ -93,22 +127,20 @@ views: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_SS.lib $(TILE)/vsb_tile_TT.lib $(TI
 top-place: $(TOP)/placed.odb $(TOP)/placed_func.rpt $(TOP)/placed_shift.rpt $(TOP)/placed_mbist.rpt
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode
-# Each file and the manifest name the run (RUN) and the commit that made them. The top's
-# views are those of the ECO'd tops, release 1.2's in the 1.05 GHz grade and release 1.5's
-# in the 1.15 GHz grade.
+# Each file and the manifest name the run (RUN) and the commit that made them. The tile's
+# views are those of the tile that the top holds, release 1.1's in the 1.05 GHz grade and
+# release 1.6's in the 1.15 GHz grade.
 RUN ?= local
 BANK_LIBS := $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-# The 1.15 GHz grade also hands off a table of its spare cells at each level, and the top's
-# marks the spares that release 1.5's fix took.
+# The 1.15 GHz grade also hands off a table of its spare cells at each level.
 SPARE_TABLE = $(if $(filter 1050,$(GRADE)),,$(HANDOFF)/work/$(1)_spares.rst)
-TOP_SPARES_USED := $(if $(filter 1050,$(GRADE)),,$(GRADE_ECO)/spares_used.txt)
 handoff: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
-$(HANDOFF)/vsb_tile/MANIFEST.txt: $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_ROUTED) $(TILE)/vsb_tile_TT.lib \
+$(HANDOFF)/vsb_tile/MANIFEST.txt: $(TOP_TILE)/final.gds $(TOP_TILE)/final.v $(TOP_TILE)/final.spef $(TILE_ROUTED) $(TOP_TILE)/vsb_tile_TT.lib \
 		$(TILE_MODES:%=$(HANDOFF)/work/vsb_tile_%.sdc) $(call SPARE_TABLE,vsb_tile) \
 		$(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
-	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TILE)/final.gds \
-		--lef $(TILE)/vsb_tile.lef --liberty '$(TILE)/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v \
-		--spef $(TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)' \
+	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(TOP_TILE)/final.gds \
+		--lef $(TOP_TILE)/vsb_tile.lef --liberty '$(TOP_TILE)/vsb_tile_{corner}.lib' --netlist $(TOP_TILE)/final.v \
+		--spef $(TOP_TILE)/final.spef --sdc '$(HANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)' \
 		$(addprefix --extra ,$(call SPARE_TABLE,vsb_tile))
 $(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v $(TOP_FINAL)/final.spef $(TOP_FINAL)/vsb_top.lef \
 		$(TOP_FINAL)/vsb_top_SS.lib $(TOP_FINAL)/vsb_top_TT.lib $(TOP_FINAL)/vsb_top_FF.lib $(TILE_ROUTED) \
@@ -117,13 +149,13 @@ $(HANDOFF)/vsb_top/MANIFEST.txt: $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v $(T
 	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(TOP_FINAL)/final.gds \
 		--lef $(TOP_FINAL)/vsb_top.lef --liberty '$(TOP_FINAL)/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v \
 		--spef $(TOP_FINAL)/final.spef --sdc '$(HANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
-		--libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' $(addprefix --extra ,$(call SPARE_TABLE,vsb_top))
-$(HANDOFF)/work/vsb_tile_spares.rst: $(TILE)/final.def $(call stamp,scripts/spare_table.py)
+		--libraries '$(TOP_TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' $(addprefix --extra ,$(call SPARE_TABLE,vsb_top))
+$(HANDOFF)/work/vsb_tile_spares.rst: $(TOP_TILE)/final.def $(call stamp,scripts/spare_table.py)
 	mkdir -p $(@D)
-	python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt --out $@
-$(HANDOFF)/work/vsb_top_spares.rst: $(TOP_FINAL)/final.def $(TOP_SPARES_USED) $(call stamp,scripts/spare_table.py scripts/check_floorplan.py)
+	python3 scripts/spare_table.py $(TOP_TILE)/final.def $(TILE)/spares.txt --out $@
+$(HANDOFF)/work/vsb_top_spares.rst: $(TOP_FINAL)/final.def $(call stamp,scripts/spare_table.py scripts/check_floorplan.py)
 	mkdir -p $(@D)
-	python3 scripts/spare_table.py $(TOP_FINAL)/final.def $(TOP)/spares.txt $(TOP_SPARES_USED:%=--used %) --out $@
+	python3 scripts/spare_table.py $(TOP_FINAL)/final.def $(TOP)/spares.txt --out $@
 
 # the top's LEF and Liberty against its routed layout and timing, once a release, and the tile's
 VIEWS_CHECK = python3 scripts/check_views.py --corners 'SS TT FF' --tolerance 5 --sta "$(CHECK_TIMER)"
@@ -131,20 +163,20 @@ VIEWS_CHECK = python3 scripts/check_views.py --corners 'SS TT FF' --tolerance 5 
 VIEWS_OUT := build/checks$(if $(filter 1050,$(GRADE)),,/$(GRADE))
 check-views: $(HANDOFF)/vsb_tile/MANIFEST.txt $(HANDOFF)/vsb_top/MANIFEST.txt
 	mkdir -p $(VIEWS_OUT)
-	set -o pipefail; $(VIEWS_CHECK) --level vsb_tile --lef $(HANDOFF)/vsb_tile/vsb_tile.lef --def $(TILE)/final.def \
-		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TILE)/final.v --spef $(TILE)/final.spef \
+	set -o pipefail; $(VIEWS_CHECK) --level vsb_tile --lef $(HANDOFF)/vsb_tile/vsb_tile.lef --def $(TOP_TILE)/final.def \
+		--liberty '$(HANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(TOP_TILE)/final.v --spef $(TOP_TILE)/final.spef \
 		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
 		--build $(VIEWS_OUT)/views_tile | tee $(VIEWS_OUT)/views_tile.log
 	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(HANDOFF)/vsb_top/vsb_top.lef --def $(TOP_FINAL)/final.def \
 		--liberty '$(HANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(TOP_FINAL)/final.v --spef $(TOP_FINAL)/final.spef \
-		--sdc constraints/vsb_top_views.sdc --libraries '$(TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
+		--sdc constraints/vsb_top_views.sdc --libraries '$(TOP_TILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
 		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
 		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
 		--build $(VIEWS_OUT)/views_top | tee $(VIEWS_OUT)/views_top.log
-	$(if $(call SPARE_TABLE,vsb_tile),set -o pipefail; python3 scripts/spare_table.py $(TILE)/final.def $(TILE)/spares.txt \
+	$(if $(call SPARE_TABLE,vsb_tile),set -o pipefail; python3 scripts/spare_table.py $(TOP_TILE)/final.def $(TILE)/spares.txt \
 		--check $(HANDOFF)/vsb_tile/vsb_tile_spares.rst | tee $(VIEWS_OUT)/spares_tile.log)
 	$(if $(call SPARE_TABLE,vsb_top),set -o pipefail; python3 scripts/spare_table.py $(TOP_FINAL)/final.def $(TOP)/spares.txt \
-		$(TOP_SPARES_USED:%=--used %) --check $(HANDOFF)/vsb_top/vsb_top_spares.rst | tee $(VIEWS_OUT)/spares_top.log)
+		--check $(HANDOFF)/vsb_top/vsb_top_spares.rst | tee $(VIEWS_OUT)/spares_top.log)
 
 # equivalence of the placed tile with the RTL
 equiv-tile: $(TILE)/placed_proof.log
@@ -155,7 +187,7 @@ early: $(TILE)/placed.odb $(TOP)/synth.v
 	signoff run signoff/vsb_top.toml --early $(TOP)/synth.v --out build/signoff/top_early
 
 # the project's own checks on what is built
-checks: check-floorplan check-vt check-scan check-xprop
+checks: check-floorplan check-vt check-scan check-xprop reset-cones
 FLOORPLAN_ARGS := $(if $(filter 1150,$(GRADE)),--spares $(TILE)/spares.txt)
 check-floorplan: $(TILE)/placed.odb
 	python3 scripts/check_floorplan.py vsb_tile $(TILE)/placed.def $(FLOORPLAN_ARGS)
@@ -165,6 +197,17 @@ check-scan: $(TILE)/placed.odb $(CELL_MODELS)
 	$(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --def $(TILE)/placed.def --cell-models $(CELL_MODELS)
 check-xprop:
 	$(CHECK_SIMULATE) python3 scripts/xprop_check.py
+
+# the reset check on the synthesized top, and on the release before the reset patch, whose
+# CDC FIFO must fail it
+RESET_BEFORE := $(if $(filter 1050,$(GRADE)),$(ECO)/synth.v,$(GRADE_ECO)/synth.v)
+RESET_OUT := build/checks$(if $(filter 1050,$(GRADE)),,/$(GRADE))
+reset-cones: $(TOP)/synth.v $(RESET_BEFORE) $(TILE_VIEWS)
+	mkdir -p $(RESET_OUT)
+	python3 scripts/check_reset_cones.py $(TOP)/synth.v --macro-lib $(TOP_TILE)/vsb_tile_SS.lib --label synth
+	! python3 scripts/check_reset_cones.py $(RESET_BEFORE) --macro-lib $(TOP_TILE)/vsb_tile_SS.lib --label before \
+		> $(RESET_OUT)/reset_cones_before.log 2>&1
+	grep -q 'FAIL check_reset_cones before R3' $(RESET_OUT)/reset_cones_before.log
 
 # each own check fails on its bad input with the failure it names
 check-selftest: $(CELL_MODELS)
@@ -208,6 +251,13 @@ check-selftest: $(CELL_MODELS)
 	cp tests/cases/strip_spares/spare_fix.v build/checks/spare_fix_not_spare.v
 	! python3 scripts/strip_spares.py build/checks/spare_fix_not_spare.v --used tests/cases/strip_spares/spares_used_not_spare.txt > build/checks/strip_spares_not_spare.log 2>&1
 	grep -q 'strip_spares: FAIL build/checks/spare_fix_not_spare.v: tests/cases/strip_spares/spares_used_not_spare.txt: scan_en_buffer is not a spare cell' build/checks/strip_spares_not_spare.log
+	python3 scripts/check_reset_cones.py tests/cases/reset_cones/pass.v --label pass > build/checks/reset_cones_pass.log 2>&1
+	for case in r1_core_reset_on_fabric:R1 r2_fabric_reset_on_core:R2 r3_gated_commit:R3 r4_axi_register:R4 missing_kept:R3 \
+			divided_clock:netlist unknown_cell:netlist; do \
+		name=$${case%%:*}; rule=$${case#*:}; \
+		! python3 scripts/check_reset_cones.py tests/cases/reset_cones/$$name.v --label $$name > build/checks/reset_cones_$$name.log 2>&1 \
+			&& grep -q "^FAIL check_reset_cones $$name $$rule" build/checks/reset_cones_$$name.log || exit 1; \
+	done
 	! python3 scripts/vt_share.py slvt_heavy=tests/cases/vt_share/slvt_heavy.v > build/checks/vt_bad.log 2>&1
 	grep -q 'FAIL vt_share slvt_heavy: SLVT 57.1%' build/checks/vt_bad.log
 	! $(CHECK_SIMULATE) python3 scripts/scan_shift.py --level vsb_tile --netlist tests/cases/scan_shift/broken_link.v --cell-models $(CELL_MODELS) --label broken_link > build/checks/scan_bad.log 2>&1
@@ -235,8 +285,37 @@ check-selftest: $(CELL_MODELS)
 ci:
 	bash scripts/ci.sh
 
-# every level of both grades from the RTL to GDS and the ECO on each grade's top, then the
-# sign-off command and the own checks
+# the copy of the sources that the top is synthesized from and that its sign-off reads
+# Synthesis waits on the RTL patches only, so that a change of the bench patch does not
+# lay the top out again.
+top-src: $(TOP_SRC)/design.json
+$(TOP_SRC)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(TOP_SRC_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	python3 scripts/grade_sources.py --grade $(GRADE) --out $(TOP_SRC) $(TOP_SRC_PATCHES:%=--patch %) $(TOP_SRC_RUNS:%=--run %)
+$(TOP)/synth.v: RTL_DIR := $(TOP_SRC)/rtl
+$(TOP)/synth.v: $(call stamp,$(TOP_RTL_PATCHES)) | $(TOP_SRC)/design.json
+
+# the slave that takes an address only together with write data, and a fabric and a core
+# reset alone with a burst's data ahead of its address, on the top sources, and the same
+# runs on the sources without the RTL patch, where the first must fail
+DATA_FIRST_BAD := $(GRADE_BUILD)/top_src_bench_only
+DATA_FIRST_PERIOD = $(if $(filter 1050,$(GRADE)),0.952,$(GRADE_PERIOD_NS))
+data-first: $(TOP_SRC)/design.json
+	mkdir -p build/sim
+	for run in data_first data_first_reset; do \
+		$(SIMULATE) -f $(TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$$run +period_ns=$(DATA_FIRST_PERIOD) \
+			> build/sim/grade$(GRADE)_$$run.log 2>&1; \
+		grep -q '^BENCH PASS' build/sim/grade$(GRADE)_$$run.log || exit 1; \
+	done
+$(DATA_FIRST_BAD)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(TOP_SRC_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
+	python3 scripts/grade_sources.py --grade $(GRADE) --out $(DATA_FIRST_BAD) $(patsubst %,--patch %,$(filter-out $(ORDER_RTL_PATCH),$(TOP_SRC_PATCHES)))
+data-first-bad: $(DATA_FIRST_BAD)/design.json
+	mkdir -p build/sim
+	$(SIMULATE) -f $(DATA_FIRST_BAD)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=data_first +period_ns=$(DATA_FIRST_PERIOD) \
+		> build/sim/grade$(GRADE)_data_first_bad.log 2>&1 || true
+	! grep -q '^BENCH PASS' build/sim/grade$(GRADE)_data_first_bad.log
+	grep -q 'BENCH FAIL: data_first: record not written in 100 fabric cycles: awvalid 1 wvalid 0' build/sim/grade$(GRADE)_data_first_bad.log
+
+# every level of both grades from the RTL to GDS, then the sign-off command and the own checks
 # The 1.15 GHz grade copies its pins from the 1.05 GHz grade's layouts, and with -j2 the
 # two grades build side by side.
 signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
@@ -246,7 +325,7 @@ signoff: handoff grade-handoff $(CELL_MODELS) $(ECO)/synth.v
 # which make signoff's release runs compare with. A release run may not write it, so after a
 # change that moves the figures this writes it on the built layouts, one configuration at a
 # time and each level's tile before its top, whose run reads the tile's report; commit the file.
-RECORD_CONFIGS := vsb_tile vsb_top vsb_top_eco vsb_tile_1150 vsb_top_1150 vsb_top_1150_eco vsb_tile_1150_power vsb_top_1150_power
+RECORD_CONFIGS := vsb_tile vsb_top vsb_tile_1150_power vsb_top_1150
 record: handoff grade-handoff $(ECO)/synth.v
 	set -e; for name in $(RECORD_CONFIGS); do \
 		signoff run signoff/$$name.toml --record --out build/signoff/$$name 2>&1 | tee build/signoff_record_$$name.log; \
@@ -264,11 +343,11 @@ $(ECO_SRC)/design.json: $(call stamp,design.json $(ECO_PATCHES) $(wildcard rtl/*
 	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	sed -i -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f
 
-# hand-off views of the 1.15 GHz grade, the netlist of release 1.5's patched sources that
-# the ECO'd top's sign-off reads, and release 1.6's tile and views
+# hand-off views of the 1.15 GHz grade, and the netlist of release 1.5's sources, which the
+# reset check must fail on
 # Both come from one call, so that no two calls build the grade's layouts side by side.
 grade-handoff: $(TILE)/pins.odb $(TOP)/pins.odb
-	$(MAKE) --no-print-directory GRADE=1150 handoff $(GRADE_ECO)/synth.v power-handoff
+	$(MAKE) --no-print-directory GRADE=1150 handoff $(GRADE_ECO)/synth.v
 
 # the speed grade's copy of release 1.2's sources, with its added bench run
 grade-src: $(GRADE_SOURCES)
@@ -279,19 +358,21 @@ endif
 
 # release 1.5: the 1.15 GHz grade's sources with the fix's patches (16 bursts waiting for
 # responses), applied after the grade's own, in a copy
-GRADE_ECO_PATCHES := eco/bursts16_rtl.patch eco/bursts16_bench.patch
 grade-eco-src: $(GRADE_ECO_SRC)/design.json
 $(GRADE_ECO_SRC)/design.json: $(call stamp,design.json designs/vsb_tile.json $(SDC_COMMON) scripts/grade_sources.py $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_ECO_PATCHES) $(wildcard rtl/*.sv) $(shell find tb model -type f))
 	python3 scripts/grade_sources.py --grade 1150 --out $(GRADE_ECO_SRC) $(ECO_PATCHES:%=--patch %) $(GRADE_PATCHES:%=--patch %) $(GRADE_ECO_PATCHES:%=--patch %) $(GRADE_RUNS:%=--run %)
 
-# bench runs of release 1.5's sources at the grade's core period
+# bench runs of the 1.15 GHz grade's top sources at the grade's core period
 # grade-eco-sim runs one. response90 is the late_start run with every response 90 fabric cycles
 # after its burst's last beat, the bound that 16 bursts waiting for responses hold, and
 # response110 the same run past it, which must give fewer than 950 primitives per 1000 cycles.
 GRADE_ECO_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_periods" { gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) if ($$i == "1150") print $$(i + 1) / 1000 }' constraints/vsb_grade.tcl)
-grade-eco-sim: $(GRADE_ECO_SRC)/design.json
+GRADE_TOP_SRC := build/1150/top_src
+grade-top-src:
+	$(MAKE) --no-print-directory GRADE=1150 top-src
+grade-eco-sim: grade-top-src
 	mkdir -p build/sim
-	$(SIMULATE) -f $(GRADE_ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) +period_ns=$(GRADE_ECO_PERIOD_NS) | tee build/sim/grade1150_eco_$(TEST).log
+	$(SIMULATE) -f $(GRADE_TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) $(PLUSARGS) +period_ns=$(GRADE_ECO_PERIOD_NS) | tee build/sim/grade1150_eco_$(TEST).log
 	grep -q '^BENCH PASS' build/sim/grade1150_eco_$(TEST).log
 response90:
 	$(MAKE) --no-print-directory grade-eco-sim TEST=late_start PLUSARGS=+response_delay=90
@@ -312,15 +393,16 @@ response90-bad: $(GRADE_ECO_BENCH_ONLY)/design.json
 	grep -q "BENCH FAIL: late_start: at most 8 bursts waited for a response with responses 90 cycles late, not 16" build/sim/grade1150_eco_bad_late_start.log
 
 # the review's records for the queue fill, which reach 7 bursts and fail the fill's check
-queue-fill-review: $(GRADE_ECO_SRC)/design.json
+queue-fill-review: grade-top-src
 	mkdir -p build/sim
-	$(SIMULATE) -f $(GRADE_ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=axi +fill_review +period_ns=$(GRADE_ECO_PERIOD_NS) > build/sim/grade1150_eco_fill_review.log 2>&1 || true
+	$(SIMULATE) -f $(GRADE_TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=axi +fill_review +period_ns=$(GRADE_ECO_PERIOD_NS) > build/sim/grade1150_eco_fill_review.log 2>&1 || true
 	! grep -q '^BENCH PASS' build/sim/grade1150_eco_fill_review.log
 	grep -q "BENCH FAIL: axi: with W stalled, at most 7 bursts accepted without their last beat and 7 at the end, not 8" build/sim/grade1150_eco_fill_review.log
 
-# mutants of release 1.5's changed lines in the AXI master, each against every bench run
-grade-eco-mutants: $(GRADE_ECO_SRC)/design.json
-	$(CHECK_SIMULATE) python3 scripts/grade_eco_mutants.py --source $(GRADE_ECO_SRC) --build $(GRADE_ECO)/mutants --jobs 4
+# mutants of release 1.5's changed lines in the AXI master, each against every bench run of
+# the grade's top sources
+grade-eco-mutants: grade-top-src
+	$(CHECK_SIMULATE) python3 scripts/grade_eco_mutants.py --source $(GRADE_TOP_SRC) --build build/1150/mutants --jobs 4
 
 # bench runs of the grade's sources
 # grade-sim runs one at the grade's core period. late-start is the grade's added run at
@@ -340,37 +422,29 @@ late-start-bad:
 late-start-1050:
 	$(MAKE) --no-print-directory GRADE=1150 grade-sim TEST=late_start PLUSARGS=+response_delay=50 GRADE_PERIOD_NS=0.952
 
-# one bench run of release 1.2's sources
-eco-sim: $(ECO_SRC)/design.json
+# one bench run of the 1.05 GHz grade's top sources
+top-sim: $(TOP_SRC)/design.json
 	mkdir -p build/sim
-	$(SIMULATE) -f $(ECO_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/eco_$(TEST).log
-	grep -q '^BENCH PASS' build/sim/eco_$(TEST).log
+	$(SIMULATE) -f $(TOP_SRC)/tb/files.f --top vsb_top_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee build/sim/top_$(TEST).log
+	grep -q '^BENCH PASS' build/sim/top_$(TEST).log
 
-# mutants of release 1.2's burst end, each against every bench run
-eco-mutants: $(ECO_SRC)/design.json
-	$(CHECK_SIMULATE) python3 scripts/eco_mutants.py --source $(ECO_SRC) --build $(ECO)/mutants
-
-# release 1.5's ECO'd top proved against its patched sources, with the spares that the fix
-# left unused taken off the checker's copy
-grade-eco-proof:
-	$(MAKE) --no-print-directory GRADE=1150 $(GRADE_ECO)/proof.log
+# mutants of release 1.2's burst end, each against every bench run of the top sources
+eco-mutants: $(TOP_SRC)/design.json
+	$(CHECK_SIMULATE) python3 scripts/eco_mutants.py --source $(TOP_SRC) --build build/mutants
 
 clean:
 	rm -rf $(ECO) $(TILE) $(TOP) build/sim build/equiv build/signoff build/checks $(STAMPS)
 
 # release 1.6: the 1.15 GHz grade's tile laid out again for power from release 1.4's global
-# placement, with spare islands and chains, under release 1.5's top as built
+# placement, with spare islands and chains
 # The tile is constrained at each pin from release 1.5's flat timing (the context file,
-# generated by scripts/tile_context.py), and the top takes the new tile's views and GDS.
-POWER ?= build/1150/power
-PTILE := $(POWER)/vsb_tile
-PTOP := $(POWER)/vsb_top
+# generated by scripts/tile_context.py).
 PTILE_SDC ?= constraints/vsb_tile_power.sdc
 PTILE_CONTEXT := constraints/vsb_tile_1150_context.tcl
 PTILE_LAYOUT = BUILD=$(PTILE) TILE_SDC=$(PTILE_SDC) THREADS=$(THREADS) $(LAYOUT)
 PTILE_COMMON := $(SDC_COMMON) flow/common/kit.tcl tools/layout_hooks.tcl flow/common/stage.tcl flow/common/reports.tcl \
 	flow/tile/settings.tcl flow/tile/corners.tcl $(PTILE_SDC) $(PTILE_CONTEXT)
-.PHONY: power-tile power-place power-cts power-top power-handoff check-power-views power-pins-bad power-proof
+.PHONY: power-tile power-place power-cts power-pins-bad power-proof
 ifeq ($(GRADE),1150)
 power-place: $(PTILE)/placed.odb
 power-cts: $(PTILE)/cts.odb
@@ -397,58 +471,7 @@ $(PTILE)/vsb_tile_%.lib: $(PTILE)/final.odb $(call stamp,flow/tile/abstract.tcl 
 	STAGE=final CORNER=$* BUILD=$(PTILE) THREADS=$(THREADS) $(LAYOUT) flow/tile/abstract.tcl > $(PTILE)/abstract_$*.log 2>&1
 endif
 
-# the top of release 1.6: release 1.5's files as built, and its GDS with the new tile
 ifeq ($(GRADE),1150)
-power-top: $(PTOP)/final.gds
-$(PTOP)/final.odb $(PTOP)/final.def $(PTOP)/final.v $(PTOP)/final.spef &: $(GRADE_ECO)/final.odb $(GRADE_ECO)/final.def $(GRADE_ECO)/final.v $(GRADE_ECO)/final.spef
-	mkdir -p $(PTOP)
-	cp $(GRADE_ECO)/final.odb $(GRADE_ECO)/final.def $(GRADE_ECO)/final.v $(GRADE_ECO)/final.spef $(PTOP)/
-$(PTOP)/final.gds: $(PTOP)/final.def $(PTILE)/final.gds $(PTILE)/vsb_tile.lef $(call stamp,flow/top/power_stream.tcl flow/common/stream.py flow/common/kit.tcl)
-	BUILD=$(PTOP) TILE_BUILD=$(PTILE) THREADS=$(THREADS) $(LAYOUT) flow/top/power_stream.tcl > $(PTOP)/power_stream.log 2>&1
-endif
-
-# hand-off views of release 1.6: the new tile's, and the top's with the new tile
-PHANDOFF := $(POWER)/handoff
-PVIEWS_OUT := build/checks/1150_power
-ifeq ($(GRADE),1150)
-power-handoff: $(PHANDOFF)/vsb_tile/MANIFEST.txt $(PHANDOFF)/vsb_top/MANIFEST.txt
-$(PHANDOFF)/work/vsb_tile_%.sdc: $(PTILE)/final.odb $(PTILE)/final.spef $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/tile/corners.tcl $(PTILE_SDC) $(PTILE_CONTEXT) constraints/vsb_grade.tcl)
-	mkdir -p $(@D)
-	BUILD=$(PTILE) THREADS=$(THREADS) LEVEL=vsb_tile SDC=$(PTILE_SDC) MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
-$(PHANDOFF)/work/vsb_top_%.sdc: $(PTOP)/final.odb $(PTOP)/final.spef $(PTILE)/vsb_tile_SS.lib $(PTILE)/vsb_tile_FF.lib $(call stamp,scripts/handoff_sdc.tcl flow/common/kit.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/vsb_top.sdc constraints/vsb_grade.tcl)
-	mkdir -p $(@D)
-	BUILD=$(PTOP) TILE_BUILD=$(PTILE) THREADS=$(THREADS) LEVEL=vsb_top MODE=$* OUTPUT=$@ $(LAYOUT) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1
-$(PHANDOFF)/work/vsb_tile_spares.rst: $(PTILE)/final.def $(call stamp,scripts/spare_table.py)
-	mkdir -p $(@D)
-	python3 scripts/spare_table.py $(PTILE)/final.def $(TILE)/spares.txt --out $@
-$(PHANDOFF)/work/vsb_top_spares.rst: $(PTOP)/final.def $(GRADE_ECO)/spares_used.txt $(call stamp,scripts/spare_table.py scripts/check_floorplan.py)
-	mkdir -p $(@D)
-	python3 scripts/spare_table.py $(PTOP)/final.def $(TOP)/spares.txt --used $(GRADE_ECO)/spares_used.txt --out $@
-
-# the top's timing views with the new tile's, one corner a session
-$(PTOP)/vsb_top.lef $(PTOP)/vsb_top_SS.lib &: $(PTOP)/final.odb $(PTILE)/vsb_tile_SS.lib $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=SS BUILD=$(PTOP) TILE_BUILD=$(PTILE) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(PTOP)/abstract_SS.log 2>&1
-$(PTOP)/vsb_top_%.lib: $(PTOP)/final.odb $(PTILE)/vsb_tile_%.lib $(call stamp,flow/top/abstract.tcl constraints/vsb_top_views.sdc constraints/vsb_top.sdc $(SDC_COMMON))
-	CORNER=$* BUILD=$(PTOP) TILE_BUILD=$(PTILE) THREADS=$(THREADS) $(LAYOUT) flow/top/abstract.tcl > $(PTOP)/abstract_$*.log 2>&1
-
-$(PHANDOFF)/vsb_tile/MANIFEST.txt: $(PTILE)/final.gds $(PTILE)/final.v $(PTILE)/final.spef $(PTILE)/vsb_tile.lef \
-		$(PTILE)/vsb_tile_SS.lib $(PTILE)/vsb_tile_TT.lib $(PTILE)/vsb_tile_FF.lib \
-		$(TILE_MODES:%=$(PHANDOFF)/work/vsb_tile_%.sdc) $(PHANDOFF)/work/vsb_tile_spares.rst \
-		$(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
-	python3 scripts/handoff_views.py --level vsb_tile --out $(@D) --run '$(RUN)' --gds $(PTILE)/final.gds \
-		--lef $(PTILE)/vsb_tile.lef --liberty '$(PTILE)/vsb_tile_{corner}.lib' --netlist $(PTILE)/final.v \
-		--spef $(PTILE)/final.spef --sdc '$(PHANDOFF)/work/vsb_tile_{mode}.sdc' --modes '$(TILE_MODES)' \
-		--extra $(PHANDOFF)/work/vsb_tile_spares.rst
-$(PHANDOFF)/vsb_top/MANIFEST.txt: $(PTOP)/final.gds $(PTOP)/final.v $(PTOP)/final.spef $(PTOP)/vsb_top.lef \
-		$(PTOP)/vsb_top_SS.lib $(PTOP)/vsb_top_TT.lib $(PTOP)/vsb_top_FF.lib \
-		$(PTILE)/vsb_tile_SS.lib $(PTILE)/vsb_tile_TT.lib $(PTILE)/vsb_tile_FF.lib \
-		$(TOP_MODES:%=$(PHANDOFF)/work/vsb_top_%.sdc) $(PHANDOFF)/work/vsb_top_spares.rst \
-		$(call stamp,scripts/handoff_views.py scripts/handoff_readback.tcl flow/common/kit.tcl)
-	python3 scripts/handoff_views.py --level vsb_top --out $(@D) --run '$(RUN)' --gds $(PTOP)/final.gds \
-		--lef $(PTOP)/vsb_top.lef --liberty '$(PTOP)/vsb_top_{corner}.lib' --netlist $(PTOP)/final.v \
-		--spef $(PTOP)/final.spef --sdc '$(PHANDOFF)/work/vsb_top_{mode}.sdc' --modes '$(TOP_MODES)' \
-		--libraries '$(PTILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' --extra $(PHANDOFF)/work/vsb_top_spares.rst
-
 # the pin comparison on bad inputs made from release 1.4's views, each of which must fail:
 # the clock pin's load raised, a pin moved, a port cell upsized
 PINS_OLD = --old-lef $(TILE)/vsb_tile.lef --old-liberty '$(TILE)/vsb_tile_{corner}.lib' --old-def $(TILE)/final.def
@@ -466,24 +489,6 @@ power-pins-bad: $(TILE)/vsb_tile.lef $(TILE)/vsb_tile_TT.lib $(TILE)/vsb_tile_FF
 		--new-def $(PINS_BAD)/cell/vsb_tile.def > $(PINS_BAD)/cell.log 2>&1
 	grep -F 'FAIL check_tile_pins port cells: 609 of 610 ports keep' $(PINS_BAD)/cell.log
 
-# release 1.6's views against its routed layouts, the spare tables against theirs, and the
-# new tile's pins against release 1.4's views
-check-power-views: $(PHANDOFF)/vsb_tile/MANIFEST.txt $(PHANDOFF)/vsb_top/MANIFEST.txt
-	mkdir -p $(PVIEWS_OUT)
-	set -o pipefail; $(VIEWS_CHECK) --level vsb_tile --lef $(PHANDOFF)/vsb_tile/vsb_tile.lef --def $(PTILE)/final.def \
-		--liberty '$(PHANDOFF)/vsb_tile/vsb_tile_{corner}.lib' --netlist $(PTILE)/final.v --spef $(PTILE)/final.spef \
-		--sdc constraints/vsb_tile_views.sdc --arc input:bcast_valid:core_clk --arc output:batch_done:core_clk \
-		--build $(PVIEWS_OUT)/views_tile | tee $(PVIEWS_OUT)/views_tile.log
-	set -o pipefail; $(VIEWS_CHECK) --level vsb_top --lef $(PHANDOFF)/vsb_top/vsb_top.lef --def $(PTOP)/final.def \
-		--liberty '$(PHANDOFF)/vsb_top/vsb_top_{corner}.lib' --netlist $(PTOP)/final.v --spef $(PTOP)/final.spef \
-		--sdc constraints/vsb_top_views.sdc --libraries '$(PTILE)/vsb_tile_{corner}.lib $(BANK_LIBS)' \
-		--arc input:prim_valid:core_clk --arc output:prim_ready:core_clk \
-		--arc input:axi_awready:fabric_clk --arc output:axi_awvalid:fabric_clk \
-		--build $(PVIEWS_OUT)/views_top | tee $(PVIEWS_OUT)/views_top.log
-	set -o pipefail; python3 scripts/spare_table.py $(PTILE)/final.def $(TILE)/spares.txt \
-		--check $(PHANDOFF)/vsb_tile/vsb_tile_spares.rst | tee $(PVIEWS_OUT)/spares_tile.log
-	set -o pipefail; python3 scripts/spare_table.py $(PTOP)/final.def $(TOP)/spares.txt \
-		--used $(GRADE_ECO)/spares_used.txt --check $(PHANDOFF)/vsb_top/vsb_top_spares.rst | tee $(PVIEWS_OUT)/spares_top.log
 endif
 
 # the project's own proof of release 1.6's routed tile against the RTL, scan held off and

@@ -83,11 +83,12 @@ grade_1050() {
         signoff run signoff/vsb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
     step tile-function "" verdict build/ci/tile_function.log \
         signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/ci_tile
-    step eco-sources "" make eco-src
-    step eco-function "" verdict build/ci/eco_function.log \
-        signoff run signoff/vsb_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco
     step eco-mutants "" make eco-mutants
     step depth4 prims_per_kcycle_depth4 make bench-depth4
+
+    # the reset check on the synthesized top, and on release 1.2's, which must fail
+    step before-synthesis "" make build/eco/synth.v
+    step reset-cones reset_cones make reset-cones
 
     step tile-early "" verdict build/ci/tile_early.log \
         signoff run signoff/vsb_tile.toml --early build/vsb_tile/placed.def --out build/signoff/ci_tile_early
@@ -101,17 +102,15 @@ grade_1050() {
 }
 
 # the 1.15 GHz grade
-# Its bench runs, release 1.5's among them, go first, while the 1.05 GHz chain places its
-# tile, and release 1.5's mutants go last, beside that chain's last steps.
+# Its bench runs go first, while the 1.05 GHz chain places its tile, and release 1.5's
+# mutants go last, beside that chain's last steps.
 grade_1150() {
     step grade-sources "" make GRADE=1150 grade-src
-    step grade-function "" verdict build/ci/grade_function.log \
-        signoff run signoff/vsb_top_1150.toml --only lock,design,bench --out build/signoff/ci_top_1150
     step grade-late-start-bad "" make late-start-bad
     step grade-late-start-1050 late_start_1050 make late-start-1050
-    step grade-eco-sources "" make grade-eco-src
-    step grade-eco-function "" verdict build/ci/grade_eco_function.log \
-        signoff run signoff/vsb_top_1150_eco.toml --only lock,design,bench --out build/signoff/ci_top_1150_eco
+    step grade-top-sources "" make GRADE=1150 top-src
+    step grade-function "" verdict build/ci/grade_function.log \
+        signoff run signoff/vsb_top_1150.toml --only lock,design,bench --out build/signoff/ci_top_1150
     step grade-eco-response90 "" make response90
     step grade-eco-response110 "" make response110
     step grade-eco-response90-bad "" make response90-bad
@@ -122,22 +121,19 @@ grade_1150() {
     step grade-tile-views "" make GRADE=1150 views THREADS=8
     step grade-tile-equivalence "" make GRADE=1150 equiv-tile
 
-    # release 1.6: the tile laid out again from release 1.4's stitched placement, under
-    # release 1.5's top
+    # release 1.6's tile, laid out again from release 1.4's stitched placement, which the
+    # grade's top holds
     step power-tile-function "" verdict build/ci/power_tile_function.log \
         signoff run signoff/vsb_tile_1150_power.toml --only lock,design --out build/signoff/ci_tile_1150_power
-    step power-top-function "" verdict build/ci/power_top_function.log \
-        signoff run signoff/vsb_top_1150_power.toml --only lock,design --out build/signoff/ci_top_1150_power
     step power-place "" make GRADE=1150 power-place THREADS=8
     step power-tile-early "" verdict build/ci/power_tile_early.log \
         signoff run signoff/vsb_tile_1150_power.toml --early build/1150/power/vsb_tile/placed.def \
         --out build/signoff/ci_tile_1150_power_early
     step power-pins-bad tile_pins_1150_power make GRADE=1150 power-pins-bad
     step power-tile "" make GRADE=1150 power-tile THREADS=8
-    step power-eco-synthesis "" make GRADE=1150 build/1150/eco/synth.v THREADS=8
-    step power-top-early "" verdict build/ci/power_top_early.log \
-        signoff run signoff/vsb_top_1150_power.toml --early build/1150/eco/synth.v --out build/signoff/ci_top_1150_power_early
     step grade-top-synthesis "" make GRADE=1150 build/1150/vsb_top/synth.v
+    step grade-before-synthesis "" make GRADE=1150 build/1150/eco/synth.v
+    step grade-reset-cones reset_cones_1150 make GRADE=1150 reset-cones
     wait_for_pins vsb_top
     step grade-top-place "" make GRADE=1150 top-place THREADS=8
 
@@ -147,7 +143,7 @@ grade_1150() {
         signoff run signoff/vsb_top_1150.toml --early build/1150/vsb_top/synth.v --out build/signoff/ci_top_1150_early
     step grade-floorplan check_floorplan_1150 make GRADE=1150 check-floorplan
     step grade-top-floorplan check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top build/1150/vsb_top/placed.def \
-        --lef build/1150/vsb_tile/vsb_tile.lef --spares build/1150/vsb_top/spares.txt
+        --lef build/1150/power/vsb_tile/vsb_tile.lef --spares build/1150/vsb_top/spares.txt
     step grade-vt-share vt_share_1150 make GRADE=1150 check-vt
     step grade-eco-mutants eco_mutants_1150 make grade-eco-mutants
 }

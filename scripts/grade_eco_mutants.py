@@ -18,8 +18,8 @@ QUEUE = "logic [3:0]            burst_len [FIFO_BURSTS];"
 TAKE = ("assign hdr_take = hdr_valid && outstanding < COUNT_BITS'(MAX_OUTSTANDING) && "
         "(!address_valid || axi_awready);")
 UPDATE = "outstanding <= outstanding + COUNT_BITS'(hdr_take) - COUNT_BITS'(response_fire);"
-QUEUE_WRITE = "burst_len[queue_write[QUEUE_BITS-2:0]] <= address_len;"
-QUEUE_READ = "assign fetch_length = queue_empty ? address_len : burst_len[queue_read[QUEUE_BITS-2:0]];"
+QUEUE_WRITE = "burst_len[queue_write[QUEUE_BITS-2:0]] <= hdr_len;"
+QUEUE_READ = "assign fetch_length = burst_len[queue_read[QUEUE_BITS-2:0]];"
 
 
 def take_with(limit="COUNT_BITS'(MAX_OUTSTANDING)", count="outstanding"):
@@ -52,12 +52,12 @@ MUTANTS = [
     # added beside the changed lines: only the axi run's queue fill reaches 8 entries, where it looks empty
     ("queue_without_wrap_bit", "the queue's pointers without the bit that tells 8 entries from none",
      [(QUEUE_BITS, ["localparam int QUEUE_BITS = $clog2(FIFO_BURSTS);"]),
-      (QUEUE_WRITE, ["burst_len[queue_write] <= address_len;"]),
-      (QUEUE_READ, ["assign fetch_length = queue_empty ? address_len : burst_len[queue_read];"])]),
+      (QUEUE_WRITE, ["burst_len[queue_write] <= hdr_len;"]),
+      (QUEUE_READ, ["assign fetch_length = burst_len[queue_read];"])]),
 ]
 
-# No run can catch this one: the queue holds only bursts whose address is accepted and whose last beat is not
-# fetched, each of them a header that the FIFO has not freed, since it frees one only at a burst's last beat on AXI,
+# No run can catch this one: the queue holds only bursts whose header is taken and whose last beat is not
+# fetched, each of them a header that the FIFO has not freed, since it frees one only once its burst is complete on AXI,
 # and the FIFO has 8 header slots. With at most 8 entries live, 16 entries and five-bit pointers give each the same
 # length, and the same empty test, as 8 entries and four-bit pointers, and a fabric reset clears both pointers.
 EQUIVALENT = {
@@ -165,7 +165,7 @@ def judge(args, name, edits, top, runs, period):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", default="build/1150/eco/src", help="the patched copy of the sources")
+    parser.add_argument("--source", default="build/1150/top_src", help="the patched copy of the sources")
     parser.add_argument("--build", default="build/1150/eco/mutants", help="scratch folder")
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs of a bench run (default every run in the copy's design.json)")

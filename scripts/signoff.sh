@@ -50,23 +50,37 @@ fails_with() {
 kit_lef=/opt/orfs/flow/platforms/asap7/lef
 mkdir -p build/checks
 
-# the 1.05 GHz grade, release 1.2
+# the reset check on a top's synthesized and routed netlists, and on the netlist of the
+# release before the reset patch, which must fail on the CDC FIFO's kept pointers
+reset_cones() {
+    local suffix=$1
+    local top=$2
+    local tile_lib=$3
+    local old=$4
+    check reset-cones-synth$suffix reset_cones$suffix python3 scripts/check_reset_cones.py $top/synth.v \
+        --macro-lib $tile_lib --label synth$suffix
+    check reset-cones-final$suffix reset_cones$suffix python3 scripts/check_reset_cones.py $top/final.v \
+        --macro-lib $tile_lib --label final$suffix
+    check reset-cones-bad$suffix reset_cones$suffix fails_with build/checks/reset_cones_bad$suffix.log \
+        "FAIL check_reset_cones before$suffix R3" \
+        python3 scripts/check_reset_cones.py $old --macro-lib $tile_lib --label before$suffix
+}
+
+# the 1.05 GHz grade, release 1.7: release 1.1's tile under the top laid out again
 grade_1050() {
     export VSB_GRADE=1050
-    tile=build/vsb_tile
-    top=build/eco
+    local tile=build/vsb_tile
+    local top=build/vsb_top
+    local run_name="make signoff, commit $(git rev-parse --short HEAD)"
 
     # The tile goes first: the top's run reads the tile's report, and counts the tile's power
     # only when the tile's GDS is the one that report was made from.
     check signoff-tile "" verdict build/checks/signoff_tile.log signoff run signoff/vsb_tile.toml --release --out build/signoff/vsb_tile
     check signoff-top "" verdict build/checks/signoff_top.log signoff run signoff/vsb_top.toml --release --out build/signoff/vsb_top
-    check signoff-top-eco "" verdict build/checks/signoff_top_eco.log signoff run signoff/vsb_top_eco.toml --release \
-        --out build/signoff/vsb_top_eco
 
-    # Release 1.2 is release 1.1's top with the ECO, so the top's own checks below judge the
-    # ECO'd top. The ECO's own proof and the mutants of its changed line come first.
-    check eco-proof eco_proof make --no-print-directory eco-proof
-    check eco-mutants eco_mutants env "$CHECK_SIMULATE" python3 scripts/eco_mutants.py --source $top/src --build $top/mutants
+    reset_cones "" $top $tile/vsb_tile_SS.lib build/eco/synth.v
+    check eco-mutants eco_mutants env "$CHECK_SIMULATE" python3 scripts/eco_mutants.py --source build/top_src \
+        --build build/mutants
 
     # The tile's utilization is the floorplan's, judged at placement: the routed tile's rows
     # are full of fillers.
@@ -84,152 +98,83 @@ grade_1050() {
         TILE_SPEF=$tile/final.spef $CHECK_TIMER scripts/clock_tree.tcl
     check flat-timing flat_timing python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
         --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER"
-
-    run_name="make signoff, commit $(git rev-parse --short HEAD)"
     check ir-map-tile ir_map python3 scripts/ir_map.py tile build/signoff/vsb_tile --run "$run_name" --out build/checks/ir
-    check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top_eco --tile-run build/signoff/vsb_tile \
+    check ir-map-top ir_map python3 scripts/ir_map.py top build/signoff/vsb_top --tile-run build/signoff/vsb_tile \
         --run "$run_name" --out build/checks/ir
     check views views_check make --no-print-directory GRADE=1050 check-views
     check grid-tables grid_tables python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
         --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid.rst
 }
 
-# the 1.15 GHz grade, release 1.5
+# the 1.15 GHz grade, release 1.7: release 1.6's tile, laid out again for power from release
+# 1.4's, under the top laid out again
 # Its own checks read the grade's builds, and keys and outputs carry the grade's suffix.
 grade_1150() {
     export VSB_GRADE=1150
-    local tile=build/1150/vsb_tile
-    local top=build/1150/eco
-    local plan=build/1150/vsb_top/spares.txt
+    local old_tile=build/1150/vsb_tile
+    local tile=build/1150/power/vsb_tile
+    local top=build/1150/vsb_top
+    local plan=$top/spares.txt
     local run_name="make signoff, commit $(git rev-parse --short HEAD)"
     mkdir -p build/checks/clock_tree_1150
     check signoff-tile-1150 "" verdict build/checks/signoff_tile_1150.log signoff run signoff/vsb_tile_1150.toml --release \
         --out build/signoff/vsb_tile_1150
-    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --release \
-        --out build/signoff/vsb_top_1150
-    check signoff-top-1150-eco "" verdict build/checks/signoff_top_1150_eco.log signoff run signoff/vsb_top_1150_eco.toml \
-        --release --out build/signoff/vsb_top_1150_eco
-
-    # setup of the fix's port paths into the fifth bit and of the take's loads, on the sign-off's
-    # parasitics; on release 1.4's top, whose spare flop nothing drives, the script must fail
-    check eco-paths-1150 eco_paths_1150 env NETLIST=$top/final.v TILE_LIB=$tile/vsb_tile_SS.lib \
-        SIGNOFF_RUN=build/signoff/vsb_top_1150_eco SPARES_USED=$top/spares_used.txt $CHECK_TIMER scripts/eco_paths.tcl
-    check eco-paths-bad-1150 eco_paths_1150 fails_with build/checks/eco_paths_bad.log \
-        "FAIL eco_paths setup axi_awready to spare_15_sdfh_0: no timed path" \
-        env NETLIST=build/1150/vsb_top/final.v TILE_LIB=$tile/vsb_tile_SS.lib SIGNOFF_RUN=build/signoff/vsb_top_1150 \
-        SPARES_USED=$top/spares_used.txt $CHECK_TIMER scripts/eco_paths.tcl
-
-    # Release 1.5 is release 1.4's top with the fix on its spare cells, so the top's own
-    # checks below judge the ECO'd top, and the spare checks take the fix's list of the
-    # spares that it used.
-    check eco-proof-1150 eco_proof_1150 make --no-print-directory grade-eco-proof
-    check eco-mutants-1150 eco_mutants_1150 make --no-print-directory grade-eco-mutants
-
-    check floorplan-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/placed.def --spares $tile/spares.txt
-    check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def --lef $tile/vsb_tile.lef \
-        --same-blocks build/eco/final.def --spares $plan --spares-used $top/spares_used.txt
-    # The spare islands are judged again on the routed tile, after the tree and the repairs.
-    check spares-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/final.def --spares $tile/spares.txt \
-        --spares-only
-    check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
-    check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile --def $tile/final.def \
-        --cell-models "$CELL_MODELS"
-    check scan-top-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top --def $top/final.def \
-        --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
-        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
-    check xprop-netlist-1150 xprop_check_1150 env "$CHECK_SIMULATE" python3 scripts/xprop_check.py --netlist $top/final.v \
-        --netlist $tile/final.v --cell-models "$CELL_MODELS"
-    check clock-tree-1150 clock_tree_1150 env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v TOP_SPEF=$top/final.spef \
-        TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150 $CHECK_TIMER scripts/clock_tree.tcl
-    check flat-timing-1150 flat_timing_1150 python3 scripts/flat_timing.py --top-netlist $top/final.v --tile-netlist $tile/final.v \
-        --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER" --build build/checks/flat_timing_1150
-    check ir-map-tile-1150 ir_map_1150 python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150 --grade 1150 --run "$run_name" \
-        --out build/checks/ir_1150
-    check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150_eco --grade 1150 \
-        --tile-run build/signoff/vsb_tile_1150 --run "$run_name" --out build/checks/ir_1150
-    check views-1150 views_check_1150 make --no-print-directory GRADE=1150 check-views
-    check grid-tables-1150 grid_tables_1150 python3 scripts/grid_tables.py --tile-def $tile/final.def --tile-lef $tile/vsb_tile.lef \
-        --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" --out build/checks/grid_1150.rst
-}
-
-# release 1.6: the 1.15 GHz grade's tile laid out again for power, under release 1.5's top
-# as built; the top's own layout files are release 1.5's
-grade_1150_power() {
-    export VSB_GRADE=1150
-    local old_tile=build/1150/vsb_tile
-    local tile=build/1150/power/vsb_tile
-    local top=build/1150/power/vsb_top
-    local plan=build/1150/vsb_top/spares.txt
-    local used=build/1150/eco/spares_used.txt
-    local run_name="make signoff, commit $(git rev-parse --short HEAD)"
-    mkdir -p build/checks/clock_tree_1150_power
     check signoff-tile-1150-power "" verdict build/checks/signoff_tile_1150_power.log \
         signoff run signoff/vsb_tile_1150_power.toml --release --out build/signoff/vsb_tile_1150_power
-    check signoff-top-1150-power "" verdict build/checks/signoff_top_1150_power.log \
-        signoff run signoff/vsb_top_1150_power.toml --release --out build/signoff/vsb_top_1150_power
+    check signoff-top-1150 "" verdict build/checks/signoff_top_1150.log signoff run signoff/vsb_top_1150.toml --release \
+        --out build/signoff/vsb_top_1150
 
-    # The top's layout is release 1.5's byte for byte, which the sign-off's frozen check cannot
-    # judge (signoff/pending), so the top's files are held to release 1.5's here, and the GDS
-    # outside the tile; release 1.4's top must fail.
-    check same-top-1150-power same_top_1150_power python3 scripts/check_same_top.py --start build/1150/eco --top $top \
-        --tile-gds $tile/final.gds
-    check same-top-bad-1150-power same_top_1150_power fails_with build/checks/same_top_bad.log \
-        "FAIL same_top final.def: $top/final.def differs from build/1150/vsb_top/final.def" \
-        python3 scripts/check_same_top.py --start build/1150/vsb_top --top $top --tile-gds $tile/final.gds
+    reset_cones _1150 $top $tile/vsb_tile_SS.lib build/1150/eco/synth.v
+    check eco-mutants-1150 eco_mutants_1150 make --no-print-directory grade-eco-mutants
 
-    # the context constraints against release 1.5's flat timing made now
-    check context-1150-power tile_context_1150_power python3 scripts/tile_context.py --top-netlist build/1150/eco/final.v \
-        --tile-netlist $old_tile/final.v --top-spef build/1150/eco/final.spef --tile-spef $old_tile/final.spef \
-        --sta "$CHECK_TIMER" --build build/checks/tile_context --check constraints/vsb_tile_1150_context.tcl
-
-    # the tree, the power and the drop against the release's targets; release 1.4's tile fails
-    check tile-tree-1150-power tile_tree_1150_power python3 scripts/tile_tree.py $tile/final.def \
+    # the tile's tree, power and drop against release 1.6's targets; release 1.4's tile fails
+    check tile-tree-1150 tile_tree_1150_power python3 scripts/tile_tree.py $tile/final.def \
         build/signoff/vsb_tile_1150_power/report.json
-    check tile-tree-bad-1150-power tile_tree_1150_power fails_with build/checks/tile_tree_bad.log \
+    check tile-tree-bad-1150 tile_tree_1150_power fails_with build/checks/tile_tree_bad.log \
         "FAIL tile_tree buffers: 296 clock buffers" python3 scripts/tile_tree.py $old_tile/final.def \
         build/signoff/vsb_tile_1150/report.json
 
-    # the new tile's pins against release 1.4's views, and the swap's list against the clock nets
+    # the tile's pins against release 1.4's views, and the swap's list against the clock nets
     local pins_old="--old-lef $old_tile/vsb_tile.lef --old-liberty $old_tile/vsb_tile_{corner}.lib --old-def $old_tile/final.def"
-    check tile-pins-1150-power tile_pins_1150_power python3 scripts/check_tile_pins.py $pins_old \
+    check tile-pins-1150 tile_pins_1150_power python3 scripts/check_tile_pins.py $pins_old \
         --new-lef $tile/vsb_tile.lef --new-liberty "$tile/vsb_tile_{corner}.lib" --new-def $tile/final.def
-    check tile-pins-bad-1150-power tile_pins_1150_power make --no-print-directory GRADE=1150 power-pins-bad
-    check swap-list-1150-power swap_list_1150_power python3 scripts/check_swap.py $tile/vt_swap.txt $tile/final.def
+    check tile-pins-bad-1150 tile_pins_1150_power make --no-print-directory GRADE=1150 power-pins-bad
+    check swap-list-1150 swap_list_1150_power python3 scripts/check_swap.py $tile/vt_swap.txt $tile/final.def
     { cat $tile/vt_swap.txt; printf 'clkbuf_0_core_clk\tBUFx16f_ASAP7_75t_SL\tBUFx16f_ASAP7_75t_L\t0.0\n'; } \
         > build/checks/vt_swap_clock_root.txt
-    check swap-list-bad-1150-power swap_list_1150_power fails_with build/checks/swap_list_bad.log \
+    check swap-list-bad-1150 swap_list_1150_power fails_with build/checks/swap_list_bad.log \
         "FAIL check_swap clock cells: 1 swapped cells on a clock net or clock gates: clkbuf_0_core_clk" \
         python3 scripts/check_swap.py build/checks/vt_swap_clock_root.txt $tile/final.def
 
-    check floorplan-tile-1150-power tile_utilization_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/placed.def \
+    check floorplan-tile-1150 tile_utilization_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/placed.def \
         --spares $old_tile/spares.txt
-    check spares-tile-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_tile $tile/final.def \
+    check spares-tile-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_tile $tile/final.def \
         --spares $old_tile/spares.txt --spares-only
-    check floorplan-top-1150-power check_floorplan_1150_power python3 scripts/check_floorplan.py vsb_top $top/final.def \
-        --lef $tile/vsb_tile.lef --same-blocks build/eco/final.def --spares $plan --spares-used $used
-    check vt-share-1150-power vt_share_1150_power python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
-    check scan-tile-1150-power scan_shift_1150_power env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile \
+    check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def \
+        --lef $tile/vsb_tile.lef --same-blocks build/vsb_top/final.def --spares $plan
+    check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+    check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile \
         --def $tile/final.def --cell-models "$CELL_MODELS"
-    check scan-top-1150-power scan_shift_1150_power env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top \
+    check scan-top-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top \
         --def $top/final.def --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
         --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
-    check xprop-netlist-1150-power xprop_check_1150_power env "$CHECK_SIMULATE" python3 scripts/xprop_check.py \
+    check xprop-netlist-1150 xprop_check_1150 env "$CHECK_SIMULATE" python3 scripts/xprop_check.py \
         --netlist $top/final.v --netlist $tile/final.v --cell-models "$CELL_MODELS"
-    check clock-tree-1150-power clock_tree_1150_power env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v \
-        TOP_SPEF=$top/final.spef TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150_power \
+    check clock-tree-1150 clock_tree_1150 env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v \
+        TOP_SPEF=$top/final.spef TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150 \
         $CHECK_TIMER scripts/clock_tree.tcl
-    check flat-timing-1150-power flat_timing_1150_power python3 scripts/flat_timing.py --top-netlist $top/final.v \
+    check flat-timing-1150 flat_timing_1150 python3 scripts/flat_timing.py --top-netlist $top/final.v \
         --tile-netlist $tile/final.v --top-spef $top/final.spef --tile-spef $tile/final.spef --sta "$CHECK_TIMER" \
-        --build build/checks/flat_timing_1150_power
-    check ir-map-tile-1150-power ir_map_1150_power python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150_power \
-        --grade 1150 --run "$run_name" --out build/checks/ir_1150_power
-    check ir-map-top-1150-power ir_map_1150_power python3 scripts/ir_map.py top build/signoff/vsb_top_1150_power \
-        --grade 1150 --tile-run build/signoff/vsb_tile_1150_power --run "$run_name" --out build/checks/ir_1150_power
-    check views-1150-power views_check_1150_power make --no-print-directory GRADE=1150 check-power-views
-    check proof-1150-power proof_1150_power make --no-print-directory GRADE=1150 power-proof
-    check grid-tables-1150-power grid_tables_1150_power python3 scripts/grid_tables.py --tile-def $tile/final.def \
+        --build build/checks/flat_timing_1150
+    check ir-map-tile-1150 ir_map_1150 python3 scripts/ir_map.py tile build/signoff/vsb_tile_1150_power \
+        --grade 1150 --run "$run_name" --out build/checks/ir_1150
+    check ir-map-top-1150 ir_map_1150 python3 scripts/ir_map.py top build/signoff/vsb_top_1150 \
+        --grade 1150 --tile-run build/signoff/vsb_tile_1150_power --run "$run_name" --out build/checks/ir_1150
+    check views-1150 views_check_1150 make --no-print-directory GRADE=1150 check-views
+    check proof-1150 proof_1150_power make --no-print-directory GRADE=1150 power-proof
+    check grid-tables-1150 grid_tables_1150 python3 scripts/grid_tables.py --tile-def $tile/final.def \
         --tile-lef $tile/vsb_tile.lef --top-def $top/final.def --sources signoff/vsb_top.sources.toml --run "$run_name" \
-        --out build/checks/grid_1150_power.rst
+        --out build/checks/grid_1150.rst
 }
 
 # The grades run side by side, each in its own order, and their counts are added.
@@ -237,13 +182,10 @@ summary() {
     echo "$passed $failed ${failures[*]}" > "$1"
 }
 rm -f build/checks/signoff_1050.count build/checks/signoff_1150.count
-# Release 1.6 follows the 1.05 GHz grade, whose runs end first, so that no more than two
-# top-level sign-off runs share the machine.
-( grade_1050 > build/checks/signoff_1050.log 2>&1; grade_1150_power > build/checks/signoff_1150_power.log 2>&1
-  summary build/checks/signoff_1050.count ) &
+( grade_1050 > build/checks/signoff_1050.log 2>&1; summary build/checks/signoff_1050.count ) &
 ( grade_1150 > build/checks/signoff_1150.log 2>&1; summary build/checks/signoff_1150.count ) &
 wait
-cat build/checks/signoff_1050.log build/checks/signoff_1150_power.log build/checks/signoff_1150.log
+cat build/checks/signoff_1050.log build/checks/signoff_1150.log
 for grade in 1050 1150; do
     if ! read -r grade_passed grade_failed grade_failures < build/checks/signoff_$grade.count; then
         grade_passed=0

@@ -1,11 +1,19 @@
 include = ["signoff/vsb_top.limits.toml", "signoff/vsb_top.sources.toml"]
-design = "design.json"
+design = "build/top_src/design.json"
 patience = 4
+
+# release 1.7: the top laid out again on release 1.1's tile, from the sources with release
+# 1.2's burst-end patch and the write-order and reset patches
 
 [files]
 synth = "build/vsb_top/synth.v"
 def = "build/vsb_top/final.def"
 gds = "build/vsb_top/final.gds"
+
+# the small-primitive rate with each write response 50 fabric cycles after its burst
+[[goal]]
+figure = "bench_prims_per_kcycle_response50"
+min = 1000
 
 # modes
 [[mode]]
@@ -66,8 +74,8 @@ reason = "Gray header pointers of the CDC FIFO; each moves by one a burst, so on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.released", "u_fabric_reset_sync.released"]
-reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are"
+from = ["core_edge_n", "fabric_edge_n"]
+reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are; the copies of the synchronisers' outputs are registers of their own clocks"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,7 +85,7 @@ reason = "FIFO words written in the core domain and read in the fabric domain on
 [[allow]]
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "bursts start on 16-byte beats and hold at most 16 beats, so the low four address bits and the high four length bits are zero"
+reason = "bursts start on 16-byte beats and hold at most 8 beats, so the low four address bits and the high four length bits are zero"
 
 [[allow]]
 what = "unread_input"

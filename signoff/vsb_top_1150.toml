@@ -1,8 +1,10 @@
 include = ["signoff/vsb_top_1150.limits.toml", "signoff/vsb_top.sources.toml"]
-design = "build/1150/src/design.json"
+design = "build/1150/top_src/design.json"
 patience = 4
 
-# the 1.15 GHz grade's top, from release 1.2's sources
+# release 1.7: the 1.15 GHz grade's top laid out again on release 1.6's tile, from the
+# grade's sources with release 1.5's patch for 16 bursts and the write-order and reset
+# patches
 [files]
 synth = "build/1150/vsb_top/synth.v"
 def = "build/1150/vsb_top/final.def"
@@ -11,9 +13,18 @@ gds = "build/1150/vsb_top/final.gds"
 # The grade takes the place of release 1.2's top in the GPU floorplan, so its outline, pins,
 # tile placements and banks are that top's.
 [frozen]
-start = "build/eco/final.def"
+start = "build/vsb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a drop-in for release 1.2's top"
+
+# the top's power with release 1.6's tile, and the response bound of 16 bursts waiting
+[[goal]]
+figure = "power_mw"
+max = 134.0
+
+[[goal]]
+figure = "bench_prims_per_kcycle_response90"
+min = 950
 
 # modes
 [[mode]]
@@ -34,18 +45,18 @@ vars = { VSB_MODE = "shift", VSB_GRADE = "1150" }
 # macros
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/1150/src/model/macros/fakeregfile_64x64.sv"]
+model = ["build/1150/top_src/model/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/1150/src/model/macros/fakeregfile_128x64.sv"]
+model = ["build/1150/top_src/model/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "vsb_tile"
-lef = "build/1150/vsb_tile/vsb_tile.lef"
-gds = "build/1150/vsb_tile/final.gds"
-lib = { slow = "build/1150/vsb_tile/vsb_tile_SS.lib", typical = "build/1150/vsb_tile/vsb_tile_TT.lib", fast = "build/1150/vsb_tile/vsb_tile_FF.lib" }
-report = "build/signoff/vsb_tile_1150/report.json"
+lef = "build/1150/power/vsb_tile/vsb_tile.lef"
+gds = "build/1150/power/vsb_tile/final.gds"
+lib = { slow = "build/1150/power/vsb_tile/vsb_tile_SS.lib", typical = "build/1150/power/vsb_tile/vsb_tile_TT.lib", fast = "build/1150/power/vsb_tile/vsb_tile_FF.lib" }
+report = "build/signoff/vsb_tile_1150_power/report.json"
 
 # scan
 [[inserted]]
@@ -74,8 +85,8 @@ reason = "Gray header pointers of the CDC FIFO; each moves by one a burst, so on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.released", "u_fabric_reset_sync.released"]
-reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are"
+from = ["core_edge_n", "fabric_edge_n"]
+reason = "each side learns whether the other side is in reset, to clear the FIFO pointers only when both are; the copies of the synchronisers' outputs are registers of their own clocks"
 
 [[crossing]]
 scheme = "qualified"
