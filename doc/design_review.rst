@@ -56,6 +56,14 @@ and R26, which this table already uses, so they take the next free numbers.
 The layout is described in the specification's section Power recovery of the
 1.15 GHz tile.
 
+Rows R33 and R34 concern release 1.7, which lays both grades' tops out again
+with the AXI master's write data no longer waiting for its address and the
+registers that a reset alone keeps taking their reset from clocked copies. They
+were found after release 1.6 by working a slave that AXI4 allows and an
+asynchronous reset assertion through the RTL, and not by a separate review.
+The change is described in the specification's sections AXI master and
+Resets.
+
 A finding is of high severity when its failing case gives wrong output, loses
 data or puts a main requirement out of reach of the plan's sizing. It is of
 medium severity when it misses a target of the requirements in a way that a
@@ -73,7 +81,8 @@ a row says otherwise, in the simulator with seed 1. The run that covers R24 is
 made on release 1.4's layouts of the grade (r26). The runs that cover R25
 to R29 are made on release 1.5's patched sources and ECO'd top, at 0.869 ns in
 the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
-(r27).
+(r27). The runs that cover R33 and R34 are made on release 1.7's sources and
+layouts of both grades (r34 and r35).
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +562,47 @@ the simulator with seed 1 and in the sign-off run of ``vsb_top_1150-eco``
        cell in it and its check against the routed layout's clock nets
        (``scripts/check_swap.py``, with a bad input), and flat timing through
        both levels (r32).
+   * - R33
+     - A slave that asserts ``axi_awready`` only in a cycle in which
+       ``axi_awvalid`` and ``axi_wvalid`` are both high, which AXI4 allows
+       (*AMBA AXI and ACE Protocol Specification*, section A3.3.1), never gets
+       write data: the master fetches no beat of a burst before its address
+       is accepted. After a ring packet at page 0x7300, an 8 x 8 screen and one
+       primitive over bins 0 to 3, ``axi_awvalid`` stays high with the 6-beat
+       burst's address and ``axi_wvalid`` never rises, and with more batches
+       the FIFO fills and ``prim_ready`` stays low.
+     - high
+     - The length queue is written when the header is taken, and beats are
+       fetched whenever it holds a burst, so write data may go before, with or
+       after its address, in address order. A burst completes only once its
+       address and its last beat are both accepted (``address_lead``), so a
+       fabric reset between the two issues it again in full.
+     - ``axi``, which starts with the defect's input under that slave and 300
+       primitives more, and ``fabric_reset``, which ends with a fabric reset
+       while a burst's 6 beats wait for their address, in both grades (r34);
+       ``make data-first-bad`` on the sources without the RTL patch, which must
+       fail with the address offered and no data
+   * - R34
+     - A core reset alone whose assertion falls in the setup or hold window of
+       the edge at which the writer pushes a header, or a fabric reset alone
+       that meets the edge at which a last beat is accepted, splits the CDC
+       FIFO's kept pointers. The synchroniser's output falls between edges and
+       selects the next value of ``header_write``, ``header_write_gray`` and
+       ``beat_commit``, and enables ``header_done``, ``header_done_gray`` and
+       ``beat_done`` through the gated ``axi_wvalid``, so each flop takes its
+       old or its new value on its own. The Gray pointer can then advance
+       without ``beat_commit``, and every later burst reads beats one burst
+       away from its header.
+     - high
+     - The top registers each synchroniser's output twice on its own clock,
+       and the FIFO and the AXI master take their reset from these copies,
+       which fall at a clock edge. The asynchronous gate stays on the AXI valid
+       and ready outputs only. The FIFO commits a burst two fabric edges after
+       its completion and drops the commit when the copy shows the reset
+       asserted at that edge, so the burst is issued again.
+     - ``scripts/check_reset_cones.py`` on the synthesized and routed tops of
+       both grades, and its bad inputs, release 1.2's and release 1.5's
+       synthesized tops, which fail on the six kept pointers, and eight small
+       cases (r34, r35); the bench's ``core_reset`` and ``fabric_reset`` runs,
+       which take the first access after each release with the two edges that
+       the copies add

@@ -190,12 +190,15 @@ At power-up:
    set for the mode that follows, for at least four cycles of each clock, as
    the interface specification's section Resets requires.
 3. Release the resets in either order. The logic leaves reset two clock
-   edges after its port is released, when ``prim_ready`` can rise, and the
-   AXI master can issue from its second fabric cycle out of reset.
+   edges after its port is released, when ``prim_ready`` can rise. The
+   clock-crossing FIFO and the AXI master leave it two edges later, and the
+   master can issue from its fourth fabric cycle after its synchroniser's
+   output rises.
 
 A fabric reset alone abandons the burst in flight and issues it again in full,
 so it must also reset the AXI port that the binner writes to. That port must
-not return a response for a burst issued before the reset.
+not return a response for a burst issued before the reset, and must drop any
+write data that it took ahead of an address.
 
 ``mbist_mode`` changes only while both resets are asserted, and ``test_mode``
 only outside functional use.
@@ -332,15 +335,10 @@ kept in the repository. Every file except the GDS names the run and commit
 that made it in a comment line, and ``MANIFEST.txt`` lists every file with
 its size and MD5.
 
-Release 1.2's views of ``vsb_top`` are written from the ECO'd top, which is
-release 1.1's routed top with the writer's burst end changed by a functional
-ECO (see the specification's section Changes after release 1.1). Its
-outline, pins, power grid, clock tree and tiles are those of release 1.1, and
-the tile's views are release 1.1's. The figures in these notes are release
-1.1's, from the runs that they name. The ECO'd top of run r20 gives the same
-slack in every mode at every corner, the same clock insertion and skew, power
-within 0.02 mW and the same drop to 0.001 points, so they hold for release
-1.2 too.
+From release 1.7 the views of ``vsb_top`` are written from the top laid out
+again from the patched sources, and the tile's views are those of the tile
+that the top holds (see `Release 1.7 tops`_). The figures in these notes are
+from the runs that they name.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +463,8 @@ takes 2.4% of the 3% to carry it, which leaves 0.6% to the tile grid.
 ``build/1150/handoff/vsb_tile/`` and ``build/1150/handoff/vsb_top/``, the
 same set of views as in `Hand-off views`_. The grade's top views are written
 from its own routed top, which holds eight copies of the grade's tile. From
-release 1.5 they are written from the ECO'd top, which is release 1.4's
-routed top with the fix of `Release 1.5 fix in metal`_.
+release 1.7 that is the top laid out again with release 1.6's tile (see
+`Release 1.7 tops`_).
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -570,7 +568,8 @@ Release 1.6 tile
 ----------------
 
 Release 1.6 lays out the 1.15 GHz grade's tile again for power and keeps
-release 1.5's top of the grade exactly as built. It is a new mask set of the
+release 1.5's top of the grade exactly as built. Release 1.7 keeps this tile
+under a new top. It is a new mask set of the
 grade inside the eight tile areas only: every layer of the tile changes, and
 no layer of the top outside the tiles does. The tile's outline, pins, pin
 order, obstructions, power grid and spare island points are release 1.4's,
@@ -602,9 +601,43 @@ and the top's together. The tile's spare flops keep their chains and now
 hang on the ungated leaf with a register nearest to each island, so a fix
 that takes one finds it on that leaf's latency.
 
-``make GRADE=1150 power-handoff`` writes release 1.6's views to
-``build/1150/power/handoff/``: the new tile's GDS, LEF, Liberty, netlist,
-SPEF and SDC with its spare table, and the top's GDS with the new tile, its
-netlist, SPEF, SDC, LEF and Liberty with its spare table. ``make GRADE=1150
-check-power-views`` holds them to the routed layouts. Release 1.5's views
-stay buildable with ``make GRADE=1150 handoff``.
+Release 1.6's views were written by ``make GRADE=1150 power-handoff`` at
+commit 75ac31f. From release 1.7 ``make GRADE=1150 handoff`` writes the
+grade's views with this tile.
+
+Release 1.7 tops
+----------------
+
+Release 1.7 lays out the top of each grade again from its RTL, with two
+changes at the AXI master and the clock-crossing FIFO. Write data no longer
+waits for its address, so the binner writes to a slave that asserts
+``axi_awready`` only together with ``axi_wvalid``. The registers that a reset
+of one side alone keeps take their reset from clocked copies of the reset
+synchronisers' outputs, so an assertion at any moment leaves the FIFO's
+pointers whole. The interface specification's sections Bursts and Resets
+give the port-level rules, and the specification's sections AXI master and
+Resets the design.
+
+Each grade's top is a new mask set on every layer outside the tiles, base
+layers included. The tiles are unchanged: release 1.1's in the 1.05 GHz grade
+and release 1.6's in the 1.15 GHz grade. The top's outline, pins, pin order,
+tile and bank places, power grid and bump connections are those of release
+1.2 and release 1.5, so its abstract is a drop-in, and the 1.15 GHz top keeps
+its sixteen spare islands at the same points, with all their cells unused.
+Release 1.5's limit of 16 bursts waiting in the 1.15 GHz grade and its
+response bound of 90 fabric cycles, and the 1.05 GHz grade's 8 bursts and 50
+cycles, are unchanged.
+
+The interconnect must accept write data ahead of its address, as AXI4 allows,
+for at most one burst at a time, the one whose address waits, and must drop
+such data at a fabric reset. After a release the AXI master issues two fabric
+cycles later than in release 1.6. Scan patterns must be generated from
+release 1.7's netlists, since both tops are synthesized again.
+
+Release 1.2's ECO on release 1.1's top, release 1.5's fix in metal on release
+1.4's top and release 1.6's top with the new tile are no longer built. Their
+stages (``flow/top/eco_burst.tcl``, ``flow/top/eco_outstanding.tcl``,
+``flow/top/power_stream.tcl``) and configurations (``signoff/vsb_top_eco.toml``,
+``signoff/vsb_top_1150_eco.toml``, ``signoff/vsb_top_1150_power.toml``) stay
+in the tree and run at commit 75ac31f.
+

@@ -329,16 +329,24 @@ boundaries and the ring's end are 128-byte boundaries too, and no burst
 crosses them. A record of 260 beats, the largest, is written in 33 or 34
 bursts.
 
-Bursts are issued in address order, and the write data of a burst follows its
-address in order. Every burst's data is complete inside the binner before its
-address is issued, so the beats of a burst are offered in consecutive cycles
-and ``axi_wvalid`` stays high from the first beat to the last, except when the
-fabric reset cuts the burst. At most 8 bursts wait for their responses at
+Bursts are issued in address order, and their write data is offered in the
+same order. A burst's write data may be offered before, with or after its
+address. Its first beat can be offered in the fabric cycle after the binner
+takes the burst's header, whether or not ``axi_awready`` has been given, so a
+slave that waits for ``axi_wvalid`` before it asserts ``axi_awready`` is
+served. The binner takes the next burst's header no earlier than the cycle in
+which the current address is accepted, so the data of at most one burst, the
+one whose address waits, goes ahead of its address. Every burst's data is
+complete inside the binner before its address is issued, so the beats of a
+burst are offered in consecutive cycles and ``axi_wvalid`` stays high from the
+first beat to the last, except when the fabric reset cuts the burst. A burst is
+sent once its address and its last beat have both been accepted. At most 8 bursts wait for their responses at
 once, or 16 in the 1.15 GHz grade from release 1.5, as the table below gives.
 Every burst has ID 0, so the interconnect must accept that many outstanding
 writes of ID 0, whose responses AXI returns in order. The interconnect is
 reset with ``fabric_rst_n``, so no response to a burst issued before a fabric
-reset arrives after it.
+reset arrives after it, and write data that it took ahead of an address is
+dropped with it.
 
 A burst waits for its response from its address handshake to its response
 handshake. A response other than OKAY (EXOKAY included, since no exclusive
@@ -428,21 +436,30 @@ sees its own reset and the other side's together.
    * - core reset alone
      - primitives and configuration in the binner and every batch not yet
        written are lost, and the depth, screen and ring return to their reset
-       values. A burst whose header has been pushed into the clock-crossing
-       FIFO, one core cycle after its last beat, is still written; any other
-       burst is dropped whole, so the ring may hold part of a record. The
+       values. A burst whose header the writer has pushed, one core cycle
+       after its last beat, at a core edge before the assertion is still
+       written; any other burst is dropped whole, so the ring may hold part
+       of a record. A burst whose header push meets the assertion within the
+       edge's setup or hold window is either written or dropped, whole. The
        fabric side goes on undisturbed.
    * - fabric reset alone
      - the burst being issued on AXI, if any, is abandoned and issued again
-       in full after the reset, with every burst behind it. Bursts that have
-       sent their last beat are not repeated. The status outputs are
+       in full after the reset, address and data, with every burst behind
+       it. This includes a burst whose data has been accepted ahead of its
+       address. Bursts that have been sent, address and last beat accepted at
+       a fabric edge before the assertion, are not repeated. A burst whose
+       last handshake (its last beat, or its address when the data went
+       ahead) meets the assertion within the edge's setup or hold window is
+       either counted as sent or issued again in full, as a whole, and the
+       slave may have seen that handshake either way. The status outputs are
        cleared. The core side sees only back-pressure while the fabric side
        is in reset.
    * - first cycle after a release
      - the logic leaves reset two edges after the port is released, when its
-       synchroniser's output rises; a packet offered in the first core cycle in
-       which ``prim_ready`` is high is taken, and the AXI master may issue from
-       its second fabric cycle out of reset
+       synchroniser's output rises, and the clock-crossing FIFO and the AXI
+       master two edges after that; a packet offered in the first core cycle
+       in which ``prim_ready`` is high is taken, and the AXI master may issue
+       from its fourth fabric cycle after the synchroniser's output rises
 
 Memory BIST
 -----------

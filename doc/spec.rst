@@ -476,10 +476,11 @@ The fabric side sees a header once the synchronised header write pointer has
 passed it. The burst's beats were stored before its header, so the header is
 offered at once. Taking a header advances the header read pointer and
 reserves the burst's beats, and the AXI master then reads the reserved beats
-one a cycle. When a burst's last beat is accepted on AXI, the header
-completion pointer advances by one and the fabric's committed beat pointer by
-the burst's number of beats. The fabric publishes the header completion
-pointer.
+one a cycle. When the master reports a burst complete, its address and last
+beat both accepted on AXI, the header completion pointer advances by one and
+the fabric's committed beat pointer by the burst's number of beats. The
+commit lands two fabric edges after the completion, for the reason given in
+`Resets`_. The fabric publishes the header completion pointer.
 
 The rules for a reset of one side are given in `Resets`_.
 
@@ -489,16 +490,32 @@ AXI master
 ``top_axi_master`` takes a header while fewer than 8 bursts wait for their
 responses and its address register is free or being emptied, and issues the
 write address from it. In the 1.15 GHz grade from release 1.5 the limit is 16
-(see `Sixteen bursts waiting at 1.15 GHz`_). It fetches a burst's beats in
-order, the first no earlier than the cycle in which the burst's address is
-accepted, so the data never comes ahead of its address. A fetched beat goes into the data register,
-or into a skid register while AXI holds the data register, and a beat is
-fetched only while the skid register is empty, which keeps ``axi_wready`` out
-of the fetch. The last beat is marked, and the register that marks it is
-reset. ``axi_bready`` is high from the first cycle after reset. A response
-other than OKAY sets the sticky status if it is the first. ``axi_awvalid``,
-``axi_wvalid`` and ``axi_bready`` are ANDed with the fabric reset, so they fall
-as soon as it is asserted.
+(see `Sixteen bursts waiting at 1.15 GHz`_). Taking a header also writes the
+burst's length into the length queue, and the master fetches the beats of
+the bursts in the queue in order, from the cycle after the header is taken,
+whether or not the address has been accepted. AXI4 lets a slave wait for
+``axi_wvalid`` before it asserts ``axi_awready`` (*AMBA AXI and ACE Protocol
+Specification*, section A3.3.1), so the data must not wait for the address.
+The next header is taken no earlier than the cycle in which the current
+address is accepted, so only the burst whose address waits can have its data
+ahead.
+
+A fetched beat goes into the data register, or into a skid register while AXI
+holds the data register, and a beat is fetched only while the skid register is
+empty, which keeps ``axi_wready`` out of the fetch. The last beat is marked,
+and the register that marks it is reset. A burst is complete once its address
+and its last beat have both been accepted, in either order. The register
+``address_lead`` counts the addresses accepted less the last beats accepted,
+plus one. It is 0 when the waiting address's last beat has gone ahead, 1 when
+both are level, and at most 9, because a header slot of the FIFO is freed only
+once its burst is complete. ``axi_bready`` is high from the first cycle after
+reset. A response other than OKAY sets the sticky status if it is the first.
+
+``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are ANDed with the fabric
+reset synchroniser's output, so they fall as soon as the reset is asserted.
+That gate drives the ports only. The master's registers, its handshakes and
+the completion that it reports take the clocked copy of the reset described
+in `Resets`_.
 
 Memory BIST and banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -529,7 +546,8 @@ offered and AXI always ready, the writer, the CDC FIFO and the AXI master pass
 0.919 beat per fabric cycle, so a record leaves in 44 / 0.919 = 47.9 fabric
 cycles. A header crosses once a burst, so the fabric side can take a burst
 within about three fabric cycles of its header's push, and the core regains
-a burst's space a few core cycles after the burst's last beat is accepted.
+a burst's space a few core cycles after the burst's last beat is accepted,
+two fabric cycles of which the FIFO's commit waits (see `Resets`_).
 A tile can finish one more batch while the previous one drains, so a longer
 drain stalls the tiles only when it outlasts a whole batch.
 
@@ -785,16 +803,44 @@ block reads the reset depth of 65535, the screen is 0 x 0 and no ring is set.
 Every control register and every output has a known value after reset. The
 outcome of each reset alone at the ports is given in the interface
 specification's section Resets. Inside the binner it rests on the FIFO's
-pointers, which follow these rules:
+pointers, which a reset of the other side alone keeps.
 
-* Each side learns whether the other is in reset through a ``vsb_sync`` that
-  has no reset of its own.
+A register that a reset alone keeps must take either all of an update or none
+of it, wherever the assertion falls. The synchroniser's output falls between
+clock edges, so a register whose next value it selects can take its old or its
+new value at the edge that the assertion meets, each register on its own. The
+top therefore registers each synchroniser's output twice on its own clock
+(``core_edge_n``, ``fabric_edge_n``). These copies fall at a clock edge, two
+edges after the synchroniser's output, and release two edges after it. The
+CDC FIFO on both sides and the AXI master take their reset from the copies,
+and only the AXI valid and ready outputs keep the synchroniser's output as a
+gate. ``scripts/check_reset_cones.py`` holds the synthesized and routed top to
+this: no register of one domain, of the FIFO or of the master has an
+asynchronously falling reset in its input cone, the enables of its clock gates
+included.
+
+The master reports a burst complete from its own registers and ``axi_wready``,
+without the port gate, so in the cycles between the assertion and the copy's
+fall it can report a completion that the slave did not see, because
+``axi_wvalid`` had already fallen. The FIFO therefore holds each completion for
+two fabric edges and commits it only if the copy then shows the reset as it was
+at the completion's edge. A completion at an edge at which the reset was
+already asserted is dropped, and the burst is issued again in full. The read
+pointers are restored from the completion pointer only while the copy is low,
+after the last commit has landed.
+
+The FIFO's pointers follow these rules:
+
+* Each side learns whether the other is in reset through a ``vsb_sync`` of the
+  other side's copy, which has no reset of its own.
 * A side clears its pointers and the synchroniser that brings the other
   side's pointer only while it is in reset and sees the other side in reset
   too. Both resets must therefore overlap for the time the interface
   specification's section Resets gives.
-* A core reset alone returns the working beat pointer to the committed one,
-  so the beats of a burst whose header has not been pushed are dropped. The
+* A core reset alone returns the working beat pointer to the committed one once
+  the core copy has fallen, so the beats of a burst whose header has not been
+  pushed are dropped. The writer stops at the first edge after the assertion,
+  and a header that it pushed before is taken by the FIFO. The
   header write pointer is kept, so every burst whose header was pushed still
   reaches the fabric side and is written. The core goes on freeing the beats
   of completed bursts during its reset, with the lengths from its own header
@@ -802,9 +848,10 @@ pointers, which follow these rules:
   the ring among it.
 * A fabric reset alone returns the header read, beat read and beat reserve
   pointers to the committed ones, so the burst in flight is issued again in
-  full after the reset, with every burst behind it. The header completion
-  pointer is kept, so no completed burst is written twice. The AXI master's
-  outstanding count and status are cleared.
+  full after the reset, address and data, with every burst behind it. The
+  header completion pointer is kept, so no burst that was sent is written
+  twice. The AXI master's outstanding count, address lead and status are
+  cleared.
 * The crossing pointers move only by single steps, except when they are
   cleared with both sides in reset, so a running side never sees a pointer
   jump.
