@@ -85,6 +85,7 @@ grade_1050() {
         signoff run signoff/vsb_tile.toml --only lock,design,bench --out build/signoff/ci_tile
     step eco-mutants "" make eco-mutants
     step depth4 prims_per_kcycle_depth4 make bench-depth4
+    step data-first-bad "" make data-first-bad
 
     # the reset check on the synthesized top, and on release 1.2's, which must fail
     step before-synthesis "" make build/eco/synth.v
@@ -114,6 +115,7 @@ grade_1150() {
     step grade-eco-response90 "" make response90
     step grade-eco-response110 "" make response110
     step grade-eco-response90-bad "" make response90-bad
+    step grade-data-first-bad "" make GRADE=1150 data-first-bad
     step grade-eco-fill-review "" make queue-fill-review
 
     wait_for_pins vsb_tile
