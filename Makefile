@@ -343,11 +343,11 @@ $(ECO_SRC)/design.json: $(call stamp,design.json $(ECO_PATCHES) $(wildcard rtl/*
 	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	sed -i -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f
 
-# hand-off views of the 1.15 GHz grade, and the netlist of release 1.5's sources, which the
-# reset check must fail on
-# Both come from one call, so that no two calls build the grade's layouts side by side.
+# hand-off views of the 1.15 GHz grade, release 1.4's tile views, which the pin comparison
+# reads, and the netlist of release 1.5's sources, which the reset check must fail on
+# All come from one call, so that no two calls build the grade's layouts side by side.
 grade-handoff: $(TILE)/pins.odb $(TOP)/pins.odb
-	$(MAKE) --no-print-directory GRADE=1150 handoff $(GRADE_ECO)/synth.v
+	$(MAKE) --no-print-directory GRADE=1150 handoff views $(GRADE_ECO)/synth.v
 
 # the speed grade's copy of release 1.2's sources, with its added bench run
 grade-src: $(GRADE_SOURCES)
