@@ -153,13 +153,14 @@ grade_1150() {
     check floorplan-top-1150 check_floorplan_1150 python3 scripts/check_floorplan.py vsb_top $top/final.def \
         --lef $tile/vsb_tile.lef --same-blocks build/vsb_top/final.def --spares $plan
     check vt-share-1150 vt_share_1150 python3 scripts/vt_share.py vsb_tile=$tile/final.def vsb_top=$top/final.def
+    # Each grade's scratch folders are its own, since the grades run side by side.
     check scan-tile-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_tile \
-        --def $tile/final.def --cell-models "$CELL_MODELS"
+        --def $tile/final.def --cell-models "$CELL_MODELS" --build build/checks/scan_vsb_tile_1150
     check scan-top-1150 scan_shift_1150 env "$CHECK_SIMULATE" python3 scripts/scan_shift.py --level vsb_top \
         --def $top/final.def --def $tile/final.def --lef $kit_lef/fakeregfile_64x64.lef --lef $kit_lef/fakeregfile_128x64.lef \
-        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS"
+        --lef $tile/vsb_tile.lef --cell-models "$CELL_MODELS" --build build/checks/scan_vsb_top_1150
     check xprop-netlist-1150 xprop_check_1150 env "$CHECK_SIMULATE" python3 scripts/xprop_check.py \
-        --netlist $top/final.v --netlist $tile/final.v --cell-models "$CELL_MODELS"
+        --netlist $top/final.v --netlist $tile/final.v --cell-models "$CELL_MODELS" --build build/checks/xprop_netlist_1150
     check clock-tree-1150 clock_tree_1150 env TOP_NETLIST=$top/final.v TILE_NETLIST=$tile/final.v \
         TOP_SPEF=$top/final.spef TILE_SPEF=$tile/final.spef REPORT_DIR=build/checks/clock_tree_1150 \
         $CHECK_TIMER scripts/clock_tree.tcl
