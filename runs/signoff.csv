@@ -55,23 +55,24 @@ vsb_tile_1150-power,synth_cells,14682
 vsb_tile_1150-power,timed_endpoints,16432
 vsb_tile_1150-power,wire_length_um,75980.4
 vsb_top,bench_bin_tests_per_kcycle,1000
-vsb_top,bench_cycles,5546
+vsb_top,bench_cycles,5514
 vsb_top,bench_prims_per_kcycle,1000
+vsb_top,bench_prims_per_kcycle_response50,1000
 vsb_top,bench_steady_end_ns,3740
 vsb_top,bench_steady_start_ns,328
-vsb_top,cell_area_um2,5522.89
+vsb_top,cell_area_um2,5525.94
 vsb_top,core_area_um2,76338.5
 vsb_top,die_area_um2,76905.9
-vsb_top,excepted_endpoints,1934
+vsb_top,excepted_endpoints,2130
 vsb_top,exceptions,30
-vsb_top,hold_slack_ns,0.001801
+vsb_top,hold_slack_ns,0.005277
 vsb_top,max_delays_ns,0.952
 vsb_top,period_ns,0.952
-vsb_top,power_mw,121.589
-vsb_top,setup_slack_ns,0.057776
-vsb_top,synth_cells,23693
-vsb_top,timed_endpoints,60804
-vsb_top,wire_length_um,604801
+vsb_top,power_mw,121.638
+vsb_top,setup_slack_ns,0.030322
+vsb_top,synth_cells,23705
+vsb_top,timed_endpoints,60865
+vsb_top,wire_length_um,592545
 vsb_top-eco,bench_bin_tests_per_kcycle,1000
 vsb_top-eco,bench_cycles,5514
 vsb_top-eco,bench_prims_per_kcycle,1000
@@ -94,23 +95,24 @@ vsb_top-eco,wire_length_um,604814
 vsb_top_1150,bench_bin_tests_per_kcycle,1000
 vsb_top_1150,bench_cycles,5547
 vsb_top_1150,bench_prims_per_kcycle,1000
-vsb_top_1150,bench_prims_per_kcycle_response44,978
-vsb_top_1150,bench_prims_per_kcycle_response50,983
+vsb_top_1150,bench_prims_per_kcycle_response44,1000
+vsb_top_1150,bench_prims_per_kcycle_response50,1000
+vsb_top_1150,bench_prims_per_kcycle_response90,1000
 vsb_top_1150,bench_steady_end_ns,3415
 vsb_top_1150,bench_steady_start_ns,301
-vsb_top_1150,cell_area_um2,5453.74
+vsb_top_1150,cell_area_um2,5526.84
 vsb_top_1150,core_area_um2,76338.5
 vsb_top_1150,die_area_um2,76905.9
-vsb_top_1150,excepted_endpoints,1934
+vsb_top_1150,excepted_endpoints,2130
 vsb_top_1150,exceptions,30
-vsb_top_1150,hold_slack_ns,0.006303
+vsb_top_1150,hold_slack_ns,0.005441
 vsb_top_1150,max_delays_ns,0.869
 vsb_top_1150,period_ns,0.869
-vsb_top_1150,power_mw,136.509
-vsb_top_1150,setup_slack_ns,0.022272
-vsb_top_1150,synth_cells,23710
-vsb_top_1150,timed_endpoints,60900
-vsb_top_1150,wire_length_um,591844
+vsb_top_1150,power_mw,132.814
+vsb_top_1150,setup_slack_ns,0.023362
+vsb_top_1150,synth_cells,23777
+vsb_top_1150,timed_endpoints,60967
+vsb_top_1150,wire_length_um,590378
 vsb_top_1150-eco,bench_bin_tests_per_kcycle,1000
 vsb_top_1150-eco,bench_cycles,5547
 vsb_top_1150-eco,bench_prims_per_kcycle,1000
