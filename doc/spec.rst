@@ -1406,15 +1406,15 @@ below as measured on the RTL of commit 7d583ab.
    * - workload
      - Overlapping full-screen primitives keep every tile testing a bin each
        cycle and every depth update writing, and the writer drains each batch.
-       The run reports ``bin_tests_per_kcycle``, which must be at least 950 per
-       tile per 1000 core cycles over the steady window, and gives the
-       activity for power analysis. It reports 1000.
+       The run reports ``bin_tests_per_kcycle``, which must be 1000 per tile
+       per 1000 core cycles over the steady window, one bin test a cycle, and
+       gives the activity for power analysis. It reports 1000.
    * - small
      - Primitives touch at most one bin in each tile, in boxes of 8 x 1, of
        4 x 2 on a screen 12 bins wide and of 1 x 8 on a screen 15 bins wide,
        and in batches of 80 occupied bins. The run reports
-       ``prims_per_kcycle``, which must be at least 950. It reports 1000 at
-       ``QUEUE_DEPTH`` 7 and at 4.
+       ``prims_per_kcycle``, which must be 1000, one primitive a cycle. It
+       reports 1000 at ``QUEUE_DEPTH`` 7 and at 4.
    * - startup
      - No write comes before the first record, which lands at the ring base.
        Empty batches write nothing.
@@ -1426,13 +1426,20 @@ below as measured on the RTL of commit 7d583ab.
    * - wrap
      - The ring wraps inside a record.
    * - axi
-     - AXI applies back-pressure and returns error responses.
+     - The run starts with a slave that asserts ``axi_awready`` only while
+       ``axi_awvalid`` and ``axi_wvalid`` are both high, one primitive whose
+       6-beat record must be written, and 300 primitives more. Then AXI
+       applies back-pressure, takes write data ahead of its address and
+       returns error responses.
    * - core_reset
      - The core reset alone is asserted in mid-traffic, and a packet is
        offered in the first cycle after it ends.
    * - fabric_reset
      - The fabric reset alone is asserted in mid-traffic, and an AXI transfer
-       comes in the first cycle after it ends.
+       comes in the first cycles after it ends. The run ends with the slave of
+       the ``axi`` run's start, a fabric reset while every beat of a burst has
+       been taken ahead of its address, which must then be issued again in
+       full and first, and a core reset alone.
    * - mbist
      - March C+ passes, and a fault injected in a macro model is found.
    * - random
@@ -1541,8 +1548,8 @@ one, and the top's slack, clock figures, power (121.6 mW) and static drop
 
 The release 1.2 bench also makes the small run with every response 50 fabric
 cycles later than the earliest that AXI allows. It reports
-``prims_per_kcycle_response50``, which must be at least 950 on the patched
-RTL and on the ECO'd netlist. The ECO has a sign-off configuration of its own
+``prims_per_kcycle_response50``, which must be 1000 on the patched RTL and
+on the netlist, one primitive a core cycle as at the earliest responses. The ECO has a sign-off configuration of its own
 with the same limits as release 1.1, whose frozen check holds what the ECO
 leaves alone to release 1.1's database. The ECO'd netlist is also proved
 equal to the patched RTL by the project's own equivalence proof.

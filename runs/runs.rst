@@ -344,7 +344,20 @@ commit is the one whose files made the run.
      - as r28
      - 0
      - as r28, and 5,453.7 and 2,826.4 (release 1.6)
+   * - r35
+     - both tops
+     - 9f0f270
+     - release 1.7's tops laid out again, 1.05 GHz on release 1.1's tile and
+       1.15 GHz on release 1.6's, signed off with record
+     - +30.3 and +23.4 (signed off)
+     - 0
+     - +5.3 and +5.4
+     - 1 track on 1 edge in each top, which detailed routing cleared
+     - 0
+     - 5,525.9 and 5,526.8
 
+r34 worked the two faults of release 1.7 through the bench and the reset check
+on the patched sources and reached no layout stage, so it has no row.
 r29 built the 1.15 GHz tile's clock tree again on release 1.4's placement in
 trials, and r31 tried the threshold-voltage recovery stage on release 1.4's
 routed tile; both reached no new stage and have no row.
