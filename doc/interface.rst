@@ -238,7 +238,8 @@ An unknown subtype is dropped with no effect on batches.
      - width W in bins at 6:0, height H in bins at 14:8
    * - 2
      - ring
-     - base address bits 39:12 at 27:0, size in 4 KB pages at 52:32
+     - base address bits 39:12 at 27:0, size in 4 KB pages at 52:32; the
+       ring must end at or below 2^40 (base plus size at most 2^28 pages)
    * - 3
      - depth clear
      - clear value at 15:0
@@ -422,7 +423,11 @@ the fabric reset is asserted, from the moment of assertion, not from the next
 edge. At power-up, and whenever both are asserted to clear the binner, the two
 resets must overlap for at least four cycles of each clock. A shorter overlap
 is not supported, because each side clears its FIFO pointers only while it
-sees its own reset and the other side's together.
+sees its own reset and the other side's together. Two resets that do not
+overlap must be at least six cycles of each clock apart, from the release of
+one to the assertion of the other: a side sees the other leave reset up to
+four of the other's cycles and two of its own after the other's port is
+released, and takes its own reset two of its edges after the assertion.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +463,9 @@ sees its own reset and the other side's together.
      - the logic leaves reset two edges after the port is released, when its
        synchroniser's output rises, and the clock-crossing FIFO and the AXI
        master two edges after that; a packet offered in the first core cycle
-       in which ``prim_ready`` is high is taken, and the AXI master may issue
-       from its fourth fabric cycle after the synchroniser's output rises
+       in which ``prim_ready`` is high is taken, and ``axi_bready`` is high
+       and the AXI master may issue from the master's second fabric cycle out
+       of reset, after the fifth fabric edge from the port's release
 
 Memory BIST
 -----------
@@ -471,12 +477,13 @@ eight depth banks together over 64 words, then the eight stream banks
 together over 128 words. Each element is
 ``up(w0); up(r0,w1,r1); up(r1,w0,r0); down(r0,w1,r1); down(r1,w0,r0); up(r0)``,
 with whole words of zeros or ones, one operation per cycle.
-The run is 14 x 64 + 14 x 128 = 2,688 operations. ``mbist_done`` rises 2,695
-core cycles after the first rising edge of ``core_clk`` that follows the
-release of ``core_rst_n`` (one cycle later if the release falls close to an
-edge), once the last read has been compared, and stays high until the core
-reset. ``mbist_fail`` rises two cycles after the edge that reads the first
-wrong word, no later than ``mbist_done``, and stays high.
+The run is 14 x 64 + 14 x 128 = 2,688 operations. ``mbist_done`` rises at the
+2,695th rising edge of ``core_clk`` after the release of ``core_rst_n`` (the
+2,696th if the release falls close to an edge), once the last read has been
+compared, and stays high until the core reset. ``mbist_fail`` rises two cycles
+after the edge that reads the first wrong word, no later than ``mbist_done``,
+and stays high until the core reset. Both outputs are low from a core reset
+until a BIST run sets them.
 Functional use of the banks resumes only after a reset with ``mbist_mode``
 low, and their contents are then undefined except that depth reads as the
 reset value.

@@ -508,8 +508,9 @@ and its last beat have both been accepted, in either order. The register
 ``address_lead`` counts the addresses accepted less the last beats accepted,
 plus one. It is 0 when the waiting address's last beat has gone ahead, 1 when
 both are level, and at most 9, because a header slot of the FIFO is freed only
-once its burst is complete. ``axi_bready`` is high from the first cycle after
-reset. A response other than OKAY sets the sticky status if it is the first.
+once its burst is complete. ``axi_bready`` is high from the master's second
+fabric cycle out of reset, as early as an address can be issued. A response
+other than OKAY sets the sticky status if it is the first.
 
 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are ANDed with the fabric
 reset synchroniser's output, so they fall as soon as the reset is asserted.
