@@ -26,8 +26,8 @@ DEF files and its list of the spare cells that it took.
      - the 1.15 GHz grade's routed tile, release 1.6
      - r33, make signoff of 75ac31f
    * - ``top_1150_routed.png``, ``top_1150_routed_grid.png``
-     - the 1.15 GHz grade's routed top, release 1.4
-     - r26, make signoff of 01acc26
+     - the 1.15 GHz grade's routed top, release 1.7, on release 1.6's tile
+     - r36, make signoff of 9f0f270
    * - ``tile_1150_routed.png``
      - the 1.15 GHz grade's routed tile, release 1.4
      - r26, make signoff of 01acc26
@@ -37,8 +37,8 @@ DEF files and its list of the spare cells that it took.
        tiles light blue, the banks green
      - r26, make signoff of 01acc26
    * - ``top_routed.png``, ``top_routed_grid.png``
-     - the 1.05 GHz grade's ECO'd top, release 1.2
-     - r20, make signoff of e7a6913
+     - the 1.05 GHz grade's routed top, release 1.7
+     - r36, make signoff of 9f0f270
    * - ``tile_routed.png``
      - a routed tile before release 1.0
      - r05
