@@ -54,6 +54,12 @@ records in ``runs/`` hold the reports behind every figure given here.
        top as built
      - SIGNOFF PASS with ``--release`` on seven of eight configurations; release
        1.6's top open on its frozen check (``signoff/pending``)
+   * - 1.7
+     - 9f0f270
+     - r36
+     - write data ahead of its address, and clocked reset copies for the CDC
+       FIFO and the AXI master; both grades' tops laid out again
+     - SIGNOFF PASS with ``--release`` on all five configurations
 
 RTL freeze
 ----------
@@ -612,3 +618,83 @@ tile's utilization of 61.05%, 0.05 points over the floorplan's band, is open
 too. Release 1.6 adds rows R31 and R32 to the design review and closes release
 1.4's open items of the tile's tree and of its root padding along a row only.
 
+
+Release 1.7: write data ahead of its address, and clocked reset copies
+-----------------------------------------------------------------------
+
+Release 1.7 (commit 9f0f270, run r36) mends two faults of the RTL in
+both grades and lays each grade's top out again. The AXI master fetched no beat
+of a burst before its address was accepted, so a slave that asserts
+``axi_awready`` only together with ``axi_wvalid``, as AXI4 allows, and the
+binner each waited for the other. It now writes a burst's length into its
+queue when it takes the header and offers the data before, with or after the
+address, in address order, and a burst is sent once its address and its last
+beat are both accepted. The CDC FIFO's pointers that a reset of one side alone
+keeps took their next value from the reset synchroniser's output, which falls
+between edges, so an assertion inside a register's window could split them.
+The top now registers each synchroniser's output twice, the FIFO and the
+master take their reset from these copies, and the asynchronous gate stays on
+the AXI valid and ready outputs only. The FIFO commits a burst two fabric
+edges after it completes and drops the commit if the reset was asserted at
+that edge, so such a burst is issued again in full.
+
+The RTL and bench changes are patches in ``eco/`` (``reset_order_rtl.patch``,
+``reset_order_bench.patch`` and, for the 1.15 GHz grade's release 1.5 bench,
+``reset_order_bench_1150.patch``) that make applies after each grade's own.
+Both tops are new runs of the existing flow, the 1.05 GHz top on release
+1.1's tile and the 1.15 GHz top on release 1.6's, with the outline, pins,
+grid and block places of the earlier releases. Release 1.2's ECO, release
+1.5's fix in metal and release 1.6's top with the new tile leave the build;
+their stages and configurations stay in the tree and run at commit 75ac31f.
+The bench's ``axi`` run starts with the fault's input under a slave that waits
+for write data, and its ``fabric_reset`` run ends with a fabric reset while a
+burst's data waits for its address, and the new reset check
+(``scripts/check_reset_cones.py``) fails release 1.2's and release 1.5's
+synthesized tops on all six kept pointers (r34).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.05 GHz, release 1.2
+     - 1.05 GHz, release 1.7
+     - 1.15 GHz, release 1.6
+     - 1.15 GHz, release 1.7
+   * - top setup and hold
+     - +57.8 ps and +1.8 ps
+     - +30.3 ps and +5.3 ps
+     - +19.1 ps and +6.3 ps
+     - +23.4 ps and +5.4 ps
+   * - flat timing, setup and hold
+     - +25.4 ps and +2.3 ps
+     - +21.7 ps and +5.7 ps
+     - +10.9 ps and +6.1 ps
+     - +10.9 ps and +6.0 ps
+   * - top power at the workload
+     - 121.6 mW
+     - 121.6 mW
+     - 132.8 mW
+     - 132.8 mW
+   * - static IR drop, VDD and VSS
+     - 1.64% and 1.58%
+     - 1.64% and 1.58%
+     - 1.80% and 1.73%
+     - 1.79% and 1.72%
+   * - cells at the top's synthesis
+     - 23,700
+     - 23,705
+     - 23,721
+     - 23,777
+   * - first ``axi_awvalid`` after a fabric reset
+     - third fabric edge after the port's release
+     - fifth
+     - third
+     - fifth
+
+The throughput goals now hold one bin test and one primitive a core cycle,
+1000 per 1000 cycles, as the requirements ask; every figure was already 1000.
+Release 1.7 adds rows R33 and R34 to the design review. Open: the 1.05 GHz
+top's bank clocks, three of which sit 13.3 to 20.9 ps ahead of the registers'
+mean against the own check's window of 30 ps, with setup and hold met at every
+bank pin; release 1.6's tile's placed utilization; and release 1.5's mutant
+that no run can catch (``signoff/pending``).

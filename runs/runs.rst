@@ -355,6 +355,17 @@ commit is the one whose files made the run.
      - 1 track on 1 edge in each top, which detailed routing cleared
      - 0
      - 5,525.9 and 5,526.8
+   * - r36
+     - both grades
+     - 9f0f270
+     - make signoff from a clean checkout, release 1.7, every configuration
+       with ``--release``
+     - +30.3 and +23.4 (tops), +32.3 and +14.8 (tiles)
+     - 0
+     - +5.3 and +5.4 (tops), +8.6 and +5.6 (tiles)
+     - as r35
+     - 0
+     - 5,525.9 and 5,526.8 (tops)
 
 r34 worked the two faults of release 1.7 through the bench and the reset check
 on the patched sources and reached no layout stage, so it has no row.
