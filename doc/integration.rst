@@ -622,8 +622,9 @@ Each grade's top is a new mask set on every layer outside the tiles, base
 layers included. The tiles are unchanged: release 1.1's in the 1.05 GHz grade
 and release 1.6's in the 1.15 GHz grade. The top's outline, pins, pin order,
 tile and bank places, power grid and bump connections are those of release
-1.2 and release 1.5, so its abstract is a drop-in, and the 1.15 GHz top keeps
-its sixteen spare islands at the same points, with all their cells unused.
+1.2 and release 1.5, so its abstract is a drop-in. The 1.15 GHz top has its
+sixteen spare islands again, placed by the same stage at points found on the
+new placement, with all their cells unused.
 Release 1.5's limit of 16 bursts waiting in the 1.15 GHz grade and its
 response bound of 90 fabric cycles, and the 1.05 GHz grade's 8 bursts and 50
 cycles, are unchanged.
