@@ -126,3 +126,16 @@ setup and hold pass at every bank pin, so the window stays open in
 The pin comparison of release 1.6's tile with release 1.4's stopped because
 release 1.4's tile views were no longer built by ``make signoff``; the build
 now makes them.
+
+Release 1.6's frozen item
+-------------------------
+
+Release 1.6's top left ``signoff/pending`` with its rows, since release 1.7 no
+longer builds it. Its frozen check was run once more on a rebuild of commit
+1587e87 with the installed sign-off command (1.6d), and it still stops before
+comparing anything:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 28 s
+           error run: frozen.start is the final layout itself
